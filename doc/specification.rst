@@ -1,0 +1,293 @@
+.. ===========================================================================
+.. specification.rst : Hornbeam-GSF fitter specification
+.. ===========================================================================
+
+==============================================
+Hornbeam-GSF Electron Track Fitter
+==============================================
+
+1 Design
+========
+
+The fitter is a Gaussian-sum filter (GSF) for electron tracks in the bending plane
+of a track-trigger ASIC. A track state is the curvature ``k`` and azimuth ``phi``
+with their 2x2 covariance. The track is represented by a mixture of N Gaussian
+components. At each of ten layers every component splits into two bremsstrahlung
+children, which are propagated to the layer, updated against the layer's azimuth
+hit by a Kalman filter, and weighted by their measurement likelihood. The 2N
+children are normalized, ranked by curvature and merged in pairs back to N
+components. After the tenth layer the mixture mean, the mixture covariance and the
+dominant component are sent out.
+
+The fitter is built as two levels. The component tile ``gsf_tile`` holds one
+component position for twelve interleaved tracks and is hardened once and placed N
+times. The top ``gsf_fitter`` holds the stream interfaces, the scheduler, the
+collapse, the result unit, the register bus and 13 SRAM macros. N is the sizing
+parameter ``N_TILES``, planned at 12 and accepted at 6, 8, 10 and 12.
+
+The fitter runs at 1.41 GHz (709 ps) on ``core_clk``. The register bus runs on
+``fab_clk`` at 500 MHz, asynchronous to ``core_clk``. One track-layer is issued every
+6 cycles and one track completes every 60 cycles on average, so the fitter
+sustains 23.5 M tracks/s for any N.
+
+The bit-exact reference model is ``model/gsf_model.py``. Where this document and the
+model disagree, the model is the definition and this document is corrected.
+
+2 Number formats
+================
+
+All state and covariance values are 18-bit two's-complement integers, and all
+weights are 16-bit unsigned integers. The scale of each quantity is given in the
+following table. Physical units are metres and radians.
+
+=============  ========  =========  ==========================================
+Quantity       Width     LSB        Range
+=============  ========  =========  ==========================================
+``k``          18 s      2^-15 /m   -4 to +4 /m (half curvature)
+``phi``        18 s      2^-16 rad  -2 to +2 rad
+``ckk``        18 s      2^-24      variance of ``k``
+``ckp``        18 s      2^-27      covariance of ``k`` and ``phi``
+``cpp``        18 s      2^-30      variance of ``phi``
+``w``          16 u      2^-15      stored and re-broadcast weight, 0 to 2
+``D``          16 u      2^-12 m    propagation distance to the layer
+``V``          16 u      2^-30      hit variance, in ``cpp`` units
+``a``          16 u      2^-15      mixture weight of a child
+``f``          16 u      2^-14      energy-loss factor applied to ``k``
+``q``          16 u      2^-24      variance added to ``ckk``, in ``ckk`` units
+=============  ========  =========  ==========================================
+
+A component or child word is 106 bits, packed as ``{k, phi, ckk, ckp, cpp, w}``
+with ``k`` in bits 105:88 and ``w`` in bits 15:0.
+
+2.1 Gather weight
+-----------------
+
+On the gather bus a child's weight is a 16-bit unsigned floating form ``{E[3:0],
+M[11:0]}``. Its magnitude is the integer ``mag = M`` for ``E = 0`` and
+``mag = (4096 + M) << (E - 1)`` otherwise, and its value is ``mag * 2^-27``. The
+largest value is just under 1.0 and the smallest non-zero value is 2^-27.
+
+2.2 Rounding and saturation
+---------------------------
+
+Every narrowing rounds to nearest, ties to even, and then saturates to the target
+width. ``rne(x, s)`` is ``x / 2^s`` rounded to nearest even for ``s > 0``, ``x``
+for ``s = 0`` and ``x * 2^-s`` for ``s < 0``. ``sat18`` saturates to the signed
+18-bit range and ``sat16u`` to the unsigned 16-bit range. Intermediate sums and
+products are exact at the width they need.
+
+2.3 Tables
+----------
+
+Three tables are defined by the model and written into the RTL by
+``model/gen_tables.py``.
+
+========  =======  =====  ===============================================
+Table     Entries  Width  Value of entry ``i``
+========  =======  =====  ===============================================
+RECIP     256      16     ``rne(2^25 / (513 + 2i), 1)``, that is 2^24 / (256 + i + 0.5)
+RSQRT     512      13     ``round(8192 / sqrt(2^p (1 + (j + 0.5) / 256)))``, ``p = i >> 8``, ``j = i & 255``
+EXPT      256      13     ``round(8192 * 2^(-(j + 0.5) / 256))``
+========  =======  =====  ===============================================
+
+For an unsigned ``x > 0`` the reciprocal index is formed as follows. ``e`` is the
+position of the leading one of ``x``. The value ``x`` is shifted so that the leading
+one stands at bit 17 (left by ``17 - e``, or right by ``e - 17`` with the low bits
+dropped), and ``idx`` is bits 16:9 of the result. Then ``1/x`` is approximately
+``RECIP[idx] * 2^-(16 + e)``.
+
+3 Tile arithmetic
+=================
+
+A tile processes its parent component ``(k, phi, ckk, ckp, cpp, w)`` for one
+track-layer and produces two children ``c = 0, 1`` in order. The layer gives ``D``,
+``V``, the hit ``m`` and the mixture entries ``a_c``, ``f_c``, ``q_c``.
+
+3.1 Mixture
+-----------
+
+The child takes the energy-loss factor on its curvature and the added variance on
+its curvature variance::
+
+   k1   = sat18(rne(f * k, 14))
+   t    = rne(f * ckk, 14)
+   ckk1 = sat18(rne(f * t, 14) + q)
+   ckp1 = sat18(rne(f * ckp, 14))
+   cpp1 = cpp
+   wa   = w * a                                  (32 bits, exact)
+
+3.2 Propagation
+---------------
+
+The state is propagated over ``D`` with ``phi' = phi + D k`` and the covariance
+``F C F^T``::
+
+   phi2 = sat18(phi + rne(D * k1, 11))
+   ckp2 = sat18(ckp1 + rne(D * ckk1, 9))
+   cpp2 = sat18(cpp1 + rne(D * (ckp1 + ckp2), 9))
+   k2 = k1, ckk2 = ckk1
+
+3.3 Kalman update
+-----------------
+
+The residual and its variance are ``r = m - phi2`` (19 bits) and
+``S = max(cpp2 + V, 1)``. With ``R = RECIP[idx(S)]`` and ``e`` the leading-one
+position of ``S``::
+
+   B    = min(rne(V * R, e - 1), 2^17)           V/S, unsigned Q1.17
+   Kp   = 2^17 - B                               cpp2/S
+   G    = sat18(rne(ckp2 * R, e + 2))            ckp2/S, signed, LSB 2^-14
+   phi3 = sat18(phi2 + rne(Kp * r, 17))
+   k3   = sat18(k2 + rne(G * r, 12))
+   cpp3 = sat18(rne(cpp2 * B, 17))
+   ckp3 = sat18(rne(ckp2 * B, 17))
+   ckk3 = sat18(ckk2 - rne(G * ckp2, 14))
+
+3.4 Likelihood and child weight
+-------------------------------
+
+The normalized residual ``chi2 = r^2 / S`` is formed in two steps, as an unsigned
+Q6.10 value that saturates at 65535::
+
+   z    = sat24(rne(r * R, e - 4))               r/S, LSB 2^-20
+   chi  = min(rne(r * z, 10), 65535)
+
+The exponential ``exp(-chi2/2)`` is taken in base 2. With
+``y = rne(chi * 47274, 16)``, ``n = y >> 10`` and ``j = (y >> 2) & 255`` it is
+``EXPT[j] * 2^-13 * 2^-n``. The inverse square root ``1/sqrt(S)`` is
+``RSQRT[(e & 1) << 8 | idx] * 2^-13 * 2^-(e >> 1)``. The likelihood mantissa is::
+
+   L    = EXPT[j] * RSQRT[...]                   26 bits
+   L13  = rne(L, 13) with eL = 1 if L >= 2^25, else rne(L, 12) with eL = 0
+          (a result of 8192 becomes 4096 with eL + 1)
+   P    = wa * L13                               45 bits, exact
+
+The child weight magnitude is ``P * 2^-(17 + n + (e >> 1) - eL)``. It is encoded as
+a gather weight (section 2.1) with one rounding to 13 significant bits. With ``b``
+the leading-one position of ``P`` and ``sh = 17 + n + (e >> 1) - eL``:
+
+* ``b - sh >= 12``: ``E = b - sh - 11`` and the 13-bit mantissa is ``rne(P, b - 12)``,
+  a result of 8192 becoming 4096 with ``E + 1``. ``E`` above 15 saturates to
+  ``{15, 4095}``.
+* otherwise ``E = 0`` and ``M = rne(P, sh)``, where ``M = 4096`` is encoded as
+  ``{1, 0}``.
+* ``P = 0`` gives the zero weight.
+
+The child word on the gather bus is ``{k3, phi3, ckk3, ckp3, cpp3, G16}``.
+
+3.5 Merge
+---------
+
+Tile ``j`` merges the re-broadcast children of ranks ``2j`` (``a``) and ``2j + 1``
+(``b``) by moment matching. With ``ws = wa + wb``::
+
+   w_m = sat16u(ws)
+   if ws = 0: the merged component is a's state with weight 0
+   alpha = min(rne(wa * RECIP[idx(ws)], e), 65536)   wa/ws, Q0.16
+   beta  = 65536 - alpha
+   dk = k_a - k_b, dp = phi_a - phi_b                 19 bits
+   gamma = rne(alpha * beta, 16)
+   uk = rne(gamma * dk, 16), up = rne(gamma * dp, 16)
+   k_m   = sat18(k_b + rne(alpha * dk, 16))
+   phi_m = sat18(phi_b + rne(alpha * dp, 16))
+   ckk_m = sat18(ckk_b + rne(alpha * (ckk_a - ckk_b), 16) + rne(uk * dk, 6))
+   ckp_m = sat18(ckp_b + rne(alpha * (ckp_a - ckp_b), 16) + rne(uk * dp, 4))
+   cpp_m = sat18(cpp_b + rne(alpha * (cpp_a - cpp_b), 16) + rne(up * dp, 2))
+
+3.6 Track start
+---------------
+
+At a track start the parent is the seed: ``k`` and ``phi`` and ``ckk`` from the
+seed word, ``ckp = 0`` and ``cpp`` from the register ``INIT_CPP``. Tile 0 gives it
+the weight 32768 (1.0), every other tile the weight 0.
+
+4 Collapse arithmetic
+=====================
+
+The collapse takes the 2N children of one track-layer. Child ``i = 2t + c`` is
+child ``c`` of tile ``t``.
+
+4.1 Normalization
+-----------------
+
+With ``Emax`` the largest exponent and ``s = max(Emax - 1, 0)``, each magnitude is
+aligned as ``a_i = rne(mag_i, s)``, so that the largest lies between 4096 and 8191.
+With ``sum`` the sum of all ``a_i`` and ``R = RECIP[idx(sum)]``::
+
+   w_i = sat16u(rne(a_i * R, e + 1))
+
+If ``sum = 0`` every child underflowed. Each weight is then the equal share
+``rne(32768 / 2N)`` (1365 for N = 12, 2731 for N = 6), the underflow counter counts
+one, and the track's result carries the underflow flag.
+
+4.2 Rank
+--------
+
+The rank of child ``i`` is the number of children ``j`` with ``k_j < k_i`` plus the
+number of children ``j < i`` with ``k_j = k_i``, as signed compares. Ranks are a
+permutation of 0 to 2N - 1.
+
+4.3 Re-broadcast
+----------------
+
+The children are sent in index order, four per cycle, each with its normalized
+weight in place of the gather weight and its 5-bit rank tag.
+
+5 Result arithmetic
+===================
+
+After the tenth layer every tile returns its merged component ``c_j`` with weight
+``w_j``. The result unit forms, in three passes over the N components:
+
+* Pass A: ``W`` as the sum of ``w_j`` (20 bits), and the dominant component ``d``
+  as the one with the largest weight, ties to the lower tile index.
+* Pass B: with ``dk_j = k_j - k_d`` and ``dp_j = phi_j - phi_d`` and
+  ``R = RECIP[idx(W)]``, the mean offsets ``mk = rne(R * sum(w_j dk_j), 16 + e)``
+  and ``mp`` alike. The mean is ``sat18(k_d + mk)`` and ``sat18(phi_d + mp)``.
+* Pass C: with ``ek_j = dk_j - mk`` and ``ep_j = dp_j - mp``, the inner terms
+  ``ikk_j = sat20(ckk_j + rne(ek_j^2, 6))``, ``ikp_j = sat20(ckp_j + rne(ek_j ep_j, 4))``
+  and ``ipp_j = sat20(cpp_j + rne(ep_j^2, 2))``, and the covariance
+  ``sat18(rne(R * sum(w_j i_j), 16 + e))`` for each term.
+
+If ``W = 0`` the mean and covariance are those of tile 0's component. The mean and
+covariance are central moments about the mixture mean, so rounding of the weights
+cannot bias the covariance.
+
+6 Pipeline and scheduling
+=========================
+
+6.1 Frames and positions
+------------------------
+
+The scheduler counts frames of 6 cycles. Twelve positions take the frames in turn,
+position ``p`` in frames ``12i + p``, so a position returns every 72 cycles. A track
+in position ``p`` processes layer ``l`` in the ``l``-th frame of that position after
+its start and takes 120 frames in all.
+
+Tracks start only in the twelve frames 0, 8, 16, 25, 33, 41, 50, 58, 66, 75, 83 and 91
+of a repeating count of 120 frames. These are positions 0, 8, 4, 1, 9, 5, 2, 10, 6, 3,
+11 and 7, one start per position, so each position is free when its start frame
+comes. A track starts in its frame when ``run`` is set and a paired seed and hit
+packet wait. Otherwise the frame passes with the position empty. Starts, and so
+results, are at least 8 frames (48 cycles) apart, and the rate is exactly one track
+per 10 frames (60 cycles) while tracks wait. This fixed schedule replaces a rule of
+"any free position, at least 8 frames after the last start". That rule can lock
+into a pattern that starts one track per 64.9 cycles when tracks arrive every 11
+frames, because a start in one position can block the next position's turn.
+
+6.2 Loop
+--------
+
+The collapse loop runs from the read of a position's parent in the tile to the
+write of its merged component, and must close within the 72 cycles before the
+next read of the same position. An assertion in the tile checks the bound for every
+position.
+
+6.3 Stall
+---------
+
+``stall_q`` is set when the result buffer has room for fewer than two results
+beyond those that the result unit is still computing. It freezes the loop: the tiles,
+the scheduler, the collapse, the result capture and the bus registers. The stream
+ingress and egress keep running, so the result buffer drains while the loop waits.
+Results with stalls are bit-identical to results without them.
