@@ -150,6 +150,8 @@ Port                   Dir    Width  Function
 ``gather_valid``       out    1      gather beat
 ``gather_merged``      out    1      the beat is a merged component after layer 9
 ``gather_data``        out    106    child or merged component word
+``gather_position``    out    4      position of the gather beat
+``gather_last``        out    1      the track-layer is the tenth
 ``scan_en``            in     1      scan shift enable
 ``test_mode``          in     1      test mode
 ``scan_in``            in     4      scan chains
@@ -223,21 +225,21 @@ in cycle ``c + 2``. The top's loop registers hold in the same cycle.
 The registers are 32 bits wide, at word addresses on ``ahb_haddr``. Only word
 accesses (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are accepted.
 
-==============  =======  ======  ============================================
-Address         Name     Access  Content
-==============  =======  ======  ============================================
-0x000           CTRL     RW      bit 0 ``run``; writing 1 to bit 1 clears every counter
-0x004           STATUS   RO      bit 0 ``idle``, bit 1 ``run``
-0x008           INIT_CPP RW      bits 17:0, initial ``cpp`` of every seed
-0x00C           TILES    RO      bits 3:0, ``N_TILES``
-0x010           CNT_TRACKS     RO  results written to the result buffer
-0x014           CNT_STALL      RO  cycles with ``stall_q`` set
-0x018           CNT_HIT_DROP   RO  hit beats transferred but not kept
-0x01C           CNT_UNPAIRED   RO  seeds and hit packets discarded by the tag check
-0x020           CNT_REFUSED    RO  configuration writes refused
-0x024           CNT_UNDERFLOW  RO  track-layers in which every child underflowed
-0x100 + 0x20 l  LAYER l  RW      layer ``l`` (0 to 9), eight registers below
-==============  =======  ======  ============================================
+==============  =============  ======  ========================================================================
+Address         Name           Access  Content
+==============  =============  ======  ========================================================================
+0x000           CTRL           RW      bit 0 ``run``, and bit 1, which clears every counter when written with 1
+0x004           STATUS         RO      bit 0 ``idle``, bit 1 ``run``
+0x008           INIT_CPP       RW      bits 17:0, initial ``cpp`` of every seed
+0x00C           TILES          RO      bits 3:0, ``N_TILES``
+0x010           CNT_TRACKS     RO      results written to the result buffer
+0x014           CNT_STALL      RO      cycles with ``stall_q`` set
+0x018           CNT_HIT_DROP   RO      hit beats transferred but not kept
+0x01C           CNT_UNPAIRED   RO      seeds and hit packets discarded by the tag check
+0x020           CNT_REFUSED    RO      configuration writes refused
+0x024           CNT_UNDERFLOW  RO      track-layers in which every child underflowed
+0x100 + 0x20 l  LAYER l        RW      layer ``l`` (0 to 9), eight registers below
+==============  =============  ======  ========================================================================
 
 Each layer block holds eight 16-bit registers in bits 15:0, in the order of the
 following table.

@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+====================================
+Hornbeam-GSF Design Review Findings
+====================================
+
+1 Scope
+=======
+
+The plan of the fitter was reviewed before design work, from the requirements and
+the plan alone, by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the area, pin, timing, clock and power budgets. A
+second review of the plan added the cases S1 to S6. Each finding below names the
+failing case, its severity, the fix that the design carries, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``) in the
+top-level testbench. A cover marked as not yet run is written down as such.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the following table.
+
+====  ==========================================  ========  ==========================================  =======================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  =======================================
+R1    Parent weight 0.5, mixture weight 0.8 and   High      Gather weight in a 16-bit floating form     ``test=numeric`` (hits at 5 and 8
+      a hit 4.7 sigma from every prediction                 (4-bit exponent, 12-bit mantissa, with      sigma, ``CNT_UNDERFLOW`` read back);
+      round all 24 child weights to zero in                 denormals down to 2^-27). The collapse      model tests against double precision.
+      16-bit fixed point, so the weight sum is              aligns to the largest weight before the
+      zero and the track is lost.                           sum. If every child underflows, the
+                                                            weights are set equal and counted.
+R2    A covariance formed from raw moments        High      Each tile returns its merged component      Model test at 0.5 and 1.5 rad with
+      carries the weight rounding times the                 after the last layer. The result unit       tight covariance, against double
+      squared mean, hundreds of times the true              forms the central moments about the         precision; ``test=numeric`` bit-exact.
+      variance of a tight track at 0.5 rad.                 mixture mean, with offsets from the
+                                                            dominant component.
+R3    Positions filled back to back complete in   Medium    Fixed start frames, at least 8 frames       ``test=workload`` measures throughput
+      12 consecutive frames, a burst that the               apart (specification section 6.1).          and asserts the result spacing.
+      result unit had no rate for.
+R4    After ``m_res_tready`` is held low for      High      The result write wins the port. The         ``test=backpressure``.
+      3,000 cycles, read priority on the single-            egress reads in free cycles behind a
+      port result buffer loses results.                     two-word skid buffer.
+R5    A tile could not know which ranks it        Low       Tied input ``tile_index``.                  Every bit-exact run (all tiles'
+      merges.                                                                                           merges reach the result).
+R6    The loop budget counted the gather hop as   Low       Corrected. The latencies of the RTL are     RTL assertion on the 72-cycle bound
+      3 cycles instead of 4.                                given in the specification.                 in every tile, active in every run.
+R7    Bus repeaters that the stall does not hold  High      No repeater stage. Each long bus is         ``test=stalls`` (stall on at least a
+      lose one beat per stall.                              registered once at each end, and every      quarter of the cycles, all frame
+                                                            loop register is held by a copy of the      phases, bit-exact).
+                                                            stall aligned with the tiles'.
+R8    A core reset alone accepts a beat on the    High      Ports gated by the registered reset.        ``test=core_reset``.
+      reset edge and then pairs seeds and hits              Tags pair seeds with hit packets, and
+      by arrival order, so every later track has            the ingress drops beats up to the next
+      the wrong hits.                                       packet's first beat.
+R9    Nothing makes the fitter idle under a       Medium    Run bit, clear after reset. Idle is         ``test=config``.
+      sustained stream, and after a core reset              defined. A configuration write while not
+      the cleared tables fit with zero variance.            idle ends with ERROR and is counted.
+R10   The nearest-size rule could choose an odd   Medium    N is chosen among 6, 8, 10 and 12.          First synthesis, recorded in runs/.
+      N, which two tile columns cannot hold.
+R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        First placement of the top: region
+      because repeater and double-buffer flops              count, the outline derived from measured    utilization by the floorplan check.
+      were not counted.                                     areas.
+R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Drop analysis of sign-off at both
+      SRAM block, and the spine had no path from            over the spine, sources over the SRAM       levels (not yet run).
+      its straps to the M8 and M9 mesh.                     block.
+====  ==========================================  ========  ==========================================  =======================================
+
+The second review's cases are listed in the following table.
+
+====  ==========================================  ========  ==========================================  =======================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  =======================================
+S1    With tracks arriving every 11 frames, the   High      Starts only in twelve fixed frames of a     ``test=arrival`` (arrivals every 66
+      rule "any free position, 8 frames after               120-frame count, one per position, so a     cycles, throughput equal to the
+      the last start" locks into one start per              start never blocks another position's       arrival rate); ``test=workload``.
+      64.9 cycles.                                          turn (specification section 6.1).
+S2    A reset that ends between packets drops a   High      Each packet's first beat is marked and      ``test=core_reset`` (reset between
+      whole good packet, and the rings then stay            only beats before it are dropped. Tags      packets, seeds and hits following).
+      out of step for good.                                 are sequence numbers, and the older of
+                                                            two unequal heads is discarded.
+S3    A core reset alone after an odd number of   High      Four-phase handshake. After its reset       ``test=config`` (odd number of accesses
+      accesses replays the last register write              the core half accepts a request only        ending with ``run`` = 1, then a core
+      of a toggle handshake and sets ``run``.               after it has seen the request line low.     reset: ``run`` reads 0).
+S4    The asynchronous reset assertion reaches    Medium    The synchronizer is followed by two plain   Structure of ``gsf_reset_sync``; the
+      ports and synchronous resets untimed.                 registers, whose output gates the ports     ports are timed from registers in
+                                                            and resets the logic.                       every mode (sign-off timing).
+S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top (not yet
+      the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  run).
+                                                            configuration keeps that default.
+S6    The register port can accept and lose a     Medium    ``ahb_hreadyout`` is low while the fab      ``test=fab_reset``.
+      write during a fab reset.                             reset is asserted. An access on the bus
+                                                            when it ends gets the ERROR response.
+====  ==========================================  ========  ==========================================  =======================================
