@@ -291,3 +291,83 @@ beyond those that the result unit is still computing. It freezes the loop: the t
 the scheduler, the collapse, the result capture and the bus registers. The stream
 ingress and egress keep running, so the result buffer drains while the loop waits.
 Results with stalls are bit-identical to results without them.
+
+7 Run control and resets
+========================
+
+``CTRL.run`` gates track starts. While it is clear, both west ``tready`` outputs
+stay low and the positions drain. The fitter is idle when ``run`` is clear, no
+position holds a track and the result unit holds no result that it has not written.
+Configuration registers can be written only while the fitter is idle.
+
+Each clock domain has a reset synchronizer with asynchronous assertion and
+synchronous release, followed by two plain registers. Their output is the
+synchronous reset of every other register of the domain and gates the domain's
+ports. What a reset of one domain alone does, and the outcome of an access or a
+transfer in the first cycle after it ends, is given in the interface document,
+sections 5 and 6.
+
+The register bus crosses from ``fab_clk`` to ``core_clk`` with a four-phase
+handshake. The request carries the address, the write flag and the data, which stay
+stable while the request is high. The acknowledge carries the read data and the
+response. After its reset the core half accepts a request only once it has seen the
+request line low, so a core reset alone never replays an access.
+
+8 Memories
+==========
+
+All 13 memories are single-port SRAM macros at the top level, with registered read
+data that is used without logic in front of the first register. Their Liberty views
+are typical-only, so every figure that depends on them is an estimate.
+
+The memories are listed in the following table.
+
+==============  =====  ===================  =========================================
+Use             Count  Macro                Access
+==============  =====  ===================  =========================================
+Seed ring       1      ``fakeram_256x64``   written by the seed stream, read at a start
+Hit rings       10     ``fakeram7_256x32``  written by hit packets, read once a frame
+Result buffer   2      ``fakeram7_128x64``  128-bit words, 2 per track, 64 tracks
+==============  =====  ===================  =========================================
+
+On the input memories the scheduler's read wins the port and the ingress write
+waits with ``tready`` low. On the result buffer the write wins, at most 2 cycles in
+48, and the egress reads in free cycles behind a two-word skid buffer. An SRAM read
+issued before a frozen cycle is captured in a holding register that the stall does
+not freeze. The model of ``fakeram7_128x64``, which the kit does not ship, is the
+project's own.
+
+9 Clocking
+==========
+
+``core_clk`` runs at 709 ps and enters at the north midpoint of the top. Its
+insertion delay from the pin to any register or SRAM, through the tiles, is at most
+650 ps, with a skew of at most 120 ps. The budget is 300 ps for the top's trunk to
+the tile clock pins, 250 ps for the tile's own tree and 100 ps of margin. The top's
+registers and the SRAMs are balanced to the arrival at the tile registers, not to
+the tile pins. ``fab_clk`` runs at 2000 ps and serves only the register bus slave.
+
+Clock gates are inferred by synthesis from the register enables, so the stall and
+the local enables reach the registers through gates placed next to them. Every gate
+has a test enable driven by ``test_mode``.
+
+10 Power
+========
+
+ASAP7 supplies a grid of M1 and M2 rails. Each tile adds M5 and M6 straps and has
+its supply pins on M6. The top adds M5 and M6 straps in the spine, M7 straps over
+the spine and the tiles, which join the tiles' M6 pins, and an M8 and M9 mesh fed
+from bumps on M9, with bumps directly over the input SRAM block. The static drop
+limit of 3% per rail is shared as 2.5% in the top's grid and 0.5% inside a tile,
+since the drops add. SRAM power for the drop analysis is 1.5 mW per 256x32, 2.5 mW
+per 256x64 and 2.0 mW per 128x64. The top's analysis loads each tile with the power
+of the tile's own sign-off run.
+
+11 Test
+=======
+
+Full scan uses muxed scan flops in both domains, with separate chains per clock.
+Each tile has four chains. The top has nine chains: chains 0 to 7 on ``core_clk``
+run through the tile chains and the top's own registers, and chain 8 holds the
+``fab_clk`` registers. No chain ends on a synchronizer's first stage. Mode
+``shift`` runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` held at 1.
