@@ -93,3 +93,21 @@ S6    The register port can accept and lose a     Medium    ``ahb_hreadyout`` is
       write during a fab reset.                             reset is asserted. An access on the bus
                                                             when it ends gets the ERROR response.
 ====  ==========================================  ========  ==========================================  =======================================
+
+3 Weaknesses found during design
+================================
+
+The following weaknesses were found by the reference model's tests and are kept
+open.
+
+====  ==========================================  ========  ==========================================  =======================================
+ID    Failing case                                Severity  Fix or reason for none                      Cover
+====  ==========================================  ========  ==========================================  =======================================
+W1    The gather weight carries ``1/sqrt(S)``     Medium    None yet. A 5-bit exponent with an 11-bit   Model test ``test_model.py`` (outlier
+      with ``S`` as an integer, which costs up              mantissa recovered 4 of the 5 tracks in a   cases at 5 sigma, random tracks).
+      to 2^-9 of range. A hit 5 sigma from every            model trial, but it changes the format
+      child at large ``S`` then underflows every            that finding R1 fixed, and the tile and
+      child, and 5 of 3,000 simulated tracks                collapse with it. The underflow rule keeps
+      underflowed once and missed the double-               the track alive and flags it.
+      precision tolerances by 38 to 228 LSB.
+====  ==========================================  ========  ==========================================  =======================================

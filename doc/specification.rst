@@ -85,16 +85,19 @@ Three tables are defined by the model and written into the RTL by
 ========  =======  =====  ===============================================
 Table     Entries  Width  Value of entry ``i``
 ========  =======  =====  ===============================================
-RECIP     256      16     ``rne(2^25 / (513 + 2i), 1)``, that is 2^24 / (256 + i + 0.5)
+RECIP     256      16     ``round(2^25 / (513 + 2i))``, that is 2^24 / (256 + i + 0.5)
 RSQRT     512      13     ``round(8192 / sqrt(2^p (1 + (j + 0.5) / 256)))``, ``p = i >> 8``, ``j = i & 255``
 EXPT      256      13     ``round(8192 * 2^(-(j + 0.5) / 256))``
 ========  =======  =====  ===============================================
 
+Each entry is the exact value rounded to the nearest integer. No entry lies on a
+tie, so the rounding rule does not matter.
+
 For an unsigned ``x > 0`` the reciprocal index is formed as follows. ``e`` is the
 position of the leading one of ``x``. The value ``x`` is shifted so that the leading
 one stands at bit 17 (left by ``17 - e``, or right by ``e - 17`` with the low bits
-dropped), and ``idx`` is bits 16:9 of the result. Then ``1/x`` is approximately
-``RECIP[idx] * 2^-(16 + e)``.
+dropped), and ``idx`` is bits 16:9 of the result. Then ``1/x`` is
+``RECIP[idx] * 2^-(16 + e)`` within a relative error of 2^-9.
 
 3 Tile arithmetic
 =================
@@ -136,26 +139,35 @@ position of ``S``::
 
    B    = min(rne(V * R, e - 1), 2^17)           V/S, unsigned Q1.17
    Kp   = 2^17 - B                               cpp2/S
-   G    = sat18(rne(ckp2 * R, e + 2))            ckp2/S, signed, LSB 2^-14
+   G    = sat18(rne(ckp2 * R, e + 2))            ckp2/S, signed, LSB 2^-11
    phi3 = sat18(phi2 + rne(Kp * r, 17))
    k3   = sat18(k2 + rne(G * r, 12))
    cpp3 = sat18(rne(cpp2 * B, 17))
    ckp3 = sat18(rne(ckp2 * B, 17))
-   ckk3 = sat18(ckk2 - rne(G * ckp2, 14))
+   X    = ckk2 * S - ckp2 * ckp2                 37 bits, exact
+   ckk3 = sat18(rne(X * R, 16 + e))              ckk2 - ckp2^2/S
+
+The curvature variance is taken from the exact numerator ``X`` and not as
+``ckk2 - G * ckp2``. After the outer layers that difference cancels to a few LSB of
+a value near ``q``, and the 2^-9 error of the reciprocal then leaves it wrong by
+several times its size or negative. Computed from ``X`` its error is 2^-9 of the
+result.
 
 3.4 Likelihood and child weight
 -------------------------------
 
-The normalized residual ``chi2 = r^2 / S`` is formed in two steps, as an unsigned
-Q6.10 value that saturates at 65535::
+The normalized residual ``chi2`` is ``r^2 / 4S`` with ``r`` and ``S`` taken as
+integers, because ``r^2`` is in units of 2^-32 and ``S`` in units of 2^-30. It is
+formed in two steps, as an unsigned Q6.10 value that saturates at 65535::
 
-   z    = sat24(rne(r * R, e - 4))               r/S, LSB 2^-20
-   chi  = min(rne(r * z, 10), 65535)
+   z    = sat24(rne(r * R, e - 2))               r/S with r and S as integers, LSB 2^-18
+   chi  = min(rne(r * z, 10), 65535)             chi2, Q6.10
 
 The exponential ``exp(-chi2/2)`` is taken in base 2. With
 ``y = rne(chi * 47274, 16)``, ``n = y >> 10`` and ``j = (y >> 2) & 255`` it is
 ``EXPT[j] * 2^-13 * 2^-n``. The inverse square root ``1/sqrt(S)`` is
-``RSQRT[(e & 1) << 8 | idx] * 2^-13 * 2^-(e >> 1)``. The likelihood mantissa is::
+``RSQRT[(e & 1) << 8 | idx] * 2^-13 * 2^-(e >> 1)``, with ``idx = idx(S)``. The
+likelihood mantissa is::
 
    L    = EXPT[j] * RSQRT[...]                   26 bits
    L13  = rne(L, 13) with eL = 1 if L >= 2^25, else rne(L, 12) with eL = 0
@@ -175,11 +187,17 @@ the leading-one position of ``P`` and ``sh = 17 + n + (e >> 1) - eL``:
 
 The child word on the gather bus is ``{k3, phi3, ckk3, ckp3, cpp3, G16}``.
 
+The gather value is ``w * a * exp(-chi2/2) / sqrt(S)`` with ``S`` as an integer, so
+a child survives while that product is above 2^-28. A child with ``w * a = 0.4`` at
+5 sigma survives for any ``S`` below 2^17. At ``chi2 = 64``, where ``chi``
+saturates, every child underflows.
+
 3.5 Merge
 ---------
 
 Tile ``j`` merges the re-broadcast children of ranks ``2j`` (``a``) and ``2j + 1``
-(``b``) by moment matching. With ``ws = wa + wb``::
+(``b``) by moment matching. Here ``wa`` and ``wb`` are their normalized weights,
+``ws = wa + wb`` and ``e`` is the leading-one position of ``ws``::
 
    w_m = sat16u(ws)
    if ws = 0: the merged component is a's state with weight 0
@@ -198,8 +216,9 @@ Tile ``j`` merges the re-broadcast children of ranks ``2j`` (``a``) and ``2j + 1
 ---------------
 
 At a track start the parent is the seed: ``k`` and ``phi`` and ``ckk`` from the
-seed word, ``ckp = 0`` and ``cpp`` from the register ``INIT_CPP``. Tile 0 gives it
-the weight 32768 (1.0), every other tile the weight 0.
+seed word, ``ckp = 0`` and ``cpp`` from bits 17:0 of the register ``INIT_CPP``,
+taken as a signed value. Tile 0 gives it the weight 32768 (1.0), every other tile
+the weight 0.
 
 4 Collapse arithmetic
 =====================
@@ -212,13 +231,15 @@ child ``c`` of tile ``t``.
 
 With ``Emax`` the largest exponent and ``s = max(Emax - 1, 0)``, each magnitude is
 aligned as ``a_i = rne(mag_i, s)``, so that the largest lies between 4096 and 8191.
-With ``sum`` the sum of all ``a_i`` and ``R = RECIP[idx(sum)]``::
+With ``sum`` the sum of all ``a_i``, ``R = RECIP[idx(sum)]`` and ``e`` the
+leading-one position of ``sum``::
 
    w_i = sat16u(rne(a_i * R, e + 1))
 
 If ``sum = 0`` every child underflowed. Each weight is then the equal share
-``rne(32768 / 2N)`` (1365 for N = 12, 2731 for N = 6), the underflow counter counts
-one, and the track's result carries the underflow flag.
+``32768 / 2N`` rounded to nearest (1365 for N = 12, 1638 for N = 10, 2048 for
+N = 8 and 2731 for N = 6), the underflow counter counts one, and the track's
+result carries the underflow flag.
 
 4.2 Rank
 --------
@@ -241,17 +262,18 @@ After the tenth layer every tile returns its merged component ``c_j`` with weigh
 
 * Pass A: ``W`` as the sum of ``w_j`` (20 bits), and the dominant component ``d``
   as the one with the largest weight, ties to the lower tile index.
-* Pass B: with ``dk_j = k_j - k_d`` and ``dp_j = phi_j - phi_d`` and
-  ``R = RECIP[idx(W)]``, the mean offsets ``mk = rne(R * sum(w_j dk_j), 16 + e)``
-  and ``mp`` alike. The mean is ``sat18(k_d + mk)`` and ``sat18(phi_d + mp)``.
+* Pass B: with ``dk_j = k_j - k_d`` and ``dp_j = phi_j - phi_d``,
+  ``R = RECIP[idx(W)]`` and ``e`` the leading-one position of ``W``, the mean
+  offsets ``mk = rne(R * sum(w_j dk_j), 16 + e)`` and ``mp`` alike. The mean is
+  ``sat18(k_d + mk)`` and ``sat18(phi_d + mp)``.
 * Pass C: with ``ek_j = dk_j - mk`` and ``ep_j = dp_j - mp``, the inner terms
   ``ikk_j = sat20(ckk_j + rne(ek_j^2, 6))``, ``ikp_j = sat20(ckp_j + rne(ek_j ep_j, 4))``
   and ``ipp_j = sat20(cpp_j + rne(ep_j^2, 2))``, and the covariance
   ``sat18(rne(R * sum(w_j i_j), 16 + e))`` for each term.
 
-If ``W = 0`` the mean and covariance are those of tile 0's component. The mean and
-covariance are central moments about the mixture mean, so rounding of the weights
-cannot bias the covariance.
+If ``W = 0`` the mean and covariance are those of tile 0's component, which is then
+also the dominant one. The mean and covariance are central moments about the
+mixture mean, so rounding of the weights cannot bias the covariance.
 
 6 Pipeline and scheduling
 =========================
