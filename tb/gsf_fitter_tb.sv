@@ -1,0 +1,1554 @@
+// ============================================================================
+// gsf_fitter_tb.sv : self-checking top-level testbench of the fitter
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module gsf_fitter_tb;
+
+  // ==========================================================================
+  // Registers and formats
+  // ==========================================================================
+  localparam logic [11:0] CTRL          = 12'h000;
+  localparam logic [11:0] STATUS        = 12'h004;
+  localparam logic [11:0] INIT_CPP      = 12'h008;
+  localparam logic [11:0] TILES         = 12'h00C;
+  localparam logic [11:0] CNT_TRACKS    = 12'h010;
+  localparam logic [11:0] CNT_STALL     = 12'h014;
+  localparam logic [11:0] CNT_HIT_DROP  = 12'h018;
+  localparam logic [11:0] CNT_UNPAIRED  = 12'h01C;
+  localparam logic [11:0] CNT_REFUSED   = 12'h020;
+  localparam logic [11:0] CNT_UNDERFLOW = 12'h024;
+  localparam logic [11:0] LAYER_BASE    = 12'h100;
+
+  localparam int N_TILES        = 12;
+  localparam int TRACK_CYCLES   = 720;
+  localparam int STARTS_A_ROUND = 12;
+  localparam int MIN_SPACING    = 48;
+  localparam int LONGEST_WAIT   = 174;
+  localparam int ARRIVAL_INTERVAL = 66;
+
+  localparam logic [31:0] MAGIC     = 32'h47534642;
+  localparam logic [31:0] UNCHECKED = 32'hFFFFFFFF;
+
+  localparam int OKAY    = 0;
+  localparam int ERROR   = 1;
+  localparam int ABORTED = 2;
+  localparam int ANY     = 3;
+
+  localparam int PENDING  = 0;
+  localparam int RECEIVED = 1;
+  localparam int LOST     = 2;
+  localparam int MISSED   = 3;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int MAX_ERRORS = 10;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         fab_clk = 1'b0;
+  logic         fab_rst_n = 1'b1;
+
+  logic         s_seed_tvalid = 1'b0;
+  logic         s_seed_tready;
+  logic [63:0]  s_seed_tdata = '0;
+  logic         s_hit_tvalid = 1'b0;
+  logic         s_hit_tready;
+  logic [127:0] s_hit_tdata = '0;
+  logic         s_hit_tlast = 1'b0;
+  logic         m_res_tvalid;
+  logic         m_res_tready = 1'b0;
+  logic [127:0] m_res_tdata;
+  logic         m_res_tlast;
+
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [8:0]   scan_out;
+
+  // The fitter is the only slave, so the bus ready is its own.
+  assign ahb_hready = ahb_hreadyout;
+
+  gsf_fitter dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .s_seed_tvalid (s_seed_tvalid),
+    .s_seed_tready (s_seed_tready),
+    .s_seed_tdata  (s_seed_tdata),
+    .s_hit_tvalid  (s_hit_tvalid),
+    .s_hit_tready  (s_hit_tready),
+    .s_hit_tdata   (s_hit_tdata),
+    .s_hit_tlast   (s_hit_tlast),
+    .m_res_tvalid  (m_res_tvalid),
+    .m_res_tready  (m_res_tready),
+    .m_res_tdata   (m_res_tdata),
+    .m_res_tlast   (m_res_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+  int seed_port_errors;
+  int hit_port_errors;
+  int result_port_errors;
+  int ahb_port_errors;
+
+  gsf_stream_monitor #(.NAME("s_seed"), .WIDTH(64), .IS_OUTPUT(1'b0)) seed_monitor (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .valid  (s_seed_tvalid),
+    .ready  (s_seed_tready),
+    .data   (s_seed_tdata),
+    .last   (1'b0),
+    .errors (seed_port_errors)
+  );
+
+  gsf_stream_monitor #(.NAME("s_hit"), .WIDTH(128), .IS_OUTPUT(1'b0)) hit_monitor (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .valid  (s_hit_tvalid),
+    .ready  (s_hit_tready),
+    .data   (s_hit_tdata),
+    .last   (s_hit_tlast),
+    .errors (hit_port_errors)
+  );
+
+  gsf_stream_monitor #(.NAME("m_res"), .WIDTH(128), .IS_OUTPUT(1'b1)) result_monitor (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .valid  (m_res_tvalid),
+    .ready  (m_res_tready),
+    .data   (m_res_tdata),
+    .last   (m_res_tlast),
+    .errors (result_port_errors)
+  );
+
+  gsf_ahb_monitor ahb_monitor (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .hsel      (ahb_hsel),
+    .htrans    (ahb_htrans),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .errors    (ahb_port_errors)
+  );
+
+  // ==========================================================================
+  // Run options, verdict and random numbers
+  // ==========================================================================
+  string       test = "smoke";
+  real         period_ns = 0.709;
+  int unsigned run_seed = 1;
+  real         core_high_ns;
+  real         core_low_ns;
+
+  int          errors = 0;
+  bit          finished = 1'b0;
+  longint      cycle = 0;
+  longint      max_cycles = 20000;
+
+  function automatic int total_errors();
+    return errors + seed_port_errors + hit_port_errors + result_port_errors + ahb_port_errors;
+  endfunction
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("ERROR %.3f ns: %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("FIGURE cycles %0d", cycle);
+      if (total_errors() == 0) begin
+        $display("BENCH PASS");
+      end
+      else begin
+        $display("%0d errors in test=%s", total_errors(), test);
+        $display("BENCH FAIL");
+        $fatal(1, "test=%s failed", test);
+      end
+      $finish;
+    end
+  endtask
+
+  // xorshift32, one state per process so that every simulator draws alike
+  function automatic int unsigned draw(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int draw_below(inout int unsigned state, input int limit);
+    int unsigned value;
+    value = draw(state);
+    return (limit <= 0) ? 0 : int'(value % limit);
+  endfunction
+
+  // a gap of zero half the time, otherwise 1 to largest
+  function automatic int draw_gap(inout int unsigned state, input int largest);
+    int unsigned value;
+    value = draw(state);
+    if (largest <= 0 || value[0]) begin
+      return 0;
+    end
+    return 1 + int'((value >> 1) % largest);
+  endfunction
+
+  int unsigned seed_random  = 32'h1;
+  int unsigned hit_random   = 32'h2;
+  int unsigned ready_random = 32'h3;
+  int unsigned ahb_random   = 32'h4;
+  int unsigned pace_random  = 32'h5;
+
+  // ==========================================================================
+  // Cases from the reference model
+  // ==========================================================================
+  localparam int MAX_WRITES  = 512;
+  localparam int MAX_SEEDS   = 256;
+  localparam int MAX_BEATS   = 1024;
+  localparam int MAX_RECORDS = 256;
+  localparam int MAX_GROUPS  = 256;
+
+  logic [31:0]  info [32];
+  logic [47:0]  config_writes [MAX_WRITES];
+  logic [79:0]  seed_words [MAX_SEEDS];
+  logic [147:0] hit_beats [MAX_BEATS];
+  logic [535:0] records [MAX_RECORDS];
+
+  int n_writes  = 0;
+  int n_seeds   = 0;
+  int n_beats   = 0;
+  int n_records = 0;
+  int n_groups  = 0;
+
+  int     record_state [MAX_RECORDS];
+  longint result_cycle [MAX_RECORDS];
+  real    result_time [MAX_RECORDS];
+  longint seed_cycle [MAX_GROUPS];
+  longint packet_cycle [MAX_GROUPS];
+
+  function automatic int record_group(input int r);
+    return int'(records[r][535:520]);
+  endfunction
+
+  function automatic bit record_has_alternative(input int r);
+    return records[r][512];
+  endfunction
+
+  function automatic logic [7:0] record_tag(input int r);
+    return records[r][511:504];
+  endfunction
+
+  function automatic int seed_group(input int index);
+    return int'(seed_words[index][79:64]);
+  endfunction
+
+  function automatic int beat_group(input int index);
+    return int'(hit_beats[index][147:132]);
+  endfunction
+
+  function automatic bit beat_first(input int index);
+    return hit_beats[index][31];
+  endfunction
+
+  function automatic int phase_end(input int phase);
+    return int'(info[16 + phase]);
+  endfunction
+
+  function automatic longint arrival_cycle(input int group);
+    return (seed_cycle[group] > packet_cycle[group]) ? seed_cycle[group] : packet_cycle[group];
+  endfunction
+
+  function automatic int records_below(input int group_limit);
+    int count;
+    count = 0;
+    for (int r = 0; r < n_records; r++) begin
+      if (record_group(r) < group_limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int pending_below(input int group_limit);
+    int count;
+    count = 0;
+    for (int r = 0; r < n_records; r++) begin
+      if (record_state[r] == PENDING && record_group(r) < group_limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic load_cases();
+    string base;
+    base = {"tests/cases/", test};
+    for (int i = 0; i < 32; i++) begin
+      info[i] = '0;
+    end
+    $readmemh({base, ".info.hex"}, info);
+    if (info[0] !== MAGIC) begin
+      fail({"cannot read ", base, ".info.hex"});
+      finish_run();
+    end
+    n_writes  = int'(info[1]);
+    n_seeds   = int'(info[2]);
+    n_beats   = int'(info[3]);
+    n_records = int'(info[4]);
+    n_groups  = int'(info[5]);
+    if (n_writes > MAX_WRITES || n_seeds > MAX_SEEDS || n_beats > MAX_BEATS
+        || n_records > MAX_RECORDS || n_groups > MAX_GROUPS) begin
+      fail("case files larger than the bench's tables");
+      finish_run();
+    end
+    $readmemh({base, ".config.hex"}, config_writes, 0, n_writes - 1);
+    $readmemh({base, ".seeds.hex"}, seed_words, 0, n_seeds - 1);
+    $readmemh({base, ".hits.hex"}, hit_beats, 0, n_beats - 1);
+    $readmemh({base, ".results.hex"}, records, 0, n_records - 1);
+    for (int r = 0; r < MAX_RECORDS; r++) begin
+      record_state[r] = PENDING;
+      result_cycle[r] = -1;
+      result_time[r] = 0.0;
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      seed_cycle[g] = -1;
+      packet_cycle[g] = -1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks and cycle count
+  // ==========================================================================
+  // The core period is split into whole picoseconds so that it is exact. The
+  // register bus clock starts at an offset that no core edge shares.
+  task automatic start_clocks();
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
+    core_high_ns = real'(period_ps / 2) / 1000.0;
+    core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    fork
+      forever begin
+        #(core_low_ns) core_clk = 1'b1;
+        #(core_high_ns) core_clk = 1'b0;
+      end
+      begin
+        #0.371;
+        forever begin
+          fab_clk = 1'b1;
+          #1.0 fab_clk = 1'b0;
+          #1.0;
+        end
+      end
+    join_none
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge core_clk) begin : watchdog
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test=%s still running after %0d cycles", test, max_cycles));
+      finish_run();
+    end
+    if (total_errors() >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", total_errors());
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Group release
+  // ==========================================================================
+  // The drivers send the seeds and hit beats of groups up to the released one.
+  // With an interval the groups are released one at a time, so tracks arrive
+  // at that spacing, optionally varied by up to half of it.
+  int     release_target = -1;
+  int     released = -1;
+  int     release_interval = 0;
+  bit     release_jitter = 1'b0;
+  longint release_next = 0;
+
+  int     seeds_ahead = 0;
+
+  function automatic bit group_released(input int group);
+    return (release_interval == 0) ? (group <= release_target) : (group <= released);
+  endfunction
+
+  // seeds may be sent seeds_ahead groups before their hit packets
+  function automatic bit seed_released(input int group);
+    return group_released(group - seeds_ahead);
+  endfunction
+
+  always @(posedge core_clk) begin : release_pacer
+    if (release_interval > 0 && released < release_target && cycle >= release_next) begin
+      released <= released + 1;
+      if (release_jitter) begin
+        release_next <= cycle + release_interval / 2 + draw_below(pace_random, release_interval + 1);
+      end
+      else begin
+        release_next <= cycle + release_interval;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Seed and hit drivers
+  // ==========================================================================
+  int seed_gap_largest = 4;
+  int packet_gap_largest = 4;
+  int beat_gap_largest = 2;
+
+  int seed_index = 0;
+  int seed_wait = 0;
+  int seed_position = 0;
+
+  always @(posedge core_clk) begin : seed_driver
+    bit accepted;
+    accepted = (s_seed_tvalid === 1'b1) && (s_seed_tready === 1'b1);
+    if (accepted) begin
+      seed_cycle[seed_group(seed_index)] = cycle;
+      seed_index = seed_index + 1;
+      seed_wait = draw_gap(seed_random, seed_gap_largest);
+    end
+    if (s_seed_tvalid !== 1'b1 || accepted) begin
+      if (seed_wait > 0) begin
+        seed_wait = seed_wait - 1;
+        s_seed_tvalid <= 1'b0;
+      end
+      else if (seed_index < n_seeds && seed_released(seed_group(seed_index))) begin
+        s_seed_tvalid <= 1'b1;
+        s_seed_tdata <= seed_words[seed_index][63:0];
+      end
+      else begin
+        s_seed_tvalid <= 1'b0;
+      end
+    end
+    seed_position <= seed_index;
+  end
+
+  int hit_index = 0;
+  int hit_wait = 0;
+  int hit_position = 0;
+  int hit_beats_in_packet = 0;
+
+  always @(posedge core_clk) begin : hit_driver
+    bit accepted;
+    accepted = (s_hit_tvalid === 1'b1) && (s_hit_tready === 1'b1);
+    if (accepted) begin
+      if (hit_beats[hit_index][128]) begin
+        packet_cycle[beat_group(hit_index)] = cycle;
+        hit_wait = draw_gap(hit_random, packet_gap_largest);
+      end
+      else begin
+        hit_wait = (draw_below(hit_random, 4) == 0) ? draw_gap(hit_random, beat_gap_largest) : 0;
+      end
+      hit_index = hit_index + 1;
+    end
+    if (s_hit_tvalid !== 1'b1 || accepted) begin
+      if (hit_wait > 0) begin
+        hit_wait = hit_wait - 1;
+        s_hit_tvalid <= 1'b0;
+      end
+      else if (hit_index < n_beats && group_released(beat_group(hit_index))) begin
+        s_hit_tvalid <= 1'b1;
+        s_hit_tdata <= hit_beats[hit_index][127:0];
+        s_hit_tlast <= hit_beats[hit_index][128];
+      end
+      else begin
+        s_hit_tvalid <= 1'b0;
+      end
+    end
+    hit_position <= hit_index;
+    if (hit_index >= n_beats || beat_first(hit_index)) begin
+      hit_beats_in_packet <= 0;
+    end
+    else if (accepted) begin
+      hit_beats_in_packet <= hit_beats_in_packet + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Result ready
+  // ==========================================================================
+  int ready_mode = READY_LOW;
+  int ready_permille = 1000;
+
+  always @(posedge core_clk) begin : result_ready
+    case (ready_mode)
+      READY_ALWAYS: m_res_tready <= 1'b1;
+      READY_LOW:    m_res_tready <= 1'b0;
+      default:      m_res_tready <= draw_below(ready_random, 1000) < ready_permille;
+    endcase
+  end
+
+  // ==========================================================================
+  // Run bit and west ready
+  // ==========================================================================
+  // While run is known to be clear, neither west port may take a beat.
+  bit     run_clear_known = 1'b1;
+  longint run_clear_since = 0;
+
+  always @(posedge core_clk) begin : run_gate_check
+    if (run_clear_known && core_rst_n === 1'b1 && cycle > run_clear_since + 2) begin
+      if (s_seed_tready === 1'b1 || s_hit_tready === 1'b1) begin
+        fail("west tready high while run is clear");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Result checker
+  // ==========================================================================
+  logic [127:0] first_beat = '0;
+  bit           have_first_beat = 1'b0;
+  longint       first_beat_cycle = 0;
+  real          first_beat_time = 0.0;
+  int           next_record = 0;
+  int           results_received = 0;
+  bit           alternative_seen = 1'b0;
+  int           alternatives_used = 0;
+  longint       last_result_cycle = -1;
+  longint       shortest_spacing = 1 << 30;
+  bit           check_spacing = 1'b0;
+  bit           results_forbidden = 1'b0;
+  bit           core_rst_seen = 1'b0;
+  int           drops_after_reset = 0;
+  int           unpaired_after_reset = 0;
+
+  function automatic string fields(input logic [127:0] beat0, input logic [127:0] beat1);
+    return $sformatf({"tag %02h dominant %0d underflow %0d mean %05h %05h cov %05h %05h %05h",
+                      " | component %05h %05h %05h %05h %05h w %04h"},
+                     beat0[127:120], beat0[119:116], beat0[115], beat0[107:90], beat0[89:72],
+                     beat0[71:54], beat0[53:36], beat0[35:18], beat1[105:88], beat1[87:70],
+                     beat1[69:52], beat1[51:34], beat1[33:16], beat1[15:0]);
+  endfunction
+
+  // Tracks with a seed or hit beat taken before a core reset ended were cut by
+  // it: they are lost and must not come out. The rings then restart with the
+  // first seed and the first whole packet taken after the release.
+  task automatic core_reset_released();
+    int seed_restart;
+    int hit_restart;
+    int cut;
+    int tail;
+    seed_restart = (seed_position < n_seeds) ? seed_group(seed_position) : n_groups;
+    hit_restart = n_groups;
+    tail = 0;
+    for (int i = hit_position; i < n_beats; i++) begin
+      if (beat_first(i)) begin
+        hit_restart = beat_group(i);
+        break;
+      end
+      tail++;
+    end
+    cut = (seed_restart > hit_restart) ? seed_restart : hit_restart;
+    for (int r = 0; r < n_records; r++) begin
+      if (record_state[r] == PENDING && record_group(r) < cut) begin
+        record_state[r] = LOST;
+      end
+    end
+    drops_after_reset = tail;
+    unpaired_after_reset = (seed_restart > hit_restart) ? seed_restart - hit_restart : hit_restart - seed_restart;
+    have_first_beat = 1'b0;
+    last_result_cycle = -1;
+  endtask
+
+  task automatic check_result(input logic [127:0] beat0, input logic [127:0] beat1);
+    int found;
+    bit primary;
+    bit alternative;
+    found = -1;
+    if (results_forbidden) begin
+      fail({"result while no track may have started: ", fields(beat0, beat1)});
+    end
+    for (int r = next_record; r < n_records; r++) begin
+      if (record_state[r] == PENDING && record_tag(r) === beat0[127:120]) begin
+        found = r;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail({"unexpected result: ", fields(beat0, beat1)});
+      return;
+    end
+    for (int r = next_record; r < found; r++) begin
+      if (record_state[r] == PENDING) begin
+        fail($sformatf("result of group %0d (tag %02h) missing or out of order", record_group(r), record_tag(r)));
+        record_state[r] = MISSED;
+      end
+    end
+
+    primary = (beat0 === records[found][511:384]) && (beat1 === records[found][383:256]);
+    alternative = record_has_alternative(found)
+                  && (beat0 === records[found][255:128]) && (beat1 === records[found][127:0]);
+    if (!primary && !alternative) begin
+      fail($sformatf("result of group %0d differs from the model", record_group(found)));
+      $display("  got      %s", fields(beat0, beat1));
+      $display("  expected %s", fields(records[found][511:384], records[found][383:256]));
+      if (record_has_alternative(found)) begin
+        $display("  or       %s", fields(records[found][255:128], records[found][127:0]));
+      end
+    end
+    else if (alternative && !primary) begin
+      alternative_seen = 1'b1;
+      alternatives_used++;
+    end
+    else if (primary && !alternative && alternative_seen && record_has_alternative(found)) begin
+      fail($sformatf("group %0d used the old configuration after a later track used the new one",
+                     record_group(found)));
+    end
+
+    record_state[found] = RECEIVED;
+    result_cycle[found] = first_beat_cycle;
+    result_time[found] = first_beat_time;
+    next_record = found + 1;
+    results_received++;
+    if (last_result_cycle >= 0 && first_beat_cycle - last_result_cycle < shortest_spacing) begin
+      shortest_spacing = first_beat_cycle - last_result_cycle;
+    end
+    if (check_spacing && last_result_cycle >= 0 && first_beat_cycle - last_result_cycle < MIN_SPACING) begin
+      fail($sformatf("results only %0d cycles apart", first_beat_cycle - last_result_cycle));
+    end
+    last_result_cycle = first_beat_cycle;
+  endtask
+
+  always @(posedge core_clk) begin : result_checker
+    if (core_rst_n === 1'b1 && !core_rst_seen) begin
+      core_reset_released();
+    end
+    core_rst_seen = (core_rst_n === 1'b1);
+
+    if (m_res_tvalid === 1'b1 && m_res_tready === 1'b1) begin
+      if (!have_first_beat) begin
+        if (m_res_tlast !== 1'b0) begin
+          fail("m_res_tlast set on the first beat of a result");
+        end
+        first_beat = m_res_tdata;
+        first_beat_cycle = cycle;
+        first_beat_time = $realtime;
+        have_first_beat = 1'b1;
+      end
+      else begin
+        if (m_res_tlast !== 1'b1) begin
+          fail("m_res_tlast clear on the second beat of a result");
+        end
+        check_result(first_beat, m_res_tdata);
+        have_first_beat = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register bus master
+  // ==========================================================================
+  // Accesses are queued by the test and run in order, pipelined, with random
+  // idle cycles between them.
+  localparam int AHB_QUEUE = 256;
+
+  bit          queue_write [AHB_QUEUE];
+  logic [11:0] queue_address [AHB_QUEUE];
+  logic [31:0] queue_wdata [AHB_QUEUE];
+  logic [2:0]  queue_size [AHB_QUEUE];
+  int          queue_status [AHB_QUEUE];
+  logic [31:0] queue_rdata [AHB_QUEUE];
+
+  int ahb_posted = 0;
+  int ahb_issued = 0;
+  int ahb_completed = 0;
+  int ahb_gap_largest = 3;
+  bit address_busy = 1'b0;
+  int address_slot = 0;
+  bit data_busy = 1'b0;
+  int data_slot = 0;
+  int idle_wait = 0;
+  int core_reset_fab_edges = 0;
+
+  task automatic complete(input int slot, input int status, input logic [31:0] rdata);
+    queue_status[slot] = status;
+    queue_rdata[slot] = rdata;
+    ahb_completed = ahb_completed + 1;
+    // the register bus reports the core's reset with ERROR
+    if (status == OKAY && core_reset_fab_edges > 8) begin
+      fail($sformatf("register access at %03h ended OKAY while the core was in reset", queue_address[slot]));
+    end
+  endtask
+
+  always @(posedge fab_clk) begin : ahb_master
+    core_reset_fab_edges = (core_rst_n === 1'b1) ? 0 : core_reset_fab_edges + 1;
+
+    if (fab_rst_n !== 1'b1) begin
+      if (data_busy) begin
+        complete(data_slot, ABORTED, '0);
+        data_busy = 1'b0;
+      end
+      idle_wait = 0;
+    end
+    else if (ahb_hreadyout === 1'b1) begin
+      if (data_busy) begin
+        complete(data_slot, (ahb_hresp === 1'b0) ? OKAY : ERROR, ahb_hrdata);
+        data_busy = 1'b0;
+      end
+      if (address_busy) begin
+        data_busy = 1'b1;
+        data_slot = address_slot;
+        address_busy = 1'b0;
+        ahb_hwdata <= queue_write[data_slot] ? queue_wdata[data_slot] : draw(ahb_random);
+      end
+    end
+
+    if (!address_busy) begin
+      if (idle_wait > 0) begin
+        idle_wait = idle_wait - 1;
+      end
+      else if (ahb_issued < ahb_posted) begin
+        address_slot = ahb_issued % AHB_QUEUE;
+        address_busy = 1'b1;
+        ahb_issued = ahb_issued + 1;
+        idle_wait = draw_gap(ahb_random, ahb_gap_largest);
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= queue_address[address_slot];
+        ahb_hwrite <= queue_write[address_slot];
+        ahb_hsize <= queue_size[address_slot];
+      end
+      if (!address_busy) begin
+        ahb_htrans <= 2'b00;
+        ahb_hsel <= draw(ahb_random) & 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access tasks
+  // ==========================================================================
+  int accesses = 0;
+  int okay_accesses = 0;
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    if (address >= LAYER_BASE) return 32'h0000FFFF;
+    case (address)
+      CTRL:     return 32'h00000001;
+      STATUS:   return 32'h00000003;
+      INIT_CPP: return 32'h0003FFFF;
+      TILES:    return 32'h0000000F;
+      default:  return 32'hFFFFFFFF;
+    endcase
+  endfunction
+
+  task automatic ahb_post(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, output int ticket);
+    int slot;
+    wait (ahb_posted - ahb_completed < AHB_QUEUE - 2);
+    ticket = ahb_posted;
+    slot = ticket % AHB_QUEUE;
+    queue_write[slot] = write;
+    queue_address[slot] = address;
+    queue_wdata[slot] = wdata;
+    queue_size[slot] = size;
+    queue_status[slot] = ABORTED;
+    ahb_posted = ahb_posted + 1;
+    if (write && address == CTRL && wdata[0]) begin
+      run_clear_known = 1'b0;
+    end
+  endtask
+
+  task automatic ahb_wait(input int ticket, output int status, output logic [31:0] rdata);
+    int slot;
+    wait (ahb_completed > ticket);
+    slot = ticket % AHB_QUEUE;
+    status = queue_status[slot];
+    rdata = queue_rdata[slot];
+    if (status != ABORTED) begin
+      accesses++;
+      if (status == OKAY) begin
+        okay_accesses++;
+      end
+    end
+    if (status == OKAY && queue_write[slot] && queue_address[slot] == CTRL && !queue_wdata[slot][0]) begin
+      run_clear_known = 1'b1;
+      run_clear_since = cycle;
+    end
+  endtask
+
+  function automatic string status_name(input int status);
+    case (status)
+      OKAY:    return "OKAY";
+      ERROR:   return "ERROR";
+      ABORTED: return "no response";
+      default: return "any";
+    endcase
+  endfunction
+
+  task automatic check_status(input string what, input int status, input int expected);
+    if (expected != ANY && status != expected) begin
+      fail($sformatf("%s ended %s, expected %s", what, status_name(status), status_name(expected)));
+    end
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                        input logic [2:0] size, input int expected, output logic [31:0] rdata);
+    int ticket;
+    int status;
+    ahb_post(write, address, wdata, size, ticket);
+    ahb_wait(ticket, status, rdata);
+    check_status($sformatf("%s of %03h (size %0d)", write ? "write" : "read", address, size), status, expected);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input int expected = OKAY);
+    logic [31:0] unused;
+    access(1'b1, address, value, 3'd2, expected, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value, input int expected = OKAY);
+    access(1'b0, address, '0, 3'd2, expected, value);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_counter(input string name, input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    if (expected !== UNCHECKED) begin
+      reg_read(address, value);
+      if (value !== expected) begin
+        fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+      end
+    end
+  endtask
+
+  // Writes one configuration set, pipelined, and checks every response.
+  task automatic configure(input int config_set);
+    int first;
+    int count;
+    int ticket;
+    int status;
+    logic [31:0] rdata;
+    first = 0;
+    count = 0;
+    for (int i = 0; i < n_writes; i++) begin
+      if (int'(config_writes[i][47:44]) == config_set) begin
+        ahb_post(1'b1, config_writes[i][43:32], config_writes[i][31:0], 3'd2, ticket);
+        if (count == 0) begin
+          first = ticket;
+        end
+        count++;
+      end
+    end
+    if (count == 0) begin
+      fail($sformatf("no register writes in configuration set %0d", config_set));
+    end
+    for (int i = 0; i < count; i++) begin
+      ahb_wait(first + i, status, rdata);
+      check_status($sformatf("configuration write %0d of set %0d", i, config_set), status, OKAY);
+    end
+  endtask
+
+  // Reads back every step-th register of a configuration set.
+  task automatic check_configuration(input int config_set, input int step);
+    int count;
+    count = 0;
+    for (int i = 0; i < n_writes; i++) begin
+      if (int'(config_writes[i][47:44]) == config_set) begin
+        if (count % step == 0) begin
+          reg_expect(config_writes[i][43:32], config_writes[i][31:0] & register_mask(config_writes[i][43:32]));
+        end
+        count++;
+      end
+    end
+  endtask
+
+  // Reads the register that a configuration set last wrote at an address.
+  function automatic logic [31:0] configured_value(input int config_set, input logic [11:0] address);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < n_writes; i++) begin
+      if (int'(config_writes[i][47:44]) <= config_set && config_writes[i][43:32] == address) begin
+        value = config_writes[i][31:0] & register_mask(address);
+      end
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  // a point well away from any core edge, for asynchronous changes
+  task automatic core_mid_cycle();
+    @(posedge core_clk);
+    #(core_high_ns * 0.6);
+  endtask
+
+  task automatic fab_mid_cycle();
+    @(posedge fab_clk);
+    #0.7;
+  endtask
+
+  task automatic release_groups(input int last_group);
+    release_target = last_group;
+  endtask
+
+  task automatic wait_results(input int group_limit, input int timeout);
+    longint start;
+    start = cycle;
+    while (pending_below(group_limit) > 0) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("%0d results of groups below %0d still missing after %0d cycles",
+                       pending_below(group_limit), group_limit, timeout));
+        return;
+      end
+      cycles(8);
+    end
+  endtask
+
+  task automatic wait_received(input int count, input int timeout);
+    longint start;
+    start = cycle;
+    while (results_received < count) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("only %0d of %0d results after %0d cycles", results_received, count, timeout));
+        return;
+      end
+      cycles(4);
+    end
+  endtask
+
+  task automatic wait_idle(input int timeout);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    reg_read(STATUS, value);
+    while (value[0] !== 1'b1) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("fitter not idle %0d cycles after run was cleared", timeout));
+        return;
+      end
+      cycles(32);
+      reg_read(STATUS, value);
+    end
+  endtask
+
+  task automatic wait_stall(input int timeout);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    reg_read(CNT_STALL, value);
+    while (value == 0) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("no stall %0d cycles after the results were held back", timeout));
+        return;
+      end
+      cycles(40);
+      reg_read(CNT_STALL, value);
+    end
+  endtask
+
+  // Both resets fall after time zero, so that the synchronizers see an edge.
+  task automatic power_up();
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    cycles(10);
+    #(period_ns * 0.43);
+    core_rst_n = 1'b1;
+    fab_cycles(3);
+    #0.77;
+    fab_rst_n = 1'b1;
+    fab_cycles(8);
+    cycles(12);
+  endtask
+
+  task automatic assert_core_reset();
+    core_mid_cycle();
+    core_rst_n = 1'b0;
+    run_clear_known = 1'b1;
+    run_clear_since = cycle;
+  endtask
+
+  task automatic release_core_reset(input int length);
+    cycles(length);
+    #(core_high_ns * 0.6);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic start(input int config_set);
+    configure(config_set);
+    reg_write(CTRL, 32'h1);
+  endtask
+
+  task automatic settle(input int count);
+    cycles(count);
+    if (have_first_beat) begin
+      fail("a result stopped after its first beat");
+    end
+  endtask
+
+  task automatic check_plain_counters(input int tracks);
+    expect_counter("CNT_TRACKS", CNT_TRACKS, tracks);
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, info[6]);
+    expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, info[7]);
+    expect_counter("CNT_UNDERFLOW", CNT_UNDERFLOW, info[8]);
+    expect_counter("CNT_REFUSED", CNT_REFUSED, 0);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---- smoke: configuration, a few tracks, register read-back ---------------
+  task automatic test_smoke();
+    ready_mode = READY_RANDOM;
+    ready_permille = 850;
+    reg_expect(TILES, N_TILES);
+    reg_expect(STATUS, 32'h1);
+    reg_expect(CTRL, 32'h0);
+    configure(0);
+    check_configuration(0, 9);
+    reg_expect(STATUS, 32'h1);
+    reg_write(CTRL, 32'h1);
+    reg_expect(STATUS, 32'h2);
+    release_groups(n_groups - 1);
+    wait_results(n_groups, 4 * TRACK_CYCLES);
+    settle(200);
+    check_plain_counters(n_records);
+    expect_counter("CNT_STALL", CNT_STALL, 0);
+    reg_write(CTRL, 32'h3);
+    expect_counter("CNT_TRACKS", CNT_TRACKS, 0);
+    reg_expect(CTRL, 32'h1);
+  endtask
+
+  // ---- workload: sustained load, throughput and result spacing --------------
+  task automatic test_workload();
+    int rounds;
+    int last;
+    real mtracks;
+    ready_mode = READY_ALWAYS;
+    check_spacing = 1'b1;
+    seed_gap_largest = 2;
+    packet_gap_largest = 2;
+    beat_gap_largest = 1;
+    start(0);
+    release_groups(n_groups - 1);
+    wait_results(n_groups, n_records * 60 + 2 * TRACK_CYCLES);
+    settle(100);
+
+    // Whole rounds of 12 starts between the first and the last result measured.
+    rounds = (n_records - 1) / STARTS_A_ROUND;
+    last = rounds * STARTS_A_ROUND;
+    if (rounds < 1 || result_cycle[0] < 0 || result_cycle[last] < 0) begin
+      fail("too few results to measure the throughput");
+    end
+    else begin
+      mtracks = real'(last) / (result_time[last] - result_time[0]) * 1000.0;
+      $display("FIGURE mtracks_per_s %.4f", mtracks);
+      $display("%0d results in %0d cycles, shortest spacing %0d cycles",
+               last, result_cycle[last] - result_cycle[0], shortest_spacing);
+      for (int r = 0; r + STARTS_A_ROUND <= last; r++) begin
+        if (result_cycle[r + STARTS_A_ROUND] - result_cycle[r] != TRACK_CYCLES) begin
+          fail($sformatf("results %0d and %0d are %0d cycles apart, not one round of %0d",
+                         r, r + STARTS_A_ROUND, result_cycle[r + STARTS_A_ROUND] - result_cycle[r],
+                         TRACK_CYCLES));
+        end
+      end
+    end
+    check_plain_counters(n_records);
+    expect_counter("CNT_STALL", CNT_STALL, 0);
+  endtask
+
+  // ---- stalls: random back-pressure, stall on a quarter of the cycles -------
+  task automatic test_stalls();
+    logic [31:0] stalled;
+    longint window_start;
+    longint window;
+    real share;
+    ready_mode = READY_LOW;
+    release_interval = 58;
+    release_jitter = 1'b1;
+    start(0);
+    release_groups(n_groups - 1);
+    wait_stall(n_groups * 60 + 2 * TRACK_CYCLES);
+
+    // counters restart here, then the egress takes a beat on about 2% of cycles
+    reg_write(CTRL, 32'h3);
+    window_start = cycle;
+    ready_mode = READY_RANDOM;
+    ready_permille = 20;
+    cycles(2000);
+    reg_read(CNT_STALL, stalled);
+    window = cycle - window_start;
+    share = real'(stalled) / real'(window);
+    $display("FIGURE stall_share %.4f", share);
+    $display("stall_q set on %0d of %0d cycles", stalled, window);
+    if (share < 0.25 || share > 1.0) begin
+      fail($sformatf("stall share %.3f outside 0.25 to 1", share));
+    end
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 900;
+    wait_results(n_groups, n_groups * 60 + 2 * TRACK_CYCLES);
+    settle(200);
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, info[6]);
+    expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, info[7]);
+  endtask
+
+  // ---- backpressure: results held back until the stall, then released ------
+  task automatic test_backpressure();
+    logic [31:0] written;
+    logic [31:0] stalled;
+    logic [31:0] arrived;
+    ready_mode = READY_LOW;
+    release_interval = 58;
+    release_jitter = 1'b1;
+    start(0);
+    release_groups(n_groups - 1);
+    wait_stall(n_groups * 60 + 2 * TRACK_CYCLES);
+    reg_read(CNT_TRACKS, written);
+    $display("stall after %0d results written", written);
+    if (written > 64) begin
+      fail($sformatf("%0d results written into a buffer of 64", written));
+    end
+    cycles(300);
+    reg_read(CNT_STALL, stalled);
+    if (stalled < 300) begin
+      fail($sformatf("stall_q set on only %0d cycles while the buffer stayed full", stalled));
+    end
+    if (results_received != 0) begin
+      fail("results taken while m_res_tready was low");
+    end
+
+    // results arrive while the egress drains the full buffer
+    ready_mode = READY_ALWAYS;
+    wait_received(written, 4 * written + 200);
+    reg_read(CNT_TRACKS, arrived);
+    $display("%0d results written while the egress drained %0d", arrived - written, written);
+    if (arrived <= written) begin
+      fail("no result arrived while the buffer drained");
+    end
+    wait_results(n_groups, n_groups * 60 + 2 * TRACK_CYCLES);
+    settle(200);
+    check_plain_counters(n_records);
+  endtask
+
+  // ---- core_reset: core reset alone in mid-packet and between packets -------
+  task automatic test_core_reset();
+    int pending_write;
+    int status;
+    int ticket;
+    logic [31:0] rdata;
+    longint start_wait;
+    int first_end;
+    first_end = phase_end(0);
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 700;
+    release_interval = 50;
+    release_jitter = 1'b1;
+    beat_gap_largest = 24;
+    start(0);
+    release_groups(first_end - 1);
+    wait_received(3, 4 * TRACK_CYCLES);
+
+    // Wait for a long gap inside a hit packet, start a register write, and
+    // reset the core while the write waits for it and the packet is cut.
+    start_wait = cycle;
+    forever begin
+      @(posedge core_clk);
+      #(core_high_ns * 0.6);
+      if (hit_beats_in_packet > 0 && hit_wait >= 12) break;
+      if (cycle - start_wait > 4000) begin
+        fail("no hit packet in progress to cut");
+        break;
+      end
+    end
+    ahb_post(1'b1, CTRL, 32'h1, 3'd2, pending_write);
+    start_wait = cycle;
+    while (!(data_busy && data_slot == pending_write % AHB_QUEUE) && cycle - start_wait < 12) begin
+      @(posedge fab_clk);
+    end
+    #(core_high_ns * 0.3);
+    core_rst_n = 1'b0;
+    run_clear_known = 1'b1;
+    run_clear_since = cycle;
+    $display("core reset at cycle %0d, %0d beats into a packet, %0d results so far",
+             cycle, hit_beats_in_packet, results_received);
+    ahb_wait(pending_write, status, rdata);
+    reg_read(STATUS, rdata, ERROR);
+
+    // release, with a register access and stream beats in the first cycle after it
+    release_core_reset(120);
+    ahb_post(1'b0, CTRL, '0, 3'd2, ticket);
+    ahb_wait(ticket, status, rdata);
+    check_status("first read of CTRL after the core reset", status, OKAY);
+    if (rdata[0] !== 1'b0) begin
+      fail("run set after a core reset: an access was replayed");
+    end
+    reg_expect(STATUS, 32'h1);
+    reg_expect(INIT_CPP, 32'h0);
+    reg_expect(LAYER_BASE, 32'h0);
+    expect_counter("CNT_TRACKS", CNT_TRACKS, 0);
+    $display("after the reset: %0d beats of the cut packet to drop, %0d heads to discard",
+             drops_after_reset, unpaired_after_reset);
+
+    start(0);
+    wait_results(first_end, first_end * 60 + 3 * TRACK_CYCLES);
+    settle(100);
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, drops_after_reset);
+    expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, unpaired_after_reset);
+
+    // A reset between packets, with one seed sent ahead of its hit packet.
+    // The packet that follows the reset is then the older head and is
+    // discarded, and every later seed and packet pair up again.
+    seeds_ahead = 1;
+    start_wait = cycle;
+    while ((seed_position < n_seeds && seed_group(seed_position) <= first_end)
+           || (hit_position < n_beats && beat_group(hit_position) < first_end)) begin
+      if (cycle - start_wait > 4000) begin
+        fail("streams of the first phase did not finish");
+        break;
+      end
+      cycles(4);
+    end
+    assert_core_reset();
+    release_core_reset(60);
+    seeds_ahead = 0;
+    release_interval = 0;
+    release_groups(n_groups - 1);
+    reg_expect(CTRL, 32'h0);
+    $display("after the second reset: %0d beats to drop, %0d heads to discard",
+             drops_after_reset, unpaired_after_reset);
+    start(0);
+    wait_results(n_groups, (n_groups - first_end) * 60 + 3 * TRACK_CYCLES);
+    settle(200);
+    expect_counter("CNT_TRACKS", CNT_TRACKS, records_below(n_groups) - records_below(first_end + 1));
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, drops_after_reset);
+    expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, unpaired_after_reset);
+  endtask
+
+  // ---- fab_reset: register bus reset alone in mid-access --------------------
+  task automatic test_fab_reset();
+    int write_in_flight;
+    int held;
+    int status;
+    int ticket;
+    logic [31:0] rdata;
+    longint start_wait;
+    logic [31:0] init_cpp;
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    release_interval = 50;
+    release_jitter = 1'b1;
+    start(0);
+    init_cpp = configured_value(0, INIT_CPP);
+    release_groups(n_groups - 1);
+    wait_received(2, 4 * TRACK_CYCLES);
+
+    // reset while a write waits for the core, CTRL = 1 so either outcome is harmless
+    ahb_post(1'b1, CTRL, 32'h1, 3'd2, write_in_flight);
+    start_wait = cycle;
+    while (!(data_busy && data_slot == write_in_flight % AHB_QUEUE && ahb_hreadyout === 1'b0)) begin
+      if (ahb_completed > write_in_flight || cycle - start_wait > 200) begin
+        fail("no register access waiting for the core to cut");
+        break;
+      end
+      @(posedge fab_clk);
+    end
+    #0.6;
+    fab_rst_n = 1'b0;
+    fab_cycles(3);
+
+    // an access held on the bus across the release ends with ERROR and is not done
+    ahb_post(1'b1, CTRL, 32'h0, 3'd2, held);
+    fab_cycles(8);
+    #0.9;
+    fab_rst_n = 1'b1;
+    ahb_wait(write_in_flight, status, rdata);
+    ahb_wait(held, status, rdata);
+    check_status("access held on the bus across the register bus reset", status, ERROR);
+    reg_expect(STATUS, 32'h2, 32'h2);
+    reg_expect(INIT_CPP, init_cpp);
+    reg_expect(LAYER_BASE + 12'h004, configured_value(0, LAYER_BASE + 12'h004));
+
+    // a second reset with the bus idle, and an access in the first cycle after it
+    wait_received(6, 8 * TRACK_CYCLES);
+    fab_mid_cycle();
+    fab_rst_n = 1'b0;
+    fab_cycles(6);
+    #0.9;
+    fab_rst_n = 1'b1;
+    ahb_post(1'b0, INIT_CPP, '0, 3'd2, ticket);
+    ahb_wait(ticket, status, rdata);
+    check_status("read of INIT_CPP in the first cycle after the register bus reset", status, OKAY);
+    if (status == OKAY && rdata !== init_cpp) begin
+      fail($sformatf("INIT_CPP reads %08h after the register bus reset, expected %08h", rdata, init_cpp));
+    end
+
+    wait_results(n_groups, n_groups * 60 + 3 * TRACK_CYCLES);
+    settle(200);
+    reg_expect(STATUS, 32'h2);
+    check_plain_counters(n_records);
+  endtask
+
+  // ---- config: refused writes, drain and rewrite, core reset after run ------
+  task automatic test_config();
+    logic [31:0] rdata;
+    logic [31:0] init_cpp;
+    int first_end;
+    int second_end;
+    first_end = phase_end(0);
+    second_end = phase_end(1);
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+
+    // responses of the map while idle
+    reg_expect(TILES, N_TILES);
+    reg_read(12'h028, rdata, ERROR);
+    reg_read(12'h0FC, rdata, ERROR);
+    reg_read(12'h240, rdata, ERROR);
+    reg_write(STATUS, 32'h0, ERROR);
+    reg_write(TILES, 32'h5, ERROR);
+    reg_write(CNT_TRACKS, 32'h0, ERROR);
+    access(1'b0, CTRL, '0, 3'd0, ERROR, rdata);
+    access(1'b1, INIT_CPP, 32'h1234, 3'd1, ERROR, rdata);
+    access(1'b0, 12'h102, '0, 3'd2, ERROR, rdata);
+    reg_expect(TILES, N_TILES);
+    reg_expect(INIT_CPP, 32'h0);
+
+    // unused bits are written as noise and read as zero
+    configure(0);
+    check_configuration(0, 5);
+    reg_write(CTRL, 32'h1);
+    release_interval = 0;
+    release_groups(first_end - 1);
+    cycles(150);
+
+    // configuration writes while running are refused and counted
+    init_cpp = configured_value(0, INIT_CPP);
+    reg_write(INIT_CPP, init_cpp ^ 32'h155, ERROR);
+    reg_write(LAYER_BASE + 12'h060, 32'h1, ERROR);
+    reg_write(TILES, 32'h3, ERROR);
+    reg_expect(INIT_CPP, init_cpp);
+    reg_expect(LAYER_BASE + 12'h060, configured_value(0, LAYER_BASE + 12'h060));
+    expect_counter("CNT_REFUSED", CNT_REFUSED, 2);
+
+    // Clear run while some tracks run and others wait, drain, rewrite, and
+    // run again. The waiting tracks then start with the new configuration.
+    reg_write(CTRL, 32'h0);
+    wait_idle(3 * TRACK_CYCLES);
+    reg_expect(STATUS, 32'h1);
+    configure(1);
+    check_configuration(1, 3);
+    reg_write(CTRL, 32'h1);
+    release_groups(second_end - 1);
+    wait_results(second_end, second_end * 60 + 3 * TRACK_CYCLES);
+    settle(100);
+    expect_counter("CNT_REFUSED", CNT_REFUSED, 2);
+    $display("%0d tracks of the first phase ran with the first configuration, %0d with the second",
+             first_end - alternatives_used, alternatives_used);
+    if (alternatives_used == 0 || alternatives_used == first_end) begin
+      fail("run was not cleared between the starts of the first phase");
+    end
+
+    // An odd number of accesses, the last setting run, then a core reset:
+    // the write must not be replayed, so run reads 0 and no track starts.
+    if (okay_accesses % 2 == 1) begin
+      reg_expect(TILES, N_TILES);
+    end
+    if (accesses % 2 == 1) begin
+      reg_read(12'h028, rdata, ERROR);
+    end
+    reg_write(CTRL, 32'h1);
+    $display("core reset after %0d accesses, %0d of them OKAY", accesses, okay_accesses);
+    release_target = second_end - 1;
+    release_interval = 0;
+    assert_core_reset();
+    release_core_reset(40);
+    results_forbidden = 1'b1;
+    release_groups(n_groups - 1);
+    reg_expect(CTRL, 32'h0);
+    reg_expect(STATUS, 32'h1);
+    expect_counter("CNT_REFUSED", CNT_REFUSED, 0);
+    configure(2);
+    check_configuration(2, 11);
+    results_forbidden = 1'b0;
+    reg_write(CTRL, 32'h1);
+    wait_results(n_groups, (n_groups - second_end) * 60 + 3 * TRACK_CYCLES);
+    settle(200);
+    expect_counter("CNT_TRACKS", CNT_TRACKS, records_below(n_groups) - records_below(second_end));
+  endtask
+
+  // ---- numeric and saturation: directed cases, one configuration a phase ----
+  task automatic test_phases();
+    int phases;
+    ready_mode = READY_RANDOM;
+    ready_permille = 850;
+    phases = int'(info[9]);
+    for (int phase = 0; phase < phases; phase++) begin
+      configure(phase);
+      check_configuration(phase, 13);
+      reg_write(CTRL, 32'h1);
+      release_groups(phase_end(phase) - 1);
+      wait_results(phase_end(phase), 40 * 60 + 3 * TRACK_CYCLES);
+      reg_write(CTRL, 32'h0);
+      wait_idle(3 * TRACK_CYCLES);
+    end
+    settle(100);
+    check_plain_counters(n_records);
+  endtask
+
+  // ---- arrival: one track every 11 frames --------------------------------
+  task automatic test_arrival();
+    longint latency;
+    longint shortest;
+    longint longest;
+    longint offered;
+    longint delivered;
+    real mtracks;
+    int last;
+    ready_mode = READY_ALWAYS;
+    check_spacing = 1'b1;
+    seed_gap_largest = 0;
+    packet_gap_largest = 0;
+    beat_gap_largest = 0;
+    start(0);
+    release_interval = ARRIVAL_INTERVAL;
+    release_jitter = 1'b0;
+    release_groups(n_groups - 1);
+    wait_results(n_groups, n_groups * 66 + 3 * TRACK_CYCLES);
+    settle(100);
+
+    // The queue stays bounded: a track waits at most 28 frames for its start,
+    // so latencies spread by no more than that and the rates agree.
+    shortest = 1 << 30;
+    longest = 0;
+    for (int r = 0; r < n_records; r++) begin
+      latency = result_cycle[r] - arrival_cycle(record_group(r));
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+    end
+    last = n_records - 1;
+    offered = arrival_cycle(record_group(last)) - arrival_cycle(record_group(0));
+    delivered = result_cycle[last] - result_cycle[0];
+    mtracks = real'(last) / (result_time[last] - result_time[0]) * 1000.0;
+    $display("FIGURE arrival_mtracks_per_s %.4f", mtracks);
+    $display("FIGURE offered_mtracks_per_s %.4f", 1000.0 / (real'(ARRIVAL_INTERVAL) * period_ns));
+    $display("latency %0d to %0d cycles, %0d tracks offered over %0d cycles and delivered over %0d",
+             shortest, longest, n_records, offered, delivered);
+    if (longest - shortest > LONGEST_WAIT + 6) begin
+      fail($sformatf("latency spread of %0d cycles: tracks queue up", longest - shortest));
+    end
+    if (delivered - offered > LONGEST_WAIT + 6 || offered - delivered > LONGEST_WAIT + 6) begin
+      fail("result rate differs from the arrival rate");
+    end
+    check_plain_counters(n_records);
+  endtask
+
+  // ---- packets: malformed hit packets and unequal tags ----------------------
+  task automatic test_packets();
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    start(0);
+    release_groups(n_groups - 1);
+    wait_results(n_groups, n_groups * 60 + 3 * TRACK_CYCLES);
+    settle(TRACK_CYCLES);
+    check_plain_counters(n_records);
+  endtask
+
+  // ==========================================================================
+  // Main ticket
+  // ==========================================================================
+  initial begin : main
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", run_seed));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      period_ns = 0.709;
+    end
+    seed_random = 32'h9E3779B9 ^ (run_seed * 32'h01000193) | 1;
+    hit_random = 32'h85EBCA6B ^ (run_seed * 32'h01000193) | 1;
+    ready_random = 32'hC2B2AE35 ^ (run_seed * 32'h01000193) | 1;
+    ahb_random = 32'h27D4EB2F ^ (run_seed * 32'h01000193) | 1;
+    pace_random = 32'h165667B1 ^ (run_seed * 32'h01000193) | 1;
+    load_cases();
+
+    if (test == "smoke") max_cycles = 6000;
+    else if (test == "workload") max_cycles = 8000;
+    else if (test == "stalls") max_cycles = 16000;
+    else if (test == "backpressure") max_cycles = 14000;
+    else if (test == "core_reset") max_cycles = 14000;
+    else if (test == "fab_reset") max_cycles = 8000;
+    else if (test == "config") max_cycles = 14000;
+    else if (test == "numeric") max_cycles = 10000;
+    else if (test == "saturation") max_cycles = 20000;
+    else if (test == "arrival") max_cycles = 9000;
+    else if (test == "packets") max_cycles = 6000;
+
+    $display("test=%s period_ns=%.4f seed=%0d: %0d tracks, %0d expected results",
+             test, period_ns, run_seed, n_groups, n_records);
+    start_clocks();
+    power_up();
+
+    if (test == "smoke") test_smoke();
+    else if (test == "workload") test_workload();
+    else if (test == "stalls") test_stalls();
+    else if (test == "backpressure") test_backpressure();
+    else if (test == "core_reset") test_core_reset();
+    else if (test == "fab_reset") test_fab_reset();
+    else if (test == "config") test_config();
+    else if (test == "numeric" || test == "saturation") test_phases();
+    else if (test == "arrival") test_arrival();
+    else if (test == "packets") test_packets();
+    else fail({"unknown test ", test});
+
+    $display("%0d results checked, %0d lost to resets", results_received,
+             n_records - results_received - pending_below(n_groups));
+    finish_run();
+  end
+
+endmodule
