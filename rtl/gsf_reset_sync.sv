@@ -1,0 +1,30 @@
+// ============================================================================
+// gsf_reset_sync.sv : reset synchronizer with two registered stages
+// ============================================================================
+
+module gsf_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset
+);
+
+  logic [1:0] release_chain;
+  logic       reset_early;
+
+  // Asynchronous assertion, synchronous release. These two flops are the only
+  // ones in the design with an asynchronous clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_chain <= 2'b00;
+    end else begin
+      release_chain <= {release_chain[0], 1'b1};
+    end
+  end
+
+  // Two plain registers, so the reset reaches logic and ports only on an edge
+  always_ff @(posedge clk) begin
+    reset_early <= !release_chain[1];
+    reset       <= reset_early;
+  end
+
+endmodule
