@@ -1,0 +1,108 @@
+// ============================================================================
+// gsf_seed_in.sv : seed stream into the seed buffer ring
+// ============================================================================
+
+module gsf_seed_in (
+  input  logic        core_clk,
+  input  logic        reset,
+  input  logic        run,
+
+  input  logic        s_seed_tvalid,
+  output logic        s_seed_tready,
+  input  logic [63:0] s_seed_tdata,
+
+  input  logic [8:0]  head_pointer,
+  output logic [8:0]  write_pointer,
+
+  input  logic        read_soon,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic        ready_q;
+  logic        beat_valid_q;
+  logic [63:0] beat_data_q;
+  logic [8:0]  write_pointer_q;
+  logic        transfer;
+  logic [8:0]  used;
+  logic [8:0]  claimed;
+  logic        room;
+  logic        ready_d;
+
+  // --------------------------------------------------------------------------
+  // Stream handshake
+  // --------------------------------------------------------------------------
+
+  assign s_seed_tready = ready_q & ~reset;
+  assign transfer      = s_seed_tvalid & s_seed_tready;
+
+  // A beat accepted in cycle c is written in c + 1, so the ready for c + 1 is
+  // decided in c against the slots that the beats in flight will take and
+  // against the scheduler's read two cycles ahead. The late input only
+  // enters the last gate.
+  assign used    = write_pointer_q - head_pointer;
+  assign claimed = used + {8'd0, beat_valid_q};
+  assign room    = (claimed < 9'd255) | ((claimed == 9'd255) & ~transfer);
+  assign ready_d = run & ~read_soon & room;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end
+    else begin
+      ready_q <= ready_d;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Input register and ring write
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      beat_valid_q    <= 1'b0;
+      write_pointer_q <= 9'd0;
+    end
+    else begin
+      beat_valid_q <= transfer;
+      if (beat_valid_q) begin
+        write_pointer_q <= write_pointer_q + 9'd1;
+      end
+    end
+  end
+
+  // The data register follows the stream whenever it is ready, so that
+  // tvalid does not reach its 64 enables.
+  always_ff @(posedge core_clk) begin
+    if (s_seed_tready) begin
+      beat_data_q <= s_seed_tdata;
+    end
+  end
+
+  assign write_pointer = write_pointer_q;
+
+  // --------------------------------------------------------------------------
+  // Seed buffer
+  // --------------------------------------------------------------------------
+
+  gsf_sram_256x64 u_seed_buffer (
+    .core_clk     (core_clk),
+    .chip_enable  (beat_valid_q | read_enable),
+    .write_enable (beat_valid_q),
+    .address      (read_enable ? read_address : write_pointer_q[7:0]),
+    .write_data   (beat_data_q),
+    .read_data    (read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+    !(beat_valid_q && read_enable));
+
+  ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+    !(beat_valid_q && used >= 9'd256));
+
+endmodule

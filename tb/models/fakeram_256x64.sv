@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the ASAP7 fakeram_256x64 macro
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // The kit's model ORs a write into the old word; this one stores it.
+  // A read in the cycle of a write returns the old word, as the kit's does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
