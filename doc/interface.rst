@@ -294,9 +294,13 @@ the core reset began is never carried out afterwards, because the core side acce
 a request only after it has seen the request line low.
 
 A fab reset alone resets only the AHB slave and its half of the handshake. The core
-keeps running and keeps its configuration. While it lasts ``ahb_hreadyout`` is low,
-so no transfer is accepted. An access whose address phase is on the bus when the
-reset ends is completed with ERROR.
+keeps running and keeps its configuration. The reset lasts from the first
+``fab_clk`` edge after ``fab_rst_n`` falls until ``ahb_hreadyout`` rises again, a
+few ``fab_clk`` edges after ``fab_rst_n`` is released. While it lasts
+``ahb_hreadyout`` is low, so no transfer is accepted. An access whose address phase
+is on the bus when ``ahb_hreadyout`` rises began during the reset and is completed
+with ERROR. A core reset lasts likewise until the core's own reset register is
+released, and an access that waits for the core then ends with ERROR.
 
 6 Conflicts
 ===========
@@ -318,7 +322,10 @@ Register access during a core reset        ERROR.
 First access after a core reset ends       Carried out normally.
 Access during a fab reset                  Not accepted: ``ahb_hreadyout`` is low.
 First access after a fab reset ends        Carried out normally if its address phase
-                                           begins after the release, else ERROR.
+                                           begins after ``ahb_hreadyout`` rises, else
+                                           ERROR.
+Counter clear and a counted event in the   The clear wins and the event is not counted.
+same cycle
 Seed and hit packet with unequal tags      The older is discarded and counted.
 Hit packet with a missing or early         Dropped and counted per beat.
 ``tlast``

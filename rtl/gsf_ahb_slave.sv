@@ -44,6 +44,7 @@ module gsf_ahb_slave (
   } state_t;
 
   state_t      state;
+  logic        ready_q;
   logic        acknowledge_sync;
   logic        core_ready_sync;
   logic        transfer;
@@ -72,6 +73,10 @@ module gsf_ahb_slave (
   // Bus decisions
   // ==========================================================================
 
+  // The port follows the domain reset directly, so it falls on the edge
+  // where the reset reaches the slave and not one cycle later.
+  assign ahb_hreadyout = ready_q && !fab_reset;
+
   assign transfer = ahb_hsel && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
   assign take     = transfer && ahb_hready && ahb_hreadyout;
 
@@ -94,24 +99,24 @@ module gsf_ahb_slave (
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       state         <= START;
-      ahb_hreadyout <= 1'b0;
+      ready_q       <= 1'b0;
       ahb_hresp     <= 1'b0;
       request       <= 1'b0;
     end else begin
       case (state)
         START: begin
           state         <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          ready_q       <= 1'b1;
         end
 
         IDLE, ERROR_SECOND: begin
           ahb_hresp <= take && stale;
           if (take) begin
             state         <= stale ? ERROR_FIRST : DATA;
-            ahb_hreadyout <= 1'b0;
+            ready_q       <= 1'b0;
           end else begin
             state         <= IDLE;
-            ahb_hreadyout <= 1'b1;
+            ready_q       <= 1'b1;
           end
         end
 
@@ -128,7 +133,7 @@ module gsf_ahb_slave (
         WAIT: begin
           if (acknowledge_sync) begin
             state         <= response_error ? ERROR_FIRST : IDLE;
-            ahb_hreadyout <= !response_error;
+            ready_q       <= !response_error;
             ahb_hresp     <= response_error;
             request       <= 1'b0;
           end else if (!core_ready_sync) begin
@@ -140,12 +145,12 @@ module gsf_ahb_slave (
 
         ERROR_FIRST: begin
           state         <= ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
+          ready_q       <= 1'b1;
         end
 
         default: begin
           state         <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          ready_q       <= 1'b1;
           ahb_hresp     <= 1'b0;
           request       <= 1'b0;
         end

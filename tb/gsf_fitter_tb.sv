@@ -1322,6 +1322,11 @@ module gsf_fitter_tb;
     fab_cycles(6);
     #0.9;
     fab_rst_n = 1'b1;
+
+    // the reset ends where the slave raises hreadyout
+    while (ahb_hreadyout !== 1'b1) begin
+      @(posedge fab_clk);
+    end
     ahb_post(1'b0, INIT_CPP, '0, 3'd2, ticket);
     ahb_wait(ticket, status, rdata);
     check_status("read of INIT_CPP in the first cycle after the register bus reset", status, OKAY);
