@@ -94,7 +94,8 @@
  "macros": [
   "fakeram7_256x32",
   "fakeram_256x64",
-  "fakeram7_128x64"
+  "fakeram7_128x64",
+  "gsf_tile"
  ],
  "platform": "asap7",
  "flow": {

@@ -1,0 +1,45 @@
+# ============================================================================
+# gsf_tile.toml : sign-off configuration of the component tile
+# ============================================================================
+include = "signoff/gsf_tile.limits.toml"
+design  = "designs/gsf_tile.json"
+
+[files]
+synth = "build/gsf_tile/results/asap7/gsf_tile/base/1_2_yosys.v"
+def   = "build/gsf_tile/results/asap7/gsf_tile/base/6_final.def"
+gds   = "build/gsf_tile/results/asap7/gsf_tile/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/gsf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gsf_tile.shift.sdc"]
+
+# ============================================================================
+# Macros seen by the tile's bench
+# ============================================================================
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
