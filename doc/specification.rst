@@ -393,3 +393,20 @@ Each tile has four chains. The top has nine chains: chains 0 to 7 on ``core_clk`
 run through the tile chains and the top's own registers, and chain 8 holds the
 ``fab_clk`` registers. No chain ends on a synchronizer's first stage. Mode
 ``shift`` runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` held at 1.
+
+12 Size
+=======
+
+The cells were counted at the first synthesis of each level at 709 ps and the
+slow corner. The tile came to between 35,700 and 38,600 cells (6,556 registers),
+depending on the setup margin that synthesis aimed at. The top's own logic, with
+the tiles as black boxes, came to 43,800 cells at N = 6 and 49,600 at N = 8 in a
+trial that missed the clock, and to 68,500 at N = 12 in one that met it. A placed
+tile of the first netlist held 36,500 cells with its taps, 9% more than its
+netlist.
+
+The number of tiles is therefore set to N = 6, which gives about 300,000 placed
+cells (six tiles of about 41,000 and a top of about 55,000), against 390,000 at
+N = 8. Throughput does not depend on N. The tile and the collapse are larger than
+their estimates, mainly because an 18-bit multiply at the slow corner needs two
+pipeline stages, and because ASAP7's scan flops have only an inverted output.

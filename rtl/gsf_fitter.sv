@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gsf_fitter #(
-  parameter int N_TILES = 12
+  parameter int N_TILES = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

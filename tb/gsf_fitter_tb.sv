@@ -21,7 +21,7 @@ module gsf_fitter_tb;
   localparam logic [11:0] CNT_UNDERFLOW = 12'h024;
   localparam logic [11:0] LAYER_BASE    = 12'h100;
 
-  localparam int N_TILES        = 12;
+  localparam int N_TILES        = 6;
   localparam int TRACK_CYCLES   = 720;
   localparam int STARTS_A_ROUND = 12;
   localparam int MIN_SPACING    = 48;
