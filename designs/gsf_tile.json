@@ -75,7 +75,8 @@
    "+test=numeric",
    "+test=saturation",
    "+test=arrival",
-   "+test=packets"
+   "+test=packets",
+   "+test=rings"
   ]
  },
  "spec": "doc/specification.rst",

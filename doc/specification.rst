@@ -309,7 +309,10 @@ position.
 ---------
 
 ``stall_q`` is set when the result buffer has room for fewer than two results
-beyond those that the result unit is still computing. It freezes the loop: the tiles,
+beyond those that the result unit is still computing. A result that has moved into
+the egress's two-word skid buffer no longer takes a place. With ``m_res_tready``
+held low the fitter therefore writes exactly 64 results before the loop freezes:
+63 in the buffer and one in the skid buffer. It freezes the loop: the tiles,
 the scheduler, the collapse, the result capture and the bus registers. The stream
 ingress and egress keep running, so the result buffer drains while the loop waits.
 Results with stalls are bit-identical to results without them.

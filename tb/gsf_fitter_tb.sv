@@ -27,6 +27,8 @@ module gsf_fitter_tb;
   localparam int MIN_SPACING    = 48;
   localparam int LONGEST_WAIT   = 174;
   localparam int ARRIVAL_INTERVAL = 66;
+  localparam int BUFFER_RESULTS = 64;
+  localparam int RING_SLOTS     = 256;
 
   localparam logic [31:0] MAGIC     = 32'h47534642;
   localparam logic [31:0] UNCHECKED = 32'hFFFFFFFF;
@@ -235,10 +237,10 @@ module gsf_fitter_tb;
   // Cases from the reference model
   // ==========================================================================
   localparam int MAX_WRITES  = 512;
-  localparam int MAX_SEEDS   = 256;
+  localparam int MAX_SEEDS   = 1024;
   localparam int MAX_BEATS   = 1024;
-  localparam int MAX_RECORDS = 256;
-  localparam int MAX_GROUPS  = 256;
+  localparam int MAX_RECORDS = 512;
+  localparam int MAX_GROUPS  = 1024;
 
   logic [31:0]  info [32];
   logic [47:0]  config_writes [MAX_WRITES];
@@ -780,7 +782,7 @@ module gsf_fitter_tb;
     queue_size[slot] = size;
     queue_status[slot] = ABORTED;
     ahb_posted = ahb_posted + 1;
-    if (write && address == CTRL && wdata[0]) begin
+    if (write && address == CTRL && size == 3'd2 && wdata[0]) begin
       run_clear_known = 1'b0;
     end
   endtask
@@ -855,6 +857,34 @@ module gsf_fitter_tb;
     end
   endtask
 
+  // Posts accesses with no idle cycle between them and checks each response,
+  // and for a read that ends OKAY, its data.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    int          expected;
+  } access_t;
+
+  task automatic back_to_back(input access_t list [12]);
+    int tickets [12];
+    int status;
+    logic [31:0] rdata;
+    for (int i = 0; i < 12; i++) begin
+      ahb_post(list[i].write, list[i].address, list[i].data, list[i].size, tickets[i]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      ahb_wait(tickets[i], status, rdata);
+      check_status($sformatf("back-to-back %s of %03h (size %0d)", list[i].write ? "write" : "read",
+                             list[i].address, list[i].size), status, list[i].expected);
+      if (!list[i].write && status == OKAY && rdata !== list[i].data) begin
+        fail($sformatf("back-to-back read of %03h gave %08h, expected %08h", list[i].address, rdata,
+                       list[i].data));
+      end
+    end
+  endtask
+
   // Writes one configuration set, pipelined, and checks every response.
   task automatic configure(input int config_set);
     int first;
@@ -879,6 +909,37 @@ module gsf_fitter_tb;
     for (int i = 0; i < count; i++) begin
       ahb_wait(first + i, status, rdata);
       check_status($sformatf("configuration write %0d of set %0d", i, config_set), status, OKAY);
+    end
+  endtask
+
+  // Every register after a core reset: zero, but for STATUS (idle) and TILES.
+  localparam int LOW_REGISTERS   = 10;
+  localparam int LAYER_REGISTERS = 80;
+
+  function automatic logic [11:0] register_address(input int index);
+    if (index < LOW_REGISTERS) begin
+      return 12'(4 * index);
+    end
+    return LAYER_BASE + 12'(4 * (index - LOW_REGISTERS));
+  endfunction
+
+  task automatic check_reset_values();
+    int tickets [LOW_REGISTERS + LAYER_REGISTERS];
+    int status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    for (int i = 0; i < LOW_REGISTERS + LAYER_REGISTERS; i++) begin
+      ahb_post(1'b0, register_address(i), '0, 3'd2, tickets[i]);
+    end
+    for (int i = 0; i < LOW_REGISTERS + LAYER_REGISTERS; i++) begin
+      address = register_address(i);
+      expected = (address == STATUS) ? 32'h1 : (address == TILES) ? 32'(N_TILES) : 32'h0;
+      ahb_wait(tickets[i], status, value);
+      check_status($sformatf("read of %03h after a core reset", address), status, OKAY);
+      if (status == OKAY && value !== expected) begin
+        fail($sformatf("register %03h reads %08h after a core reset, expected %08h", address, value, expected));
+      end
     end
   endtask
 
@@ -1045,9 +1106,7 @@ module gsf_fitter_tb;
   task automatic test_smoke();
     ready_mode = READY_RANDOM;
     ready_permille = 850;
-    reg_expect(TILES, N_TILES);
-    reg_expect(STATUS, 32'h1);
-    reg_expect(CTRL, 32'h0);
+    check_reset_values();
     configure(0);
     check_configuration(0, 9);
     reg_expect(STATUS, 32'h1);
@@ -1148,15 +1207,26 @@ module gsf_fitter_tb;
     start(0);
     release_groups(n_groups - 1);
     wait_stall(n_groups * 60 + 2 * TRACK_CYCLES);
+
+    // The first result moves on to the egress's two-word skid buffer and
+    // leaves its place. stall_q rises when 62 places are taken and one more
+    // result is being computed, which is still written. No later result
+    // reaches the result unit while the loop is frozen, so exactly 64 results
+    // are written: 63 in the buffer and one in the skid buffer.
+    cycles(300);
     reg_read(CNT_TRACKS, written);
     $display("stall after %0d results written", written);
-    if (written > 64) begin
-      fail($sformatf("%0d results written into a buffer of 64", written));
+    if (written != BUFFER_RESULTS) begin
+      fail($sformatf("%0d results written before the loop froze, expected %0d", written, BUFFER_RESULTS));
     end
-    cycles(300);
     reg_read(CNT_STALL, stalled);
     if (stalled < 300) begin
       fail($sformatf("stall_q set on only %0d cycles while the buffer stayed full", stalled));
+    end
+    cycles(2 * TRACK_CYCLES);
+    reg_read(CNT_TRACKS, arrived);
+    if (arrived != written) begin
+      fail($sformatf("%0d results written while the loop was frozen", arrived - written));
     end
     if (results_received != 0) begin
       fail("results taken while m_res_tready was low");
@@ -1228,10 +1298,7 @@ module gsf_fitter_tb;
     if (rdata[0] !== 1'b0) begin
       fail("run set after a core reset: an access was replayed");
     end
-    reg_expect(STATUS, 32'h1);
-    reg_expect(INIT_CPP, 32'h0);
-    reg_expect(LAYER_BASE, 32'h0);
-    expect_counter("CNT_TRACKS", CNT_TRACKS, 0);
+    check_reset_values();
     $display("after the reset: %0d beats of the cut packet to drop, %0d heads to discard",
              drops_after_reset, unpaired_after_reset);
 
@@ -1259,7 +1326,7 @@ module gsf_fitter_tb;
     seeds_ahead = 0;
     release_interval = 0;
     release_groups(n_groups - 1);
-    reg_expect(CTRL, 32'h0);
+    check_reset_values();
     $display("after the second reset: %0d beats to drop, %0d heads to discard",
              drops_after_reset, unpaired_after_reset);
     start(0);
@@ -1366,6 +1433,50 @@ module gsf_fitter_tb;
     reg_expect(TILES, N_TILES);
     reg_expect(INIT_CPP, 32'h0);
 
+    // other sizes and misaligned addresses end with ERROR and change nothing
+    access(1'b1, CTRL, 32'h1, 3'd0, ERROR, rdata);
+    access(1'b1, CTRL, 32'h1, 3'd1, ERROR, rdata);
+    access(1'b1, CTRL, 32'h1, 3'd3, ERROR, rdata);
+    access(1'b1, CTRL + 12'h1, 32'h1, 3'd2, ERROR, rdata);
+    access(1'b1, INIT_CPP + 12'h2, 32'h1234, 3'd1, ERROR, rdata);
+    access(1'b1, INIT_CPP + 12'h3, 32'h12345, 3'd2, ERROR, rdata);
+    access(1'b1, LAYER_BASE + 12'h001, 32'h7, 3'd0, ERROR, rdata);
+    access(1'b1, LAYER_BASE + 12'h024, 32'h55AA, 3'd1, ERROR, rdata);
+    access(1'b1, LAYER_BASE + 12'h12E, 32'hFFFF, 3'd2, ERROR, rdata);
+    access(1'b1, LAYER_BASE + 12'h13C, 32'h4321, 3'd4, ERROR, rdata);
+    access(1'b0, STATUS, '0, 3'd1, ERROR, rdata);
+    access(1'b0, CNT_TRACKS + 12'h1, '0, 3'd2, ERROR, rdata);
+    access(1'b0, LAYER_BASE + 12'h004, '0, 3'd0, ERROR, rdata);
+    reg_expect(CTRL, 32'h0);
+    reg_expect(STATUS, 32'h1);
+    reg_expect(INIT_CPP, 32'h0);
+    reg_expect(LAYER_BASE, 32'h0);
+    reg_expect(LAYER_BASE + 12'h024, 32'h0);
+    reg_expect(LAYER_BASE + 12'h12C, 32'h0);
+    reg_expect(LAYER_BASE + 12'h13C, 32'h0);
+    expect_counter("CNT_REFUSED", CNT_REFUSED, 0);
+
+    // Address phases right behind an ERROR wait on the bus through both of
+    // its cycles and are taken in the second, so each must be carried out.
+    ahb_gap_largest = 0;
+    back_to_back('{
+      '{1'b0, 12'h028,                 32'h0,     3'd2, ERROR},
+      '{1'b1, INIT_CPP,                32'h2A5A5, 3'd2, OKAY},
+      '{1'b1, TILES,                   32'h3,     3'd2, ERROR},
+      '{1'b0, INIT_CPP,                32'h2A5A5, 3'd2, OKAY},
+      '{1'b0, 12'h102,                 32'h0,     3'd2, ERROR},
+      '{1'b0, TILES,                   N_TILES,   3'd2, OKAY},
+      '{1'b1, CTRL,                    32'h1,     3'd1, ERROR},
+      '{1'b1, LAYER_BASE + 12'h0E4,    32'h1357,  3'd2, OKAY},
+      '{1'b1, CNT_STALL,               32'h0,     3'd2, ERROR},
+      '{1'b0, 12'h3FC,                 32'h0,     3'd2, ERROR},
+      '{1'b0, LAYER_BASE + 12'h0E4,    32'h1357,  3'd2, OKAY},
+      '{1'b1, INIT_CPP,                32'h0,     3'd2, OKAY}
+    });
+    ahb_gap_largest = 3;
+    reg_expect(CTRL, 32'h0);
+    reg_expect(INIT_CPP, 32'h0);
+
     // unused bits are written as noise and read as zero
     configure(0);
     check_configuration(0, 5);
@@ -1417,9 +1528,7 @@ module gsf_fitter_tb;
     release_core_reset(40);
     results_forbidden = 1'b1;
     release_groups(n_groups - 1);
-    reg_expect(CTRL, 32'h0);
-    reg_expect(STATUS, 32'h1);
-    expect_counter("CNT_REFUSED", CNT_REFUSED, 0);
+    check_reset_values();
     configure(2);
     check_configuration(2, 11);
     results_forbidden = 1'b0;
@@ -1506,6 +1615,58 @@ module gsf_fitter_tb;
     check_plain_counters(n_records);
   endtask
 
+  // ---- rings: hit ring and seed ring filled to their 256 slots --------------
+  task automatic test_rings();
+    longint start_wait;
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 900;
+    seed_gap_largest = 0;
+    packet_gap_largest = 0;
+    beat_gap_largest = 0;
+
+    // Hit packets alone, so no track can start. The ring takes 256 packets
+    // and holds tready low with the next packet's first beat offered.
+    seeds_ahead = -n_groups;
+    start(0);
+    release_groups(phase_end(1) - 1);
+    start_wait = cycle;
+    while (hit_index < 3 * RING_SLOTS && cycle - start_wait < 8 * RING_SLOTS) begin
+      cycles(8);
+    end
+    cycles(300);
+    $display("hit ring took %0d packets", hit_index / 3);
+    if (hit_index != 3 * RING_SLOTS) begin
+      fail($sformatf("hit ring took %0d beats with no track running, expected %0d", hit_index, 3 * RING_SLOTS));
+    end
+    if (s_hit_tvalid !== 1'b1 || s_hit_tready !== 1'b0) begin
+      fail("hit ring full, but no beat waits or tready is high");
+    end
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, 0);
+
+    // Seeds for every group: the tracks of the full hit ring run, and the
+    // seeds of groups without hits fill the seed ring behind them.
+    seeds_ahead = n_groups - phase_end(1);
+    wait_results(phase_end(1), phase_end(1) * 60 + 3 * TRACK_CYCLES);
+    cycles(300);
+    $display("seed ring took %0d seeds after the tracks", seed_index - phase_end(1));
+    if (seed_index != phase_end(1) + RING_SLOTS) begin
+      fail($sformatf("seed ring took %0d seeds with no track to start, expected %0d",
+                     seed_index - phase_end(1), RING_SLOTS));
+    end
+    if (s_seed_tvalid !== 1'b1 || s_seed_tready !== 1'b0) begin
+      fail("seed ring full, but no seed waits or tready is high");
+    end
+    expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, 0);
+
+    // the remaining hit packets pair with the newest seeds and discard the rest
+    seeds_ahead = 0;
+    release_groups(n_groups - 1);
+    wait_results(n_groups, 40 * 60 + 3 * TRACK_CYCLES);
+    settle(200);
+    check_plain_counters(n_records);
+  endtask
+
   // ==========================================================================
   // Main ticket
   // ==========================================================================
@@ -1529,10 +1690,11 @@ module gsf_fitter_tb;
     else if (test == "core_reset") max_cycles = 14000;
     else if (test == "fab_reset") max_cycles = 8000;
     else if (test == "config") max_cycles = 14000;
-    else if (test == "numeric") max_cycles = 10000;
+    else if (test == "numeric") max_cycles = 20000;
     else if (test == "saturation") max_cycles = 20000;
     else if (test == "arrival") max_cycles = 9000;
     else if (test == "packets") max_cycles = 6000;
+    else if (test == "rings") max_cycles = 30000;
 
     $display("test=%s period_ns=%.4f seed=%0d: %0d tracks, %0d expected results",
              test, period_ns, run_seed, n_groups, n_records);
@@ -1549,6 +1711,7 @@ module gsf_fitter_tb;
     else if (test == "numeric" || test == "saturation") test_phases();
     else if (test == "arrival") test_arrival();
     else if (test == "packets") test_packets();
+    else if (test == "rings") test_rings();
     else fail({"unknown test ", test});
 
     $display("%0d results checked, %0d lost to resets", results_received,

@@ -297,8 +297,115 @@ def directed_phases(prefixes):
     return phases
 
 
+# ----------------------------------------------------------------------------
+# Directed arithmetic cases
+# ----------------------------------------------------------------------------
+
+def flat_layer(V, a0=26214, a1=6554, f1=20480):
+    # No propagation and no added variance, so with INIT_CPP = 0 the variance
+    # cpp stays zero and S equals V in every child.
+    return gsf.LayerConfig(D=0, V=V, a0=a0, f0=16384, q0=0, a1=a1, f1=f1, q1=0)
+
+
+def rounding_decides(r, S):
+    """True where rounding z = rne(r R, e - 2) up instead of down moves the
+    exponential's table index."""
+    e = gsf.leading_one(S)
+    if e < 3:
+        return False
+    exact = r * gsf.TABLES.recip[gsf.recip_index(S)]
+    nearest = gsf.rne(exact, e - 2)
+    down = exact >> (e - 2)
+    if nearest == down:
+        return False
+    indices = []
+    for z in (nearest, down):
+        chi = min(gsf.rne(r * z, 10), 65535)
+        indices.append(gsf.rne(chi * 47274, 16) >> 2)
+    return indices[0] != indices[1]
+
+
+def z_rounding_phase():
+    # Small S (27 to 104) with residuals where the rounding of z decides the
+    # child weight. Every child shares r and S,
+    # and child 1 carries its own curvature from layer 0 on, so all tiles hold
+    # live components.
+    variances = (27, 28, 66, 27, 74, 28, 59, 27, 104, 28)
+    config = gsf.Config([flat_layer(V) for V in variances], 0)
+    residuals = []
+    for layer, V in enumerate(variances):
+        # chi2 below 32 keeps the children above the underflow
+        found = [r for r in range(-100, 101) if rounding_decides(r, V) and r * r < 128 * V]
+        found.sort(key=lambda r: (abs(r), (r < 0) == (layer % 2 == 0)))
+        residuals.append(found[0])
+    tracks = []
+    for k, phi in ((3000, 1000), (-4000, -20000), (2500, 30000)):
+        tracks.append(physics.make_track(0, k, phi, 4000, [phi + r for r in residuals]))
+    return config, tracks
+
+
+# Entries of the rsqrt table that the tracks of the other runs do not reach,
+# as (e & 1) << 8 | idx.
+RSQRT_ENTRIES = (16, 18, 23, 95, 97, 98, 117, 120, 126, 130, 146, 162, 168, 170, 173,
+                 175, 179, 182, 184, 347, 433)
+
+
+def variance_for_entry(entry):
+    e = 14 + (entry >> 8)
+    return (1 << e) + ((entry & 255) << (e - 8)) + (1 << (e - 9))
+
+
+def mantissa_overflow_weight(V):
+    """Mixture weight a0 for which tile 0's child 0 at a zero residual rounds
+    its gather mantissa up to 8192, so that E steps up by one."""
+    parent = gsf.Component(0, 0, 4000, 0, 0, gsf.ONE_WEIGHT)
+    for a0 in range(65535, 0, -1):
+        notes = {}
+        gsf.tile_child(parent, flat_layer(V, a0=a0), 0, 0, debug=notes)
+        product = notes["P"]
+        lead = gsf.leading_one(product)
+        if lead - notes["sh"] >= 12 and gsf.rne(product, lead - 12) == 8192:
+            return a0
+    raise ValueError(f"no mixture weight rounds the gather mantissa up at V = {V}")
+
+
+def variance_sweep_phases():
+    variances = [variance_for_entry(entry) for entry in RSQRT_ENTRIES]
+    phases = []
+
+    # seven entries a configuration, the first three again in layers 7 to 9
+    for first in range(0, len(variances), 7):
+        chunk = variances[first:first + 7]
+        chunk += chunk[:10 - len(chunk)]
+        layers = [flat_layer(V) for V in chunk]
+        if first == 0:
+            layers[0] = flat_layer(chunk[0], a0=mantissa_overflow_weight(chunk[0]))
+        config = gsf.Config(layers, 0)
+        track = physics.make_track(0, 1200 + first, -3000 * first, 3000, [-3000 * first] * 10)
+        phases.append((config, [track]))
+    return phases
+
+
+def far_component_phase():
+    # Layers 0 to 8 keep the seed. At layer 9 child 1 takes four times the
+    # curvature and moves more than 2^16 from child 0 in both k and phi, with
+    # the offsets of equal sign (ckk = 0, no gain) or of opposite sign (a large
+    # gain). The inner terms of the result then saturate. With a hit between
+    # the children every child underflows and both halves carry weight.
+    keep = gsf.LayerConfig(D=0, V=65535, a0=16384, f0=16384, q0=0, a1=16384, f1=16384, q1=0)
+    split = gsf.LayerConfig(D=2048, V=49941, a0=16384, f0=16384, q0=0, a1=16384, f1=65535, q1=0)
+    config = gsf.Config([keep] * 9 + [split], (-115061) & ((1 << 18) - 1))
+    tracks = []
+    for k, phi, ckk, hit in ((30000, -60000, 0, -30000), (38465, -15775, 8, 22690),
+                             (30000, -60000, 0, 14999)):
+        tracks.append(physics.make_track(0, k, phi, ckk, [phi] * 9 + [hit]))
+    return config, tracks
+
+
 def numeric():
-    return phased_run("numeric", directed_phases(("outlier_", "ties_")), 240)
+    phases = directed_phases(("outlier_", "ties_"))
+    phases += [z_rounding_phase()] + variance_sweep_phases() + [far_component_phase()]
+    return phased_run("numeric", phases, 240)
 
 
 def saturation():
@@ -368,6 +475,46 @@ def packets():
     return run
 
 
+RING_SLOTS = 256
+
+
+def rings():
+    # Groups 0 to 255 fill the hit ring while no seed is sent, and group 256
+    # waits behind them. Their seeds follow with those of groups 257 to 513,
+    # which have no hits yet, so these fill the seed ring once the tracks are
+    # done and the seed of group 513 waits. The hit packets of groups 384, 511,
+    # 512 and 513 then pair with their seeds, and the seeds between are
+    # discarded as the older heads.
+    config, tracks = physics.generate(2 * RING_SLOTS + 2, 110)
+    run = Run("rings")
+    run.add_writes(0, full_writes(config))
+    with_hits = set(range(RING_SLOTS + 1)) | {384, 511, 512, 513}
+    underflow = 0
+    seeds = []
+    beats = []
+    for group, track in enumerate(tracks):
+        tag = (70 + group) & 255
+        seed, words = retag(track, tag)
+        seeds.append(Seed(group, seed))
+        if group in with_hits:
+            beats += [Beat(group, n == 2, data) for n, data in enumerate(packet_beats(tag, words))]
+            run.records.append(Record(group, gsf.fit_track(seed, words, config, n_tiles=TILES)))
+            underflow += underflow_layers(seed, words, config)
+    run.seeds = seeds
+    run.beats = beats
+
+    kept, run.hit_drop = ingress(beats)
+    packet_tags = [(packet[0].data >> 18) & 255 for packet in kept]
+    pairs, run.unpaired = pairing([(seed.word >> 56) & 255 for seed in seeds], packet_tags)
+    if len(pairs) != len(run.records):
+        raise ValueError("rings: pairs and expected results disagree")
+    run.underflow = underflow
+
+    # groups that fill the hit ring, and groups sent before the seed ring fills
+    run.phase_ends = [RING_SLOTS, RING_SLOTS + 1]
+    return run
+
+
 RUNS = {
     "smoke": smoke,
     "workload": workload,
@@ -380,6 +527,7 @@ RUNS = {
     "saturation": saturation,
     "arrival": arrival,
     "packets": packets,
+    "rings": rings,
 }
 
 
