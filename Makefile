@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile : tile and top from RTL to hand-off views
+# ============================================================================
+# A stage runs again only when the content of its inputs, or the stage
+# before it, has changed; stamps are kept under build/LEVEL/stamps.
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+include $(ROOT)/tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PYTHON := python3
+STAGE  := $(PYTHON) $(ROOT)/flow/common/stage.py
+
+.PHONY: all tile top views check clean
+all: views
+
+tile:  tile.views
+top:   top.final
+views: tile.views top.views
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+tile_design := gsf_tile
+top_design  := gsf_fitter
+
+STAGES := synth floorplan place cts grt route final views
+
+design  = $($(1)_design)
+results = $(BUILD)/$(call design,$(1))/results/asap7/$(call design,$(1))/base
+stamp   = $(BUILD)/$(call design,$(1))/stamps/$(2).sha
+config  = $(ROOT)/flow/$(call design,$(1))/config.mk
+rtl_list = $(or $(RTL_FILE_LIST_$(1)),$(ROOT)/rtl/$(call design,$(1)).f)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# Each stage reads its own section of the level's config.mk; the design
+# section counts for synthesis and so for everything after it.
+common_tcl = $(ROOT)/flow/common
+
+inputs_synth = --section $(call config,$(1)):Design --section $(call config,$(1)):Synthesis \
+  --list $(call rtl_list,$(1)) \
+  $(wildcard $(ROOT)/constraints/$(call design,$(1)).*.sdc) \
+  $(TOOLS)/synth.tcl $(TOOLS)/tools.mk \
+  $(if $(filter top,$(1)),$(call stamp,tile,views))
+
+inputs_floorplan = --section $(call config,$(1)):Floorplan \
+  $(common_tcl)/floorplan_post.tcl $(common_tcl)/scan_swap.tcl \
+  $(if $(filter top,$(1)),$(BUILD)/tile_outline.txt) \
+  $(wildcard $(ROOT)/flow/$(call design,$(1))/*.tcl $(ROOT)/flow/$(call design,$(1))/*.py)
+
+inputs_place = --section $(call config,$(1)):Placement \
+  $(common_tcl)/scan_stitch.tcl $(common_tcl)/place_post.tcl
+
+inputs_cts = --section $(call config,$(1)):Clock\ tree \
+  $(common_tcl)/cts_post.tcl $(common_tcl)/wire_rc.tcl
+
+inputs_grt   = --section $(call config,$(1)):Routing
+inputs_route = --section $(call config,$(1)):Routing $(TOOLS)/route_repair.tcl
+inputs_final = --section $(call config,$(1)):Finishing
+
+inputs_views = $(common_tcl)/views.tcl \
+  $(wildcard $(ROOT)/constraints/$(call design,$(1)).*.sdc)
+
+# ----------------------------------------------------------------------------
+# Stage results
+# ----------------------------------------------------------------------------
+output_synth     = $(call results,$(1))/1_synth.odb
+output_floorplan = $(call results,$(1))/2_floorplan.odb
+output_place     = $(call results,$(1))/3_place.def
+output_cts       = $(call results,$(1))/4_cts.odb
+output_grt       = $(call results,$(1))/5_1_grt.odb
+output_route     = $(call results,$(1))/5_route.odb
+output_final     = $(call results,$(1))/6_final.gds
+output_views     = $(BUILD)/$(call design,$(1))/views/$(call design,$(1))_fast.lib
+
+# ----------------------------------------------------------------------------
+# Stage commands
+# ----------------------------------------------------------------------------
+run_synth     = mkdir -p $(BUILD)/$(call design,$(1)) && \
+  $(call synthesize,$(call design,$(1)),RTL_FILE_LIST=$(call rtl_list,$(1)))
+cell_lefs   = $(foreach vt,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+tile_aspect = $(shell sed -n 's/^export TILE_ASPECT *= *//p' $(call config,tile))
+tile_count  = $(shell sed -n 's/.*parameter int N_TILES *= *\([0-9]*\).*/\1/p' $(ROOT)/rtl/gsf_fitter.sv)
+
+run_floorplan = $(if $(filter top,$(1)),$(PYTHON) $(ROOT)/flow/gsf_fitter/floorplan.py $(BUILD)/gsf_fitter/floorplan.mk --tiles $(tile_count) &&) \
+  $(if $(filter tile,$(1)),$(PYTHON) $(ROOT)/flow/gsf_tile/outline.py $(call results,tile)/1_2_yosys.v $(BUILD)/gsf_tile/outline.mk $(cell_lefs) --aspect $(tile_aspect) &&) \
+  $(call flow_floorplan,$(call design,$(1))) && \
+  $(if $(filter tile,$(1)),cp $(call results,tile)/outline.txt $(BUILD)/tile_outline.txt,true)
+run_place     = $(call flow_place,$(call design,$(1)))
+run_cts       = $(call flow_cts,$(call design,$(1)))
+run_grt       = $(call flow_grt,$(call design,$(1)))
+run_route     = $(call flow_route,$(call design,$(1)))
+run_final     = $(call flow_final,$(call design,$(1)))
+run_views     = rm -rf $(BUILD)/$(call design,$(1))/views && \
+  $(call flow_view,$(call design,$(1)),slow) && \
+  $(call flow_view,$(call design,$(1)),fast)
+
+# ----------------------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) stage before
+define stage_rule
+.PHONY: $(1).$(2)
+$(1).$(2): $(if $(3),$(1).$(3)) $(if $(and $(filter top,$(1)),$(filter synth,$(2))),tile.views)
+	@$$(STAGE) check $$(call stamp,$(1),$(2)) $(if $(3),--after $$(call stamp,$(1),$(3))) \
+	  --output $$(call output_$(2),$(1)) $$(call inputs_$(2),$(1)) || \
+	{ $$(call run_$(2),$(1)) && $$(STAGE) stamp $$(call stamp,$(1),$(2)); }
+endef
+
+before_floorplan = synth
+before_place     = floorplan
+before_cts       = place
+before_grt       = cts
+before_route     = grt
+before_final     = route
+before_views     = final
+
+$(foreach level,tile top,$(foreach stage,$(STAGES),\
+  $(eval $(call stage_rule,$(level),$(stage),$(before_$(stage))))))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+tile_clocks := core_clk
+top_clocks  := core_clk fab_clk
+
+.PHONY: tile.equiv top.equiv
+tile.equiv top.equiv: %.equiv: %.final
+	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*))
+
+.PHONY: tile.check top.check
+tile.check top.check: %.check:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(call design,$*)
+
+check: tile.check top.check
+
+clean:
+	rm -rf $(BUILD)/gsf_tile $(BUILD)/gsf_fitter $(BUILD)/tile_outline.txt

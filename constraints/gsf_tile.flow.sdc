@@ -1,0 +1,7 @@
+# ============================================================================
+# gsf_tile.flow.sdc : tile constraints for layout, scan controls free
+# ============================================================================
+# scan_en and test_mode stay free here, so that layout repairs the shift paths
+# for hold together with the functional ones.
+set sdc_mode flow
+source [file join [file dirname [info script]] gsf_tile.common.sdc]
