@@ -47,6 +47,7 @@ module gsf_fitter #(
 
   // resets
   logic                   core_reset;
+  logic                   core_port_reset;
   logic                   fab_reset;
 
   // configuration and status
@@ -123,16 +124,21 @@ module gsf_fitter #(
   // ==========================================================================
 
   gsf_reset_sync u_core_reset_sync (
-    .clk    (core_clk),
-    .rst_n  (core_rst_n),
-    .reset  (core_reset)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .reset      (core_reset),
+    .port_reset (core_port_reset)
   );
 
+  // The fab port gate has a full 2 ns cycle, so it takes the domain reset
+  /* verilator lint_off PINCONNECTEMPTY */
   gsf_reset_sync u_fab_reset_sync (
-    .clk    (fab_clk),
-    .rst_n  (fab_rst_n),
-    .reset  (fab_reset)
+    .clk        (fab_clk),
+    .rst_n      (fab_rst_n),
+    .reset      (fab_reset),
+    .port_reset ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Register bus
@@ -173,6 +179,7 @@ module gsf_fitter #(
   gsf_seed_in u_seed_in (
     .core_clk      (core_clk),
     .reset         (core_reset),
+    .port_reset    (core_port_reset),
     .run           (run),
     .s_seed_tvalid (s_seed_tvalid),
     .s_seed_tready (s_seed_tready),
@@ -188,6 +195,7 @@ module gsf_fitter #(
   gsf_hit_in u_hit_in (
     .core_clk           (core_clk),
     .reset              (core_reset),
+    .port_reset         (core_port_reset),
     .run                (run),
     .s_hit_tvalid       (s_hit_tvalid),
     .s_hit_tready       (s_hit_tready),
@@ -355,6 +363,7 @@ module gsf_fitter #(
   gsf_result u_result (
     .core_clk         (core_clk),
     .reset            (core_reset),
+    .port_reset       (core_port_reset),
     .result_valid     (result_valid),
     .result_dominant  (result_dominant),
     .result_mean_k    (result_mean_k),

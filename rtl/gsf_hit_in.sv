@@ -5,6 +5,7 @@
 module gsf_hit_in (
   input  logic         core_clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         run,
 
   input  logic         s_hit_tvalid,
@@ -51,7 +52,7 @@ module gsf_hit_in (
   // Stream handshake
   // --------------------------------------------------------------------------
 
-  assign s_hit_tready = ready_q & ~reset;
+  assign s_hit_tready = ready_q & ~port_reset;
   assign transfer     = s_hit_tvalid & s_hit_tready;
 
   // A beat accepted in cycle c is written in c + 1 into slot write_pointer.

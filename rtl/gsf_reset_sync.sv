@@ -5,7 +5,8 @@
 module gsf_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic port_reset
 );
 
   logic [1:0] release_chain;
@@ -25,6 +26,12 @@ module gsf_reset_sync (
   always_ff @(posedge clk) begin
     reset_early <= !release_chain[1];
     reset       <= reset_early;
+  end
+
+  // Separate copy for the port gates, so that the port paths do not wait on
+  // the buffer tree of the domain reset
+  always_ff @(posedge clk) begin
+    port_reset <= reset_early;
   end
 
 endmodule

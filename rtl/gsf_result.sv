@@ -5,6 +5,7 @@
 module gsf_result (
   input  logic         core_clk,
   input  logic         reset,
+  input  logic         port_reset,
 
   input  logic         result_valid,
   input  logic [3:0]   result_dominant,
@@ -202,7 +203,7 @@ module gsf_result (
     end
   end
 
-  assign m_res_tvalid = offer_q & ~reset;
+  assign m_res_tvalid = offer_q & ~port_reset;
   assign m_res_tdata  = out_q;
   assign m_res_tlast  = out_last_q;
 

@@ -5,6 +5,7 @@
 module gsf_seed_in (
   input  logic        core_clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        run,
 
   input  logic        s_seed_tvalid,
@@ -34,7 +35,7 @@ module gsf_seed_in (
   // Stream handshake
   // --------------------------------------------------------------------------
 
-  assign s_seed_tready = ready_q & ~reset;
+  assign s_seed_tready = ready_q & ~port_reset;
   assign transfer      = s_seed_tvalid & s_seed_tready;
 
   // A beat accepted in cycle c is written in c + 1, so the ready for c + 1 is
