@@ -43,3 +43,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Every tile port is registered at both ends. Inputs come from a top register
+# across one hop of the spine, outputs go to one; the budgets are derived in
+# the tile's constraints.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
+
+[[timing.port]]
+name     = ["core_rst_n", "tile_index*", "stall_in", "frame_*", "bcast_*", "scan_in*"]
+input_ns = [0.0, 0.450]
