@@ -144,3 +144,63 @@ check: tile.check top.check
 
 clean:
 	rm -rf $(BUILD)/gsf_tile $(BUILD)/gsf_fitter $(BUILD)/tile_outline.txt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs, and the run fails at the end if any step failed.
+SIGNOFF := signoff
+CI_STEPS := ci-model ci-bench ci-function-tile ci-function-top ci-flow \
+  ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@failed=""; passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "$$passed passed, $$count failed"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ROOT)/model
+
+ci-bench:
+	bash $(ROOT)/tests/run_bench.sh
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/gsf_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_function_tile
+
+ci-function-top:
+	$(SIGNOFF) run signoff/gsf_fitter.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_function_top
+
+ci-flow: top.final
+
+ci-gate-tile:
+	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_tile
+
+ci-gate-top:
+	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_fitter
+
+ci-early-tile:
+	$(SIGNOFF) run signoff/gsf_tile.toml --early $(call results,tile)/3_place.def --out $(BUILD)/signoff/ci_early_tile
+
+ci-early-top:
+	$(SIGNOFF) run signoff/gsf_fitter.toml --early $(call results,top)/3_place.def --out $(BUILD)/signoff/ci_early_top
+
+ci-floorplan: check
+
+ci-equiv: tile.equiv top.equiv
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# One whole run at a time: the tile first, since the top's levels check
+# reads the tile's run.
+.PHONY: signoff
+signoff: views
+	$(SIGNOFF) run signoff/gsf_tile.toml -j 8
+	$(SIGNOFF) run signoff/gsf_fitter.toml -j 8
+	$(MAKE) --no-print-directory check-own
