@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. runs.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+=====================
+Hornbeam-GSF Run Log
+=====================
+
+1 Runs
+======
+
+Each run that decided something is listed below, with its record. Timing is at
+the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
+global router's total, and DRC the detailed router's violation count. Area is
+the standard-cell area in um2 from the stage's own report. A dash means that the
+stage did not report the figure.
+
+=====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
+Run    Level and change             Stage      WNS     TNS      Hold   Overflow  DRC   Area     Record
+=====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
+T1     tile, first netlist          final      -6.9    -29.6    \-     0         0     4,900    tile_first_layout.rst
+T2     tile, test-control budget    final      +21.9   0        +10.6  0         0     5,038    tile_first_layout.rst
+P1     top, tile pins on M4 only    grt        \-      \-       \-     48,277    \-    \-       top_first_route.rst
+P2     top, tile pins on M4 and M6  grt        \-      \-       \-     4,401     \-    \-       top_first_route.rst
+P3     top, no repair on global     grt        -32.7   -295.4   -14.0  0         \-    \-       top_first_route.rst
+       routes
+P4     top, routed repair           route      +5.8    \-       +5.1   0         0     \-       top_first_route.rst
+=====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
+
+The function runs of sign-off are listed in the following table.
+
+=====  ========  =================================  ======================================  ===================
+Run    Level     Checks                             Result                                  Record
+=====  ========  =================================  ======================================  ===================
+F1     top       lock, design, bench                bench 15 of 15, design 13 of 14         bench_mutants.rst
+F2     top       design, bench, mutants             25 of 30 and 17 of 20 caught            bench_mutants.rst
+F3     top       design, bench, mutants             28 of 30 and 19 of 20 caught            bench_mutants.rst
+F4     tile      lock, design, bench, mutants       25 of 30 and 17 of 20 caught            bench_mutants.rst
+F5     top       design, bench, coverage            99.8% of lines, 99.3% of branches       bench_mutants.rst
+=====  ========  =================================  ======================================  ===================
