@@ -413,3 +413,31 @@ cells (six tiles of about 41,000 and a top of about 55,000), against 390,000 at
 N = 8. Throughput does not depend on N. The tile and the collapse are larger than
 their estimates, mainly because an 18-bit multiply at the slow corner needs two
 pipeline stages, and because ASAP7's scan flops have only an inverted output.
+
+13 Tile outline and port budgets
+================================
+
+The tile's outline is derived from its synthesized cell area with every register
+as its scan twin and the taps, at 68% utilization, and is 0.74 as wide as it is
+high, so that three tiles stand in each column beside the spine at N = 6. The first
+tile netlist gave an outline of 79.4 x 107.2 um.
+
+Every tile port is registered at both ends, so a bus hop between the top and a tile
+is split at the tile's pin. The budgets are given in the following table. The part
+outside the tile is the top's half of the hop: about 300 ps of spine wire and
+repeaters at SS, 60 ps for the launching register or the capturing setup, and 90 ps
+of clock skew between the levels. The tile keeps 709 - 450 - 21 = 238 ps for its
+own pin-to-register and register-to-pin paths.
+
+=========================================  ===========  ============
+Ports                                      Outside      Early
+=========================================  ===========  ============
+Frame, re-broadcast, stall, reset, index   450 ps       0
+Gather outputs                             450 ps       0
+Scan inputs and outputs                    450 ps       0
+``scan_en``, ``test_mode``                 300 ps       0
+=========================================  ===========  ============
+
+The test controls are static in both modes and are timed at this period only so
+that layout repairs the shift paths. The top takes them from its own ports and
+spreads them over the die, so they are given 300 ps outside.
