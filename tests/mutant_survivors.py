@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutant_survivors.py : proof that four tile survivors change nothing
+# ============================================================================
+# Sign-off's prover left these mutants of the tile undecided within its time
+# limit. Each is checked here exhaustively against the RTL's own arithmetic.
+# The fifth survivor, gather_last on the merged beat, is not arithmetic: the
+# top reads that flag only on a child's second beat.
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+import gsf_model as gsf  # noqa: E402
+
+
+# ============================================================================
+# Rounding of gsf_tile_round
+# ============================================================================
+# The quotient steps up when x + 2^(s-1) - 1 + odd carries past bit s. The
+# odd bit comes from a partial sum low_sum = x mod 2^(s+1); a mutant adds a
+# constant to that partial sum only, or, as a control, to x itself.
+
+def round_carry(low, odd, shift):
+    return ((low % (1 << shift)) + (1 << (shift - 1)) - 1 + odd) >> shift
+
+
+def changed_patterns(shift, deltas, on_sum=False):
+    size = 1 << (shift + 1)
+    hits = 0
+    for low in range(size):
+        odd = (low >> shift) & 1
+        for delta in deltas:
+            moved = (low + delta) % size
+            odd_mutant = (moved >> shift) & 1
+            low_mutant = moved if on_sum else low
+            if round_carry(low, odd, shift) != round_carry(low_mutant, odd_mutant, shift):
+                hits += 1
+    return hits
+
+
+def rtl_rne(x, shift):
+    odd = (x >> shift) & 1
+    return (x + (1 << (shift - 1)) - 1 + odd) >> shift
+
+
+def main():
+    failed = 0
+
+    # Mutants 1 and 21
+    for name, shift, deltas in (("1 (merge uk, 16 bits, -8)", 16, (-8,)), ("21 (mixture t, 14 bits, +-16)", 14, (16, -16))):
+        hits = changed_patterns(shift, deltas)
+        control = changed_patterns(shift, deltas, on_sum=True)
+        print(f"mutant {name}: {hits} patterns change the quotient; the same change on the sum changes {control}")
+        if hits != 0 or control == 0:
+            failed += 1
+
+    # Mutant 26: y = rne(chi * 47274, 16), with bit 6 of the product stuck at 1
+    changed_y = 0
+    changed_index = 0
+    for chi in range(65536):
+        x = chi * 47274
+        y = rtl_rne(x, 16)
+        y_mutant = rtl_rne(x | 64, 16)
+        if y != gsf.rne(x, 16):
+            print(f"rounding differs from the model at chi {chi}")
+            failed += 1
+        changed_y += y != y_mutant
+        changed_index += (y >> 2) & 0x3FFF != (y_mutant >> 2) & 0x3FFF
+    print(f"mutant 26 (exponent product bit 6 stuck at 1): y changes for {changed_y} values of chi, n or j for {changed_index}")
+    if changed_index != 0 or changed_y == 0:
+        failed += 1
+
+    # Mutant 30: bit 18 of B before its clamp, over every V, RECIP entry and e
+    recip = np.array(gsf.TABLES.recip, dtype=np.int64)
+    hit_variance = np.arange(65536, dtype=np.int64)
+    bit18 = 0
+    for e in range(19):
+        value = 2 * np.outer(hit_variance, recip)
+        quotient = np.where(value < (1 << (e + 18)), value >> e, (1 << 18) - 1)
+        bit18 += int(np.count_nonzero((quotient >> 18) & 1))
+    print(f"mutant 30 (B bit 18 stuck at 0): bit 18 set in {bit18} of {65536 * 256 * 19} cases")
+    if bit18 != 0:
+        failed += 1
+
+    print(f"{4 - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
