@@ -101,7 +101,8 @@ run_route     = $(call flow_route,$(call design,$(1)))
 run_final     = $(call flow_final,$(call design,$(1)))
 run_views     = rm -rf $(BUILD)/$(call design,$(1))/views && \
   $(call flow_view,$(call design,$(1)),slow) && \
-  $(call flow_view,$(call design,$(1)),fast)
+  $(call flow_view,$(call design,$(1)),fast) && \
+  $(call flow_view,$(call design,$(1)),typical)
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -193,6 +194,11 @@ ci-early-top:
 ci-floorplan: check
 
 ci-equiv: tile.equiv top.equiv
+
+# One view of a level, without the stage stamps: make view-typical LEVEL=tile
+.PHONY: view-%
+view-%:
+	$(call flow_view,$(call design,$(LEVEL)),$*)
 
 # ----------------------------------------------------------------------------
 # Sign-off

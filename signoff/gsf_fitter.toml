@@ -41,7 +41,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "gsf_tile"
 lef  = "build/gsf_tile/views/gsf_tile.lef"
 gds  = "build/gsf_tile/results/asap7/gsf_tile/base/6_final.gds"
-lib  = { slow = "build/gsf_tile/views/gsf_tile_slow.lib", fast = "build/gsf_tile/views/gsf_tile_fast.lib" }
+lib  = { slow = "build/gsf_tile/views/gsf_tile_slow.lib", typical = "build/gsf_tile/views/gsf_tile_typical.lib", fast = "build/gsf_tile/views/gsf_tile_fast.lib" }
 
 # ============================================================================
 # Scan

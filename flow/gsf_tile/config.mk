@@ -94,3 +94,8 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
 # Hold inside the tile reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The top's sign-off times the tile at the typical corner too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
