@@ -483,6 +483,6 @@ module gsf_collapse #(
                      || (read_valid_q && read_bank_q == fill_bank_q)
                      || (mul_valid_q && mul_bank_q == fill_bank_q);
 
-  assert property (@(posedge core_clk) disable iff (reset) advance && child_first |-> !bank_hazard);
+  assert property (@(posedge core_clk) disable iff (reset) 1'b1 |=> (advance && child_first |-> !bank_hazard));
 
 endmodule

@@ -389,17 +389,19 @@ module gsf_fitter #(
   // Checks
   // ==========================================================================
 
+  // Every check judges the cycle after its start, so that none judges the
+  // random power-up state in the first cycle, before the reset has arrived.
   for (genvar j = 1; j < N_TILES; j++) begin : g_gather_check
     gather_valid_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-      tile_gather_valid[j] == tile_gather_valid[0]);
+      1'b1 |=> (tile_gather_valid[j] == tile_gather_valid[0]));
 
     gather_control_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-      tile_gather_valid[0] |-> (tile_gather_merged[j] == tile_gather_merged[0])
+      1'b1 |=> (tile_gather_valid[0] |-> (tile_gather_merged[j] == tile_gather_merged[0])
                             && (tile_gather_last[j] == tile_gather_last[0])
-                            && (tile_gather_position[j] == tile_gather_position[0]));
+                            && (tile_gather_position[j] == tile_gather_position[0])));
   end
 
   hold_follows_stall : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
-    hold == $past(stall_q));
+    1'b1 |=> (hold == $past(stall_q)));
 
 endmodule

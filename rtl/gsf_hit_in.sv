@@ -203,7 +203,7 @@ module gsf_hit_in (
     );
 
     read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-      !(write && read_enable[l]));
+      1'b1 |=> (!(write && read_enable[l])));
   end
 
   // --------------------------------------------------------------------------
@@ -211,9 +211,9 @@ module gsf_hit_in (
   // --------------------------------------------------------------------------
 
   ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    !((write_group != 3'b000) && used >= 9'd256));
+    1'b1 |=> (!((write_group != 3'b000) && used >= 9'd256)));
 
   drop_backlog_bound : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    drop_backlog_q <= 3'd4);
+    1'b1 |=> (drop_backlog_q <= 3'd4));
 
 endmodule

@@ -212,12 +212,12 @@ module gsf_result (
   // --------------------------------------------------------------------------
 
   buffer_room : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    result_valid |-> buffer_used < 7'(BUFFER_RESULTS));
+    1'b1 |=> (result_valid |-> buffer_used < 7'(BUFFER_RESULTS)));
 
   result_spacing : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    result_valid |-> !writing);
+    1'b1 |=> (result_valid |-> !writing));
 
   skid_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    inflight_q |-> (!skid_valid_q || move));
+    1'b1 |=> (inflight_q |-> (!skid_valid_q || move)));
 
 endmodule

@@ -602,6 +602,6 @@ module gsf_result_calc #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (reset) capture |-> !running_q);
+  assert property (@(posedge core_clk) disable iff (reset) 1'b1 |=> (capture |-> !running_q));
 
 endmodule

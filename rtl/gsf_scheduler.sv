@@ -466,15 +466,15 @@ module gsf_scheduler (
   // --------------------------------------------------------------------------
 
   start_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    (decide && start_now) |-> !current_busy_q);
+    1'b1 |=> ((decide && start_now) |-> !current_busy_q));
 
   layer_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    current_busy_q |-> current_layer_q < 4'(LAYERS));
+    1'b1 |=> (current_busy_q |-> current_layer_q < 4'(LAYERS)));
 
   result_expected : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    result_valid |-> (pending_q[result_position] || retired_q[result_position]));
+    1'b1 |=> (result_valid |-> (pending_q[result_position] || retired_q[result_position])));
 
   retire_single : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    decide && start_now |-> !retired_q[position_q]);
+    1'b1 |=> (decide && start_now |-> !retired_q[position_q]));
 
 endmodule

@@ -203,6 +203,6 @@ module gsf_scheduler_pairing (
   // --------------------------------------------------------------------------
 
   consume_paired : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    consume |-> paired);
+    1'b1 |=> (consume |-> paired));
 
 endmodule

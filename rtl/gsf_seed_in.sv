@@ -101,9 +101,9 @@ module gsf_seed_in (
   // --------------------------------------------------------------------------
 
   read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    !(beat_valid_q && read_enable));
+    1'b1 |=> (!(beat_valid_q && read_enable)));
 
   ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
-    !(beat_valid_q && used >= 9'd256));
+    1'b1 |=> (!(beat_valid_q && used >= 9'd256)));
 
 endmodule

@@ -42,7 +42,7 @@ module gsf_tile_check (
   end
 
   frame_spacing : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && frame_start) |-> frame_gap == 3'd6);
+    1'b1 |=> ((advance && frame_start) |-> frame_gap == 3'd6));
 
   // ==========================================================================
   // Loop bound
@@ -80,10 +80,10 @@ module gsf_tile_check (
   end
 
   loop_closed : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && launch) |-> !loop_busy[launch_position]);
+    1'b1 |=> ((advance && launch) |-> !loop_busy[launch_position]));
 
   loop_bound : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && store_write) |-> loop_busy[store_position] && loop_cycles[store_position] <= 7'd72);
+    1'b1 |=> ((advance && store_write) |-> loop_busy[store_position] && loop_cycles[store_position] <= 7'd72));
 
   // ==========================================================================
   // Children before their re-broadcast
@@ -105,7 +105,7 @@ module gsf_tile_check (
   end
 
   children_first : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && bcast_first) |-> children_sent[bcast_position] == 2'd2);
+    1'b1 |=> ((advance && bcast_first) |-> children_sent[bcast_position] == 2'd2));
 
   // ==========================================================================
   // Ranks
@@ -146,9 +146,9 @@ module gsf_tile_check (
   end
 
   ranks_once : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && bcast_valid) |-> !rank_repeated);
+    1'b1 |=> ((advance && bcast_valid) |-> !rank_repeated));
 
   ranks_complete : assert property (@(posedge core_clk) disable iff (reset)
-    (advance && merge_start) |-> ranks_seen == ~(32'hFFFF_FFFF << (6'd4 * 6'(beats))) && 6'd4 * 6'(beats) > own_rank);
+    1'b1 |=> ((advance && merge_start) |-> ranks_seen == ~(32'hFFFF_FFFF << (6'd4 * 6'(beats))) && 6'd4 * 6'(beats) > own_rank));
 
 endmodule
