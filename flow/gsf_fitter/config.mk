@@ -91,16 +91,24 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_SKEW_LIMIT       = 60
 export CTS_NDR              = half
 
+# The SRAMs' clock pins leave the tree builder and join the register leaves
+# after it, so that they are clocked with the registers around them.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_post.tcl
 
+# The tile's timing model carries no derate on its own clock and data paths,
+# which flat timing derates by 5% (about 14 ps on the broadcast inputs). The
+# setup margin covers that.
 export HOLD_SLACK_MARGIN  = 5
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The repair on global routes rerouted every net of the top and left 248% of
-# the tracks asked for; the repairs after the tree and after detailed
-# routing stand in for it.
+# The flow's own repair on global routes rerouted every net of the top and
+# left 248% of the tracks asked for. The level's hook repairs timing there,
+# and slew and load only where a limit is broken, and reroutes only the nets
+# that these repairs change.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_post.tcl
