@@ -90,15 +90,25 @@ set_output_delay {*}$fab_outside -min 0   $bus_outputs
 
 # Scan ports, driven and read by the tester at 10 ns: chains 0 to 7 run on
 # core_clk through the tiles, chain 8 on fab_clk. The controls reach both
-# domains. Only the paths at the functional period need a budget, so every
-# scan port is taken at the clock edge.
+# domains. In shift mode the tester takes 30% of the period on each side. In
+# functional mode the chains are idle, and the ports keep a nominal 50 ps so
+# that layout still buffers them to the first and from the last flop.
+if {$sdc_mode eq "shift"} {
+  set scan_outside 3000
+} else {
+  set scan_outside 50
+}
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set scan_controls     [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay  {*}$fab_outside  0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fab_outside  0 [get_ports {scan_out[8]}]
+set_input_delay  {*}$core_outside -max $scan_outside $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0             $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_outside $core_scan_outputs
+set_output_delay {*}$core_outside -min 0             $core_scan_outputs
+set_input_delay  {*}$fab_outside  -max $scan_outside [get_ports {scan_in[8]}]
+set_input_delay  {*}$fab_outside  -min 0             [get_ports {scan_in[8]}]
+set_output_delay {*}$fab_outside  -max $scan_outside [get_ports {scan_out[8]}]
+set_output_delay {*}$fab_outside  -min 0             [get_ports {scan_out[8]}]
 set_input_delay  {*}$core_outside 0 $scan_controls
 set_input_delay  {*}$fab_outside  0 $scan_controls -add_delay
 

@@ -51,3 +51,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ============================================================================
+# Ports
+# ============================================================================
+# The specification's budgets of the streams and the register bus bind first.
+# Every other port, and every port in mode shift, is timed from the clock edge
+# with the driver and load of the neighbouring blocks.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8
