@@ -25,6 +25,8 @@ P2     top, tile pins on M4 and M6  grt        \-      \-       \-     4,401    
 P3     top, no repair on global     grt        -32.7   -295.4   -14.0  0         \-    \-       top_first_route.rst
        routes
 P4     top, routed repair           route      +5.8    \-       +5.1   0         0     \-       top_first_route.rst
+P5     top, clock structure,        final      +23.3   0        +5.2   3,853     0     7,858    top_closure.rst
+       repair where limits break
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

@@ -55,10 +55,10 @@ def main():
         try:
             value = json.loads(path.read_text())[key]
         except (OSError, ValueError, KeyError) as error:
-            print(f"FAIL  {args.level}:flow:{name}  cannot read {key} from {path}: {error}")
+            print(f"FAIL  {args.level}.flow.{name}  cannot read {key} from {path}: {error}")
             failed += 1
             continue
-        label = f"{args.level}:flow:{name}"
+        label = f"{args.level}.flow.{name}"
         if good(value):
             print(f"PASS  {label}  {what} {value}")
         elif any(fnmatch.fnmatch(label, key) for key in listed):
