@@ -25,7 +25,7 @@ P2     top, tile pins on M4 and M6  grt        \-      \-       \-     4,401    
 P3     top, no repair on global     grt        -32.7   -295.4   -14.0  0         \-    \-       top_first_route.rst
        routes
 P4     top, routed repair           route      +5.8    \-       +5.1   0         0     \-       top_first_route.rst
-P5     top, clock structure,        final      +23.3   0        +5.2   3,853     0     7,858    top_closure.rst
+P5     top, clock structure,        final      +23.3   0        +5.2   3,853     0     8,380    top_closure.rst
        repair where limits break
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
@@ -40,3 +40,11 @@ F3     top       design, bench, mutants             28 of 30 and 19 of 20 caught
 F4     tile      lock, design, bench, mutants       25 of 30 and 17 of 20 caught            bench_mutants.rst
 F5     top       design, bench, coverage            99.8% of lines, 99.3% of branches       bench_mutants.rst
 =====  ========  =================================  ======================================  ===================
+
+The whole sign-off runs are listed in the following table.
+
+=====  ========  ========  ==============================================  ===================
+Run    Level     Commit    Result                                          Record
+=====  ========  ========  ==============================================  ===================
+S1     tile      573317d   24 passed; failed mutants, gatesim, record      signoff_tile.rst
+=====  ========  ========  ==============================================  ===================
