@@ -46,10 +46,12 @@ R5    A tile could not know which ranks it        Low       Tied input ``tile_in
       merges.                                                                                           merges reach the result).
 R6    The loop budget counted the gather hop as   Low       Corrected. The latencies of the RTL are     RTL assertion on the 72-cycle bound
       3 cycles instead of 4.                                given in the specification.                 in every tile, active in every run.
-R7    Bus repeaters that the stall does not hold  High      No repeater stage. Each long bus is         ``test=stalls`` (stall on at least a
-      lose one beat per stall.                              registered once at each end, and every      quarter of the cycles, all frame
-                                                            loop register is held by a copy of the      phases, bit-exact).
-                                                            stall aligned with the tiles'.
+R7    Bus repeaters that the stall does not hold  High      No repeater stage. Each long bus is         ``test=stalls`` (stalled on 53% of the
+      lose one beat per stall.                              registered once at each end, and every      cycles, bit-exact). From the ports a
+                                                            loop register is held by a copy of the      stall can start only in the frame
+                                                            stall aligned with the tiles'.              phase where a result enters the result
+                                                                                                        unit, so the tile and collapse unit
+                                                                                                        benches hold at random in every phase.
 R8    A core reset alone accepts a beat on the    High      Ports gated by the registered reset.        ``test=core_reset``.
       reset edge and then pairs seeds and hits              Tags pair seeds with hit packets, and
       by arrival order, so every later track has            the ingress drops beats up to the next
@@ -59,11 +61,11 @@ R9    Nothing makes the fitter idle under a       Medium    Run bit, clear after
       the cleared tables fit with zero variance.            idle ends with ERROR and is counted.
 R10   The nearest-size rule could choose an odd   Medium    N is chosen among 6, 8, 10 and 12.          First synthesis, recorded in runs/.
       N, which two tile columns cannot hold.
-R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        First placement of the top: region
-      because repeater and double-buffer flops              count, the outline derived from measured    utilization by the floorplan check.
+R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        Top placement P5: region at 67.3%
+      because repeater and double-buffer flops              count, the outline derived from measured    against 62%, by the floorplan check.
       were not counted.                                     areas.
-R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Drop analysis of sign-off at both
-      SRAM block, and the spine had no path from            over the spine, sources over the SRAM       levels (not yet run).
+R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Sign-off drop analysis: tile 0.43% in
+      SRAM block, and the spine had no path from            over the spine, sources over the SRAM       run S1; top not yet run.
       its straps to the M8 and M9 mesh.                     block.
 ====  ==========================================  ========  ==========================================  =======================================
 
@@ -86,8 +88,8 @@ S3    A core reset alone after an odd number of   High      Four-phase handshake
 S4    The asynchronous reset assertion reaches    Medium    The synchronizer is followed by two plain   Structure of ``gsf_reset_sync``; the
       ports and synchronous resets untimed.                 registers, whose output gates the ports     ports are timed from registers in
                                                             and resets the logic.                       every mode (sign-off timing).
-S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top (not yet
-      the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  run).
+S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top, with 12.4 mW
+      the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  a tile from run S1 (not yet run).
                                                             configuration keeps that default.
 S6    The register port can accept and lose a     Medium    ``ahb_hreadyout`` is low while the fab      ``test=fab_reset``.
       write during a fab reset.                             reset is asserted. An access on the bus

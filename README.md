@@ -1,0 +1,72 @@
+# Hornbeam-GSF electron track fitter
+
+Hornbeam-GSF is the Gaussian-sum-filter (GSF) electron track fitter of a
+track-trigger ASIC, implemented in ASAP7 at 1.41 GHz (709 ps). It fits one
+electron track every 60 cycles (23.5 M tracks/s) with a mixture of six Gaussian
+components over curvature and azimuth, through ten layers with a two-way
+bremsstrahlung mixture at each. The design has two levels: the component tile
+`gsf_tile`, hardened once and placed six times, and the top `gsf_fitter` with the
+stream interfaces, scheduler, collapse, result unit, register bus and 13 SRAM
+macros.
+
+![Top-level layout](runs/layout_top.png)
+
+**Status: not signed off.** The table below compares the targets of the
+specification with the figures measured so far, and names the commit and run
+that gave each figure. Open items stand in `signoff/pending`.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.6 ps; top setup +13.3 ps in flat timing | tile: sign-off run S1 (commit 573317d); top: own flat timing on run P5 (commit 8cea8f2) |
+| Hold | met at SS and FF, all modes | tile +10.2 ps at FF; top +3.3 ps at FF in flat timing | S1; P5 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S1 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S1 |
+| Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
+| Insertion delay | at most 650 ps | 368 ps at SS, 216 ps at FF | own clock check on P5 |
+| Skew | at most 120 ps | 63 ps at SS, 35 ps at FF | own clock check on P5 |
+| SLVT share | at most 35% of cells | tile 24.4%, top 16.9% | flow reports of T2 and P5 |
+| Utilization | tiles 68%, top region 62% | tiles 68% at floorplan (76% routed); top region 67.3% placed | floorplan check on T2 and P5 |
+| Channels between tiles | at most 12 um | 11.85 um | floorplan check on P5 |
+| Outline | rectangular, 1.6:1 | 214.3 x 342.9 um, 1.600 | floorplan check on P5 |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T2 and P5 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.43% | S1; top not measured yet |
+| Cells | about 320,000 placed | 308,800 (6 x 42,201 + 55,609) | T2 and P5 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | setup +13.3 ps, hold +3.3 ps, all modes and corners | own flat timing on P5 |
+| Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: see signoff/pending | S1 |
+
+## Contents
+
+| Folder         | Content                                                           |
+|----------------|-------------------------------------------------------------------|
+| `doc/`         | specification, interface, floorplan, integration notes, design review |
+| `model/`       | bit-exact reference model, double-precision filter, table generator |
+| `rtl/`         | SystemVerilog RTL, one module per file                            |
+| `tb/`, `tests/`| top-level testbench, generated cases, unit benches                |
+| `constraints/` | SDC of each level and mode                                        |
+| `flow/`        | floorplan, power grid, pin, scan, clock-tree and repair scripts    |
+| `tools/`       | synthesis script, tool make include, tool versions and notes      |
+| `scripts/`     | own checks: floorplan, scan shift, four-state, flat timing, clock |
+| `signoff/`     | sign-off configurations, locked limits and open items              |
+| `runs/`        | run table, run records, layout pictures, report excerpts           |
+
+## Tools
+
+The flow needs the sign-off command `signoff` (the project's sign-off; only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
+OpenROAD, Verilator, KLayout and Python 3.11 with pytest. Synthesis, layout,
+simulation and equivalence tools, with their versions and the step each one runs,
+are listed in `tools/README.rst`.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model tests, the testbench, `signoff run --only lock,design,bench`
+and the mutants at each level, the flow at full size through detailed routing at
+each level, `signoff run --early` on each placed level, the floorplan check and
+the equivalence proof of the last netlist. `make` builds every result and the
+hand-off views from committed files, and `make signoff` runs the whole sign-off of
+both levels and the project's own checks.
