@@ -483,6 +483,16 @@ module gsf_collapse #(
                      || (read_valid_q && read_bank_q == fill_bank_q)
                      || (mul_valid_q && mul_bank_q == fill_bank_q);
 
-  assert property (@(posedge core_clk) disable iff (reset) 1'b1 |=> (advance && child_first |-> !bank_hazard));
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (reset || !checks_armed) 1'b1 |=> (advance && child_first |-> !bank_hazard));
 
 endmodule

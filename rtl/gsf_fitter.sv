@@ -389,19 +389,29 @@ module gsf_fitter #(
   // Checks
   // ==========================================================================
 
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every check judges the cycle after its start, so that none judges the
   // random power-up state in the first cycle, before the reset has arrived.
   for (genvar j = 1; j < N_TILES; j++) begin : g_gather_check
-    gather_valid_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    gather_valid_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       1'b1 |=> (tile_gather_valid[j] == tile_gather_valid[0]));
 
-    gather_control_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    gather_control_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
       1'b1 |=> (tile_gather_valid[0] |-> (tile_gather_merged[j] == tile_gather_merged[0])
                             && (tile_gather_last[j] == tile_gather_last[0])
                             && (tile_gather_position[j] == tile_gather_position[0])));
   end
 
-  hold_follows_stall : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  hold_follows_stall : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     1'b1 |=> (hold == $past(stall_q)));
 
 endmodule

@@ -185,6 +185,16 @@ module gsf_hit_in (
   // Hit buffers
   // --------------------------------------------------------------------------
 
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Layer l sits in word l mod 4 of beat l / 4.
   for (genvar l = 0; l < 10; l++) begin : g_buffer
     logic       write;
@@ -202,7 +212,7 @@ module gsf_hit_in (
       .read_data    (read_data[32 * l +: 32])
     );
 
-    read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+    read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
       1'b1 |=> (!(write && read_enable[l])));
   end
 
@@ -210,10 +220,10 @@ module gsf_hit_in (
   // Checks
   // --------------------------------------------------------------------------
 
-  ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (!((write_group != 3'b000) && used >= 9'd256)));
 
-  drop_backlog_bound : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  drop_backlog_bound : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (drop_backlog_q <= 3'd4));
 
 endmodule

@@ -211,13 +211,23 @@ module gsf_result (
   // Checks
   // --------------------------------------------------------------------------
 
-  buffer_room : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  buffer_room : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (result_valid |-> buffer_used < 7'(BUFFER_RESULTS)));
 
-  result_spacing : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  result_spacing : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (result_valid |-> !writing));
 
-  skid_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  skid_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (inflight_q |-> (!skid_valid_q || move)));
 
 endmodule

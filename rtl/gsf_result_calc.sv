@@ -602,6 +602,16 @@ module gsf_result_calc #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (reset) 1'b1 |=> (capture |-> !running_q));
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (reset || !checks_armed) 1'b1 |=> (capture |-> !running_q));
 
 endmodule

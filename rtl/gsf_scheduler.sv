@@ -465,16 +465,26 @@ module gsf_scheduler (
   // Checks
   // --------------------------------------------------------------------------
 
-  start_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  start_free : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> ((decide && start_now) |-> !current_busy_q));
 
-  layer_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  layer_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (current_busy_q |-> current_layer_q < 4'(LAYERS)));
 
-  result_expected : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  result_expected : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (result_valid |-> (pending_q[result_position] || retired_q[result_position])));
 
-  retire_single : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  retire_single : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (decide && start_now |-> !retired_q[position_q]));
 
 endmodule

@@ -202,7 +202,17 @@ module gsf_scheduler_pairing (
   // Checks
   // --------------------------------------------------------------------------
 
-  consume_paired : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  consume_paired : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (consume |-> paired));
 
 endmodule

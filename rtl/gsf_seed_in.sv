@@ -100,10 +100,20 @@ module gsf_seed_in (
   // Checks
   // --------------------------------------------------------------------------
 
-  read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  read_over_write : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (!(beat_valid_q && read_enable)));
 
-  ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  ring_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed)
     1'b1 |=> (!(beat_valid_q && used >= 9'd256)));
 
 endmodule

@@ -41,7 +41,17 @@ module gsf_tile_check (
     end
   end
 
-  frame_spacing : assert property (@(posedge core_clk) disable iff (reset)
+  // Checks start once the reset has been seen, because before it the
+  // registers hold their random power-up values.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  frame_spacing : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && frame_start) |-> frame_gap == 3'd6));
 
   // ==========================================================================
@@ -79,10 +89,10 @@ module gsf_tile_check (
     end
   end
 
-  loop_closed : assert property (@(posedge core_clk) disable iff (reset)
+  loop_closed : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && launch) |-> !loop_busy[launch_position]));
 
-  loop_bound : assert property (@(posedge core_clk) disable iff (reset)
+  loop_bound : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && store_write) |-> loop_busy[store_position] && loop_cycles[store_position] <= 7'd72));
 
   // ==========================================================================
@@ -104,7 +114,7 @@ module gsf_tile_check (
     end
   end
 
-  children_first : assert property (@(posedge core_clk) disable iff (reset)
+  children_first : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && bcast_first) |-> children_sent[bcast_position] == 2'd2));
 
   // ==========================================================================
@@ -145,10 +155,10 @@ module gsf_tile_check (
     end
   end
 
-  ranks_once : assert property (@(posedge core_clk) disable iff (reset)
+  ranks_once : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && bcast_valid) |-> !rank_repeated));
 
-  ranks_complete : assert property (@(posedge core_clk) disable iff (reset)
+  ranks_complete : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && merge_start) |-> ranks_seen == ~(32'hFFFF_FFFF << (6'd4 * 6'(beats))) && 6'd4 * 6'(beats) > own_rank));
 
 endmodule
