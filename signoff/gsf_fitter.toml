@@ -64,3 +64,41 @@ input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 8
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register holds more than 18 bits, so the upper write data bits are not stored; NONSEQ and SEQ transfers are handled alike, so htrans[0] is not read"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.release_chain"]
+reason = "the core reset pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset_sync.release_chain"]
+reason = "the register bus reset pin, asserted asynchronously and released through the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_bus.u_ahb_slave.request", "u_register_bus.u_csr.acknowledge", "u_register_bus.u_csr.core_ready"]
+reason = "request, acknowledge and core status of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bus.u_ahb_slave.request_address", "u_register_bus.u_ahb_slave.request_write", "u_register_bus.u_ahb_slave.request_word", "u_register_bus.u_ahb_slave.request_data"]
+reason = "held stable while the request is high; the core captures them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bus.u_csr.response_error", "u_register_bus.u_csr.response_data"]
+reason = "held stable while the acknowledge is high; the slave reads them only under the synchronized acknowledge"
