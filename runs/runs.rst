@@ -47,4 +47,5 @@ The whole sign-off runs are listed in the following table.
 Run    Level     Commit    Result                                          Record
 =====  ========  ========  ==============================================  ===================
 S1     tile      573317d   24 passed; failed mutants, gatesim, record      signoff_tile.rst
+S2     top       40696f0   26 passed; failed structure, crossings, levels  signoff_top.rst
 =====  ========  ========  ==============================================  ===================

@@ -1,0 +1,58 @@
+.. ===========================================================================
+.. signoff_top.rst : first whole sign-off run of the top
+.. ===========================================================================
+
+=================================
+Run S2: Top Sign-off
+=================================
+
+Run S2 is the first whole sign-off run of the top, on the layout of run P5 and the
+configuration of commit 40696f0, at 6 cores in 64 minutes, with its figures
+recorded in runs/signoff.csv. It passed 26 checks and failed three:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 15 unread inputs not listed under [[allow]]
+   FAIL  crossings    1 of 2 items passed
+         fail unlisted/func: 73 crossings with no [[crossing]] entry
+   FAIL  levels       0 of 1 items passed
+         fail gsf_tile: build/signoff/gsf_tile/report.json says FAIL, but changed since
+   SIGNOFF FAIL gsf_fitter (not signed off): 26 passed; failed: structure, crossings, levels
+
+The unread inputs are the upper 14 bits of ``ahb_hwdata``, since no register holds
+more than 18 bits, and ``ahb_htrans[0]``, since NONSEQ and SEQ transfers are
+handled alike. The crossings are the two reset pins into their synchronizers, the
+three handshake lines of the register bus into theirs, and the request and
+response words, which the handshake holds stable. Both were listed with their
+reasons in the configuration after the run, and a run of only these two checks
+then passed them (7 of 7 items each). The levels check needs a passing run of the
+tile on the same RTL and GDS, and the tile's run S1 had failed and its RTL had
+changed since.
+
+The figures of the run are listed in the following table.
+
+=================================  ===================
+Figure                             S2
+=================================  ===================
+Setup slack, func SS               +27.3 ps
+Hold slack, func SS                +3.1 ps
+Clock latency and skew             328 ps and 52 ps
+Port register skew                 34.7 ps
+Power in the workload              160.2 mW
+Power of the six tiles             146.8 mW
+Static drop                        8.9 mV (1.27%)
+Mutants caught                     93.3% and 95%
+Placed cells, top region           51,245
+Cells in all levels                236,438
+=================================  ===================
+
+The top's slack is timed with the tile's Liberty views as given, not flat. The
+project's own flat timing on the same layout gave +13.3 ps of setup at SS and
++3.3 ps of hold at FF. Paths that touch the SRAMs are estimates, because their
+timing views are typical only.

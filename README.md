@@ -13,12 +13,16 @@ macros.
 
 **Status: not signed off.** The table below compares the targets of the
 specification with the figures measured so far, and names the commit and run
-that gave each figure. Open items stand in `signoff/pending`.
+that gave each figure. Runs are recorded in `runs/`, and open items stand in
+`signoff/pending`. Besides those, the top's global route still ends 3,853 tracks
+over the router's adjusted capacity beside the input SRAM block, although
+detailed routing is clean, and the top's placed setup slack before repair was
+-39 ps.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.6 ps; top setup +13.3 ps in flat timing | tile: sign-off run S1 (commit 573317d); top: own flat timing on run P5 (commit 8cea8f2) |
-| Hold | met at SS and FF, all modes | tile +10.2 ps at FF; top +3.3 ps at FF in flat timing | S1; P5 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.6 ps; top setup +27.3 ps (tile by its views), +13.3 ps in flat timing | tile: sign-off run S1 (commit 573317d); top: sign-off run S2 (commit 40696f0) and own flat timing on layout P5 |
+| Hold | met at SS and FF, all modes | tile +10.2 ps; top +3.1 ps; +3.3 ps at FF in flat timing | S1; S2; own flat timing on P5 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S1 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S1 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
@@ -29,11 +33,11 @@ that gave each figure. Open items stand in `signoff/pending`.
 | Channels between tiles | at most 12 um | 11.85 um | floorplan check on P5 |
 | Outline | rectangular, 1.6:1 | 214.3 x 342.9 um, 1.600 | floorplan check on P5 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T2 and P5 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.43% | S1; top not measured yet |
-| Cells | about 320,000 placed | 308,800 (6 x 42,201 + 55,609) | T2 and P5 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.43%, top 1.27% with each tile loaded by its own run's power | S1; S2 |
+| Cells | about 320,000 placed | 296,300 (6 x 40,837 + 51,245) | S1; S2 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | setup +13.3 ps, hold +3.3 ps, all modes and corners | own flat timing on P5 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: see signoff/pending | S1 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: tile 24 of 27 checks passed in S1, top 26 of 29 in S2; open items in signoff/pending | S1; S2 |
 
 ## Contents
 
