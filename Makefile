@@ -172,10 +172,10 @@ ci-bench:
 	bash $(ROOT)/tests/run_bench.sh
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/gsf_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_function_tile
+	$(SIGNOFF) run signoff/gsf_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_tile
 
 ci-function-top:
-	$(SIGNOFF) run signoff/gsf_fitter.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci_function_top
+	$(SIGNOFF) run signoff/gsf_fitter.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_top
 
 ci-flow: top.final
 

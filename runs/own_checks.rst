@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. own_checks.rst : scan, four-state, flat timing and clock checks
+.. ===========================================================================
+
+=================================
+Run C1: Own Checks on P5
+=================================
+
+The project's own checks (``make check-own``) were run on the final netlists and
+parasitics of layouts T2 and P5, in 2 minutes 43 seconds. Each passed, and each was
+seen to fail once on a broken input when it was written (a scan input tied off, a
+reset left undriven, a tile's ``stall_in`` tied, a netlist without a clock tree).
+
+Scan shift through every chain, in mode ``shift`` at 100 MHz on both clocks,
+passed at both levels. Each tile has four chains of 1,639 flops that invert. The
+top's chains 0 to 7 each run through three tile chains and 1,125 or 1,126 of the
+top's own flops, and chain 8 holds the 90 ``fab_clk`` flops:
+
+::
+
+   SCAN SHIFT PASS in 4 s        (gsf_tile)
+   SCAN SHIFT PASS in 36 s       (gsf_fitter, tiles linked)
+   XCHECK PASS in 1 s            (four-state run, no control output unknown)
+
+Flat timing across both levels, with each tile's parasitics read under its
+instance path, gave the following worst paths at the slow corner in mode
+``func``:
+
+::
+
+   broadcast    setup      13.27 ps  u_collapse.bcast_child[111] -> g_tile[0].u_tile/bcast_child_q[111]
+   gather       hold       40.80 ps  g_tile[1].u_tile/gather_data[45] -> u_collapse.gather_q_data[151]
+   stall_in     setup     158.81 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[2]
+   stall_tile   setup     151.42 ps  g_tile[5].u_tile/stall_in_q[1] -> g_tile[5].u_tile/clockgate$_821/ENA
+   overall      hold        3.95 ps  s_seed_tdata[1] -> u_seed_in.beat_data_q[1]
+
+The worst slack of each mode and corner is listed in the following table.
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      +13.27       +3.95
+func    FF      +130.55      +3.28
+shift   SS      +345.53      +3.95
+shift   FF      +495.75      +3.28
+======  ======  ===========  ==========
+
+The clock check measured the ``core_clk`` arrival at every register and SRAM
+clock pin, through the tiles. At SS the insertion delay is 368.2 ps against 650 ps
+and the skew 63.3 ps against 120 ps; at FF they are 216.1 ps and 35.3 ps. The tiles'
+own spread is 19.2 ps at SS. The tightest hold paths are the west stream inputs,
+at 3.3 ps, which is thin but not negative.
