@@ -48,6 +48,7 @@ Run    Level     Commit    Result                                          Recor
 =====  ========  ========  ==============================================  ===================
 S1     tile      573317d   24 passed; failed mutants, gatesim, record      signoff_tile.rst
 S2     top       40696f0   26 passed; failed structure, crossings, levels  signoff_top.rst
+S3     tile      0951f7e   25 passed; open mutants (listed)                signoff_tile.rst
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (run C1).

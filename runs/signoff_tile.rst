@@ -51,3 +51,17 @@ Placed cells                       40,837
 Utilization                        76.0%
 Cells in synthesis                 33,503
 =================================  ===================
+
+Run S3: Tile Sign-off Again
+===========================
+
+Run S3 repeated the whole run on the same layout with the RTL of commit 0951f7e and
+its figures recorded, at 12 cores in 23 minutes. The gate-level runs passed 24 of
+24, and the verdict was open on the listed mutant miss alone:
+
+::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN gsf_tile (not signed off): 25 passed; open: mutants

@@ -37,7 +37,7 @@ detailed routing is clean, and the top's placed setup slack before repair was
 | Cells | about 320,000 placed | 296,300 (6 x 40,837 + 51,245) | S1; S2 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | setup +13.3 ps, hold +3.3 ps, all modes and corners | own flat timing on P5 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: tile 24 of 27 checks passed in S1, top 26 of 29 in S2; open items in signoff/pending | S1; S2 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off: tile SIGNOFF OPEN (25 passed, mutants listed) in S3; top 26 of 29 passed in S2, two of its misses since mended in the configuration | S2; S3 (commit 0951f7e) |
 
 ## Contents
 
