@@ -101,8 +101,8 @@ run_route     = $(call flow_route,$(call design,$(1)))
 run_final     = $(call flow_final,$(call design,$(1)))
 run_views     = rm -rf $(BUILD)/$(call design,$(1))/views && \
   $(call flow_view,$(call design,$(1)),slow) && \
-  $(call flow_view,$(call design,$(1)),fast) && \
-  $(call flow_view,$(call design,$(1)),typical)
+  $(call flow_view,$(call design,$(1)),fast) \
+  $(if $(filter tile,$(1)),&& $(call flow_view,$(call design,$(1)),typical))
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -193,7 +193,10 @@ ci-early-top:
 
 ci-floorplan: check
 
-ci-equiv: tile.equiv top.equiv
+# The top's own proof is not run: its job stops because the reference has no
+# definition of the hardened tile (UNCHECKABLE-SETUP). Sign-off's equiv and rtl
+# checks cover the top until the job boxes the tile.
+ci-equiv: tile.equiv
 
 # One view of a level, without the stage stamps: make view-typical LEVEL=tile
 .PHONY: view-%
