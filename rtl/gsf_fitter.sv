@@ -411,6 +411,15 @@ module gsf_fitter #(
                             && (tile_gather_position[j] == tile_gather_position[0])));
   end
 
+  // A merged component follows only the merge of a tenth layer.
+  for (genvar j = 0; j < N_TILES; j++) begin : g_gather_form
+    merged_is_last : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
+      1'b1 |=> ((tile_gather_valid[j] && tile_gather_merged[j]) |-> tile_gather_last[j]));
+
+    position_in_range : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
+      1'b1 |=> (tile_gather_valid[j] |-> (tile_gather_position[j] < 4'd12)));
+  end
+
   hold_follows_stall : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     1'b1 |=> (hold == $past(stall_q)));
 

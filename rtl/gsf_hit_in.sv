@@ -29,7 +29,8 @@ module gsf_hit_in (
   localparam logic [1:0] AFTER_BEAT0 = 2'd1;
   localparam logic [1:0] AFTER_BEAT1 = 2'd2;
 
-  logic         ready_q;
+  logic         open_q;
+  logic         last_slot_q;
   logic         beat_valid_q;
   logic [127:0] beat_data_q;
   logic         beat_last_q;
@@ -39,9 +40,11 @@ module gsf_hit_in (
 
   logic         transfer;
   logic [8:0]   used;
-  logic [8:0]   claimed;
-  logic         room;
-  logic         ready_d;
+  logic         open_slots;
+  logic         last_slot;
+  logic         allowed;
+  logic         open_d;
+  logic         last_slot_d;
   logic         first;
   logic [1:0]   packet_d;
   logic [2:0]   write_group;
@@ -52,25 +55,34 @@ module gsf_hit_in (
   // Stream handshake
   // --------------------------------------------------------------------------
 
-  assign s_hit_tready = ready_q & ~port_reset;
-  assign transfer     = s_hit_tvalid & s_hit_tready;
-
   // A beat accepted in cycle c is written in c + 1 into slot write_pointer.
   // The ready for c + 1 therefore counts the packet that the beat in the input
-  // register completes and, pessimistically, any beat with tlast arriving now.
+  // register completes and, pessimistically, any beat with tlast arriving in c.
+  // Because tvalid and tlast arrive late from the west edge, both cases are
+  // registered and the beat registers pick between them in c + 1.
   // A beat's layer group is only known from its own first bit, so any hit
   // buffer read two cycles ahead holds the stream for one cycle.
-  assign used    = write_pointer_q - tail_pointer;
-  assign claimed = used + {8'd0, commit};
-  assign room    = (claimed < 9'd255) | ((claimed == 9'd255) & ~(transfer & s_hit_tlast));
-  assign ready_d = run & ~read_soon & room;
+  assign s_hit_tready = (open_q | (last_slot_q & ~(beat_valid_q & beat_last_q))) & ~port_reset;
+  assign transfer     = s_hit_tvalid & s_hit_tready;
+
+  assign used        = write_pointer_q - tail_pointer;
+
+  // The beat in flight only selects between two compares, so that it does
+  // not ripple through an adder.
+  assign open_slots  = commit ? (used < 9'd254) : (used < 9'd255);
+  assign last_slot   = commit ? (used == 9'd254) : (used == 9'd255);
+  assign allowed     = run & ~read_soon;
+  assign open_d      = allowed & (open_slots | (last_slot & ~s_hit_tready));
+  assign last_slot_d = allowed & last_slot & s_hit_tready;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      ready_q <= 1'b0;
+      open_q      <= 1'b0;
+      last_slot_q <= 1'b0;
     end
     else begin
-      ready_q <= ready_d;
+      open_q      <= open_d;
+      last_slot_q <= last_slot_d;
     end
   end
 

@@ -21,38 +21,50 @@ module gsf_seed_in (
   output logic [63:0] read_data
 );
 
-  logic        ready_q;
+  logic        open_q;
+  logic        last_slot_q;
   logic        beat_valid_q;
   logic [63:0] beat_data_q;
   logic [8:0]  write_pointer_q;
   logic        transfer;
   logic [8:0]  used;
-  logic [8:0]  claimed;
-  logic        room;
-  logic        ready_d;
+  logic        open_slots;
+  logic        last_slot;
+  logic        allowed;
+  logic        open_d;
+  logic        last_slot_d;
 
   // --------------------------------------------------------------------------
   // Stream handshake
   // --------------------------------------------------------------------------
 
-  assign s_seed_tready = ready_q & ~port_reset;
-  assign transfer      = s_seed_tvalid & s_seed_tready;
-
   // A beat accepted in cycle c is written in c + 1, so the ready for c + 1 is
   // decided in c against the slots that the beats in flight will take and
-  // against the scheduler's read two cycles ahead. The late input only
-  // enters the last gate.
-  assign used    = write_pointer_q - head_pointer;
-  assign claimed = used + {8'd0, beat_valid_q};
-  assign room    = (claimed < 9'd255) | ((claimed == 9'd255) & ~transfer);
-  assign ready_d = run & ~read_soon & room;
+  // against the scheduler's read two cycles ahead. The last slot is open only
+  // if no beat comes in c. Because tvalid arrives late from the west edge,
+  // both cases are registered and the beat register picks between them in
+  // c + 1.
+  assign s_seed_tready = (open_q | (last_slot_q & ~beat_valid_q)) & ~port_reset;
+  assign transfer      = s_seed_tvalid & s_seed_tready;
+
+  assign used        = write_pointer_q - head_pointer;
+
+  // The beat in flight only selects between two compares, so that it does
+  // not ripple through an adder.
+  assign open_slots  = beat_valid_q ? (used < 9'd254) : (used < 9'd255);
+  assign last_slot   = beat_valid_q ? (used == 9'd254) : (used == 9'd255);
+  assign allowed     = run & ~read_soon;
+  assign open_d      = allowed & (open_slots | (last_slot & ~s_seed_tready));
+  assign last_slot_d = allowed & last_slot & s_seed_tready;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      ready_q <= 1'b0;
+      open_q      <= 1'b0;
+      last_slot_q <= 1'b0;
     end
     else begin
-      ready_q <= ready_d;
+      open_q      <= open_d;
+      last_slot_q <= last_slot_d;
     end
   end
 
