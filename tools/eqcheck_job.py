@@ -34,7 +34,6 @@ def main():
     results = Path(os.environ["RESULTS_DIR"])
     netlist = Path(os.environ.get("EQUIV_NETLIST", results / "6_final.v"))
     libraries = os.environ["SLOW_LIB_FILES"].split()
-    cells = [lib for lib in libraries if "asap7sc7p5t" in lib]
     boxes = os.environ.get("SYNTH_BLACKBOXES", "").split()
     clocks = os.environ["EQUIV_CLOCKS"].split()
 
@@ -61,7 +60,7 @@ def main():
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{design}'",
         f"verilog_design2_top: '{design}'",
-        f"liberty_files: [{', '.join(repr(lib) for lib in cells)}]",
+        f"liberty_files: [{', '.join(repr(lib) for lib in libraries)}]",
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
@@ -75,6 +74,13 @@ def main():
     ]
     if len(clocks) > 1:
         job.append("control_rule: off")
+
+    # Without a reset, registers of the two designs could not be related at the
+    # top (no answer); EQUIV_RESET names it as NAME=VALUE pairs.
+    resets = dict(item.split("=") for item in os.environ.get("EQUIV_RESET", "").split())
+    if resets:
+        job.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
+        job.append("reset_cycles: 8")
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
 
     # Only exit 0 is a proof; 2 is no answer, and fails like a difference.

@@ -34,6 +34,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(LAYOUT_THREADS) \
   POST_DETAIL_ROUTE_TCL=$(TOOLS)/route_repair.tcl \
+  GRT_LIMITS_TCL=$(TOOLS)/grt_limits.tcl \
   ROUTED_SETUP_MARGIN='$$(SETUP_SLACK_MARGIN)' ROUTED_HOLD_MARGIN='$$(HOLD_SLACK_MARGIN)' \
   CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) -max_skew $$(CTS_SKEW_LIMIT) -apply_ndr $$(CTS_NDR)' \
   $(2)
