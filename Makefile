@@ -62,7 +62,7 @@ inputs_place = --section $(call config,$(1)):Placement \
 inputs_cts = --section $(call config,$(1)):Clock\ tree \
   $(common_tcl)/cts_post.tcl $(common_tcl)/wire_rc.tcl
 
-inputs_grt   = --section $(call config,$(1)):Routing
+inputs_grt   = --section $(call config,$(1)):Routing $(TOOLS)/grt_limits.tcl
 inputs_route = --section $(call config,$(1)):Routing $(TOOLS)/route_repair.tcl
 inputs_final = --section $(call config,$(1)):Finishing
 
@@ -132,10 +132,11 @@ $(foreach level,tile top,$(foreach stage,$(STAGES),\
 # ----------------------------------------------------------------------------
 tile_clocks := core_clk
 top_clocks  := core_clk fab_clk
+top_reset   := core_rst_n=0 fab_rst_n=0
 
 .PHONY: tile.equiv top.equiv
 tile.equiv top.equiv: %.equiv: %.final
-	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*))
+	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*) EQUIV_RESET="$($*_reset)")
 
 .PHONY: tile.check top.check
 tile.check top.check: %.check:

@@ -53,6 +53,11 @@ CORE_MARGIN = 1.08
 MACRO_ROW_HALO = 2.0         # MACRO_ROWS_HALO_X and _Y of the flow
 MAX_TILE_GAP = 12.0
 
+# Cells of the top region after placement in run P5, with scan flops, taps
+# and the repair's buffers. It replaces the plan's estimate below, which left
+# the region at 67.3% once placed.
+PLACED_CELL_AREA = 7290.0
+
 # Units of the top, as (cells, flops), by spine band from north to south.
 UNITS = {
     "ingress":      [(1000, 300), (1500, 500)],
@@ -141,8 +146,10 @@ def spine_width(width, height, column_tiles, region_area, least):
     column = (column_tiles * height + max(channel_need(WEST_PORTS), channel_need(EAST_PORTS))
               + (column_tiles - 1) * TILE_Y_GRID)
     narrowest = (column + margins) / ASPECT - 2 * width - margins
-    widest = (column_tiles * height + (column_tiles - 1) * MAX_TILE_GAP + margins) / ASPECT - 2 * width - margins
-    return max(by_area, least, narrowest), by_area, widest
+    # The core snaps to rows and the tiles to their grid, which can add a step to a gap.
+    widest = ((column_tiles * height + (column_tiles - 1) * MAX_TILE_GAP + margins - ROW_HEIGHT - TILE_Y_GRID)
+              / ASPECT - 2 * width - margins)
+    return max(min(by_area, widest), least, narrowest), by_area, widest
 
 
 def orientation_fits(width, height, column_tiles, region_area, least):
@@ -242,6 +249,9 @@ def derive(options):
     if spine > spine_widest:
         raise SystemExit(f"floorplan.py: a tile of {tile_width:g} x {tile_height:g} um leaves its column's "
                          f"gaps over {MAX_TILE_GAP:g} um; heights that fit at this width: {fitting}")
+    if spine_by_area > spine_widest + 1e-6:
+        notes.append(f"the columns' {MAX_TILE_GAP:g} um gaps cap the spine at {spine_widest:.2f} um, "
+                     f"under the {spine_by_area:.2f} um that the region's area asks for")
     if spine > max(spine_by_area, least_spine) + 1e-6:
         notes.append(f"the tile column widens the spine to {spine:.2f} um, so the region "
                      f"is under its utilization; heights that fit at this width: {fitting}; a tile of the same area "
@@ -555,8 +565,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("make_include", nargs="?", default=str(ROOT / "build" / "top_floorplan" / "floorplan.mk"))
     parser.add_argument("--tile-outline", default=str(ROOT / "build" / "tile_outline.txt"))
-    parser.add_argument("--top-cell-area", type=float, default=0.0,
-                        help="measured cell area of the top's own logic in um2 (default: the plan's estimate)")
+    parser.add_argument("--top-cell-area", type=float, default=PLACED_CELL_AREA,
+                        help="cell area of the top's own logic in um2 (default: as placed in run P5; "
+                             "0 takes the plan's estimate)")
     parser.add_argument("--tiles", type=int, default=12)
     options = parser.parse_args()
 

@@ -24,18 +24,29 @@ foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
 }
 
 # ----------------------------------------------------------------------------
-# Stream channels
+# Gaps between tiles
 # ----------------------------------------------------------------------------
-# The streams cross the tile columns here. Soft blockages keep the global
-# placer's logic out of these channels, while repair may still put its
+# The streams cross the tile columns in two of these gaps. Soft blockages
+# keep the global placer's logic out of every gap, so that the top's logic
+# stays in the spine beside its buses, while repair may still put its
 # buffers there. A partial blockage would fail the placement check on the
 # taps under it.
 lassign $::floorplan::core core_west core_south core_east core_north
 lassign $::floorplan::spine spine_west spine_east
-lassign $::floorplan::west_channel low high
-create_blockage -region [list $core_west $low $spine_west $high] -soft
-lassign $::floorplan::east_channel low high
-create_blockage -region [list $spine_east $low $core_east $high] -soft
+lassign $::floorplan::tile_size tile_width tile_height
+foreach {side west east} [list R0 $core_west $spine_west MY $spine_east $core_east] {
+  set rows {}
+  foreach tile $::floorplan::tiles {
+    lassign $tile index x y orient
+    if {$orient eq $side} {
+      lappend rows $y
+    }
+  }
+  set rows [lsort -real $rows]
+  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+    create_blockage -region [list $west [expr {$low + $tile_height}] $east $high] -soft
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -15,11 +15,16 @@ set slew_count [sta::max_slew_violation_count]
 set capacitance_count [sta::max_capacitance_violation_count]
 puts "Limits on global routes: $slew_count slew, $capacitance_count capacitance"
 
+# A tool hook (GRT_LIMITS_TCL) may take the repair's place.
 if {$slew_count + $capacitance_count > 0} {
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  if {[info exists ::env(GRT_LIMITS_TCL)]} {
+    source $::env(GRT_LIMITS_TCL)
+  } else {
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  }
   estimate_parasitics -global_routing
   puts "Limits after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 }

@@ -33,9 +33,26 @@ foreach band [lsort -unique $bands] {
 place_pin -pin_name core_clk -layer M4 -location [list $east $centre] -force_to_die_boundary
 
 # Signals
-set signals {}
+# The broadcast bus (450 pins) takes the band just below the clock, the other
+# signals the band just above it. In the top, the middle tile of each column
+# then meets the collapse at the spine's centre, and the broadcast of the
+# north and south tiles leaves the spine beside the SRAM rows only over the
+# short distance to the tile's centre. With the broadcast at the tile's north
+# end (the pin placer's own choice), the middle tiles' broadcast buffers
+# crossed the spine over the south SRAM row and the top's global route
+# overflowed there.
+set broadcast {}
+set others {}
 foreach port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND} || [$port getName] eq "core_clk"} continue
-  lappend signals [$port getName]
+  if {[string match "bcast_*" [$port getName]]} {
+    lappend broadcast [$port getName]
+  } else {
+    lappend others [$port getName]
+  }
 }
-set_io_pin_constraint -pin_names $signals -region right:*
+set band 21.0
+set_io_pin_constraint -pin_names $broadcast \
+  -region [format "right:%.3f-%.3f" [expr {$centre - 0.6 - $band}] [expr {$centre - 0.6}]]
+set_io_pin_constraint -pin_names $others \
+  -region [format "right:%.3f-%.3f" [expr {$centre + 0.9}] [expr {$centre + 0.9 + $band - 0.5}]]
