@@ -11,24 +11,25 @@ Hornbeam-GSF Top Floorplan
 
 The top ``gsf_fitter`` is a rectangle 1.6 times as high as it is wide. A
 vertical spine down its middle is the top region, and the N tiles stand in two
-columns of N/2 to its west and east. Every tile has its pin edge, with the
-clock pin at its centre, towards the spine. The tile is drawn for the west
-column, so the east column holds copies mirrored about the vertical axis
-(``MY``). Tile j takes place j of the west column from north to south for
-j < N/2, and place j - N/2 of the east column otherwise, which matches the
-order of the tile scan chains.
+columns of N/2 to its west and east. The design has N = 6 tiles, three in each
+column. Every tile has its pin edge, with the clock pin at its centre, towards
+the spine. The tile is drawn for the west column, and the east column holds
+copies mirrored about the vertical axis (``MY``). Tile j takes place j of the
+west column from north to south for j < N/2, and place j - N/2 of the east
+column otherwise, which matches the order of the tile scan chains.
 
 From north to south the spine holds the core clock entry, the stream ingress
 beside the 11 input SRAMs, the scheduler, the collapse, the result unit with
 its two SRAMs, and the register bus. The input streams cross the west column
-in a channel at the height of the input SRAMs, and the result stream crosses
-the east column in a channel at the result unit's height.
+in the gap between tiles nearest the input SRAMs, and the result stream
+crosses the east column in the gap nearest the result unit.
 
 The layout scripts take every position from ``flow/gsf_fitter/floorplan.py``,
-which derives them from the tile outline that the tile flow writes and from
-the top region's area. A new tile outline or a measured top area therefore
-moves the whole top. Figures are given for the planned tile of 85 x 55 um,
-and section 2.4 gives those of the tile as now drawn.
+which derives them from the tile outline that the tile flow writes, from the
+tile count and from the top region's cell area. A new tile outline or a new
+cell area therefore moves the whole top. The figures below are those of the
+tile as now drawn, 79.434 um wide and 107.19 um high, at N = 6. The layout of
+run P9 was made on this floorplan.
 
 2 Outline
 =========
@@ -37,99 +38,131 @@ and section 2.4 gives those of the tile as now drawn.
 --------------
 
 The top region holds the top's own cells and the 13 SRAMs at 62%
-utilization. Until the top is synthesized its cell area is estimated from the
-units below, with 0.3645 um2 for each scan flop (``SDFHx1``) and 0.08 um2 for
-every other cell. ``floorplan.py --top-cell-area`` replaces the total by the
-measured one and scales the units with it.
+utilization. Its cell area is taken as 7,290 um2, the area of the top's cells
+after placement in run P5, with scan flops, taps and the repair's buffers.
+The plan had estimated the area from the units below, with 0.3645 um2 for
+each scan flop (``SDFHx1``) and 0.08 um2 for every other cell. A floorplan
+drawn from that estimate (run P5) left the region 67.3% full once placed.
+The units keep the plan's shares, scaled to the placed area, because the
+bands of section 4.1 are drawn from them.
 
-===============================  =======  ======  ==========
-Unit                             Cells    Flops   Area (um2)
-===============================  =======  ======  ==========
-Seed and hit ingress             2,500    800     428
-Scheduler                        3,000    800     468
-Collapse                         17,000   6,800   3,295
-Result unit                      5,000    1,600   855
-CSR, AHB slave and stall         6,500    2,670   1,280
-Top cells                        34,000   12,670  6,325
-SRAMs (10 + 1 + 2)                                4,936
-Top region at 62%                                 18,162
-===============================  =======  ======  ==========
+=============================  =======  ======  ===========  ============
+Unit                           Cells    Flops   Plan (um2)   Scaled (um2)
+=============================  =======  ======  ===========  ============
+Seed and hit ingress           2,500    800     428          493
+Scheduler                      3,000    800     468          539
+Collapse                       17,000   6,800   3,295        3,797
+Result unit                    5,000    1,600   855          986
+CSR, AHB slave and stall       6,500    2,670   1,280        1,475
+Top cells                      34,000   12,670  6,325        7,290
+SRAMs (10 + 1 + 2)                              4,936        4,936
+Top region at 62%                               18,162       19,719
+=============================  =======  ======  ===========  ============
 
 2.2 Spine and die
 -----------------
 
 With tile width w, core margin m = 1.08 um and spine width s, the die is
 2w + s + 2m wide and 1.6 times that high. The spine runs the core's height,
-so s follows from
+and its width by area follows from
 
    s (1.6 (2w + s + 2m) - 2m) = top region area.
 
-Two bounds can widen the spine, and one caps it. The SRAM block with its two
-strips needs 47.816 um (section 4.2). The column of N/2 tiles, with its
-widest stream channel and one step of the tile grid for each gap, must fit
-the core's height. The tiles of a column may stand at most 12 um apart, which
-caps the spine. A spine widened by the column leaves the region under its
-utilization, and the script then says which tile heights fit at the tile's
-width and which outline of the same area fits best.
+Three further widths bound the spine. The least is that of the SRAM block and
+its two strips, 47.816 um (section 4.2). The narrowest for the column is the
+width at which N/2 tiles, the wider of the two stream channels and one step
+of the tile grid for each gap fit the core's height. The widest is the width
+at which the column's gaps reach the 12 um limit, less one row height and one
+step of the tile grid, because snapping the core to rows and the tiles to
+their grid can add as much to a gap. The spine is then
 
-The figures for the planned tile follow.
+   s = max(min(by area, widest), least, narrowest)
 
-==================================  ===========================
+and the core's width is rounded up to whole sites. A spine widened by the
+column leaves the region under its utilization, and the script then prints
+the tile heights that fit at the tile's width and the outline of the same
+area that fits best.
+
+With the present tile, the gap limit caps the spine at 56.01 um, under the
+56.90 um that the region's area asks for. The region is therefore 63.2% full
+at the floorplan. The figures are given in the following table.
+
+==================================  ====================================
 Quantity                            Value
-==================================  ===========================
-Tile (width x height)               85 x 55 um
-Spine by area                       51.14 um
-Spine, after snapping to sites      51.184 um (x 86.080 to 137.264)
-Die                                 223.344 x 357.480 um (1.6006)
-Core                                (1.080, 1.080) to (222.264, 356.400)
-Spine utilization                   61.9%
-Tile heights that fit at 85 um      49.41 to 56.97 um
-==================================  ===========================
+==================================  ====================================
+Tile (width x height)               79.434 x 107.19 um
+Spine by area                       56.90 um
+Spine for the column                49.04 um
+Widest spine                        56.01 um
+Spine, after snapping to sites      56.052 um (x 80.514 to 136.566)
+Die                                 217.080 x 347.220 um (1.5995)
+Core                                (1.080, 1.080) to (216.000, 346.140)
+Spine utilization                   63.2%
+Tile heights that fit at 79.434 um  102.87 to 111.24 um
+Best outline of the tile's area     78.1 x 109.0 um
+==================================  ====================================
+
+With the plan's cell estimate (``--top-cell-area 0``) the same tile gives a
+spine of 53.298 um by area and a die of 214.326 x 342.900 um, which is the
+floorplan of run P5.
 
 2.3 Tile orientation
 --------------------
 
-The tile is 85 um wide and 55 um high, with its pin edge on a 55 um side. Two
-columns of six such tiles and a 51 um spine make a die 223 um wide and 357 um
-high, in which six tiles take 330 um and leave 25 um for the gaps. Turned to
-55 wide and 85 high, the tiles make a die 177 um wide and 283 um high, in
-which a column of six needs 510 um. Only the first fits a 1.6:1 outline, so
-the tile's pin edge is its 55 um side.
+The plan sized the tile at 85 um wide and 55 um high for N = 12, with its pin
+edge on a 55 um side. Two columns of six such tiles and a 51 um spine make a
+die 223 um wide and 357 um high, in which six tiles take 330 um and leave
+25 um for the gaps. Turned to 55 um wide and 85 um high, the tiles make a die
+177 um wide and 283 um high, in which a column of six needs 510 um. Only the
+first fits a 1.6:1 outline.
 
-2.4 Measured tile outline
--------------------------
-
-The tile flow now draws the tile 108.108 um wide and 73.170 um high (7,910
-um2). At that shape the column of six tiles, not the top region, sets the
-die at 283.878 x 454.140 um, the spine widens to 65.502 um and the top region
-falls to 38% utilization. Apart from the two stream channels, the gaps close
-to 0.17 um. A tile of the same area drawn 114.3 um wide and 69.2 um
-high, or any height from 60.75 to 68.31 um at the present width, keeps the
-spine at its SRAM-block width of 47.8 um instead.
+At N = 6 a column holds three tiles, and the tile is drawn tall, with its pin
+edge on its 107.19 um side. Turned to 107.19 um wide and 79.434 um high, three
+tiles would leave gaps of more than 12 um in a 1.6:1 die. At that width only
+heights of 132.57 to 136.08 um fit.
 
 3 Tile columns
 ==============
 
 The tiles stand flush with the core's west and east edges, so no short rows
 form between a tile and the core edge. Their y positions lie on a 0.192 um
-grid, where the M4 and M6 tracks of the tile and of the top coincide, so the
-tile's pins fall on the top's tracks in both orientations.
+grid, where the M4 and M6 tracks of the tile and of the top coincide, and the
+tile's pins therefore fall on the top's tracks in both orientations. The rows
+are counted in steps of that grid from the core's north edge, and the south
+row ends flush with the core. The tile places are given in the following
+table.
 
-Each column has one wide gap for its stream channel, and the others share
-what is left. A channel must give each port two free track slots, on M4 at
-0.048 um and on M6 at 0.064 um less the power straps.
+====  ==============  ==============  ======
+Tile  x (um)          y (um)          Orient
+====  ==============  ==============  ======
+0     1.080           238.848         R0
+1     1.080           119.808         R0
+2     1.080           1.152           R0
+3     136.566         238.848         MY
+4     136.566         120.000         MY
+5     136.566         1.152           MY
+====  ==============  ==============  ======
 
-=================  =======  ======  ==============================  ==============
-Channel            Ports    Gap     Place                           Width (85 x 55)
-=================  =======  ======  ==============================  ==============
-West (streams in)  197      gap 0   gap nearest the SRAM block's    11.816 um
-                                    middle
-East (results)     131      gap 4   gap nearest the result band's   8.168 um
-                                    middle
-=================  =======  ======  ==============================  ==============
+Three tiles leave 23.49 um of each column for two gaps. Each column has one
+gap for its stream channel, and the other gap takes what is left. A channel
+must give each port two free track slots, on M4 at 0.048 um and on M6 at
+0.064 um less the power straps, with 0.5 um to spare. The west channel needs
+12.05 um by this rule and is held to the 12 um limit. The east channel needs
+8.18 um, which is less than an even share, and both east gaps are then alike.
+Snapping to the tile grid gives the widths in the following table.
 
-The other gaps of the planned floorplan are 3.176 to 3.368 um in the west
-column and 4.136 to 4.328 um in the east column.
+=================  =====  =====  ===================  =====================  =========
+Channel            Ports  Gap    Between tiles        y (um)                 Width
+=================  =====  =====  ===================  =====================  =========
+West (streams in)  197    gap 0  0 and 1              226.998 to 238.848     11.850 um
+East (results)     131    gap 1  4 and 5              108.342 to 120.000     11.658 um
+=================  =====  =====  ===================  =====================  =========
+
+The west channel is the gap nearest the SRAM block's middle, and lies beside
+its south row. The east channel is the gap nearest the result band's middle,
+and with three tiles a column it lies in the collapse band, 23.4 um above the
+result band. The other gaps are 11.466 um (west gap 1) and 11.658 um (east
+gap 0).
 
 4 Spine
 =======
@@ -138,95 +171,141 @@ column and 4.136 to 4.328 um in the east column.
 ---------
 
 The bands below the input SRAMs share the spine's length in proportion to
-their units' area, the result band including its two SRAMs. The result band
-sets the height of the result SRAMs and of the east channel, and the SRAM
-block's middle sets the west channel. Other units are placed by the placer.
+their units' scaled area (section 2.1), the result band including its two
+SRAMs. The result band sets the height of the result SRAMs and of the east
+channel, and the SRAM block's middle sets the west channel. The units' logic
+is placed by the placer. The bands are listed in the following table.
 
-=============================  ==================  =========================
-Band                           y (um), 85 x 55     Contents
-=============================  ==================  =========================
-North band                     347.76 to 356.40    clock entry, reset synchronizer
-Input SRAMs and ingress        209.38 to 347.76    11 SRAMs, ingress in the strips
-Scheduler                      194.66 to 209.38
-Collapse                       90.99 to 194.66     across the die's centre
-Result unit                    41.35 to 90.99      two result SRAMs
-Register bus                   1.08 to 41.35       AHB slave, CSR, stall
-=============================  ==================  =========================
+=============================  ==================  ===============================
+Band                           y (um)              Contents
+=============================  ==================  ===============================
+North band                     337.50 to 346.14    clock entry, reset synchronizer
+Input SRAMs and ingress        199.12 to 337.50    11 SRAMs, ingress in the strips
+Scheduler                      184.92 to 199.12
+Collapse                       84.91 to 184.92     across the die's centre (173.61)
+Result unit                    39.92 to 84.91      two result SRAMs
+Register bus                   1.08 to 39.92       AHB slave, CSR, stall
+=============================  ==================  ===============================
+
+The collapse band faces the broadcast pins of the middle tiles (section 5.2).
 
 4.2 Input SRAM block
 --------------------
 
 The input SRAMs stand in four columns and three rows in the middle of the
 spine. All fakeram pins are on one edge, on M4, which is the west edge in
-``R0``. The columns alternate ``R0``, ``MY``, ``R0``, ``MY``, so the outer
+``R0``. The columns alternate ``R0``, ``MY``, ``R0``, ``MY``. The outer
 columns face the strips of logic beside the block, the two inner columns
 face a shared middle channel, and the backs of each pair abut. The seed
 buffer takes both places of the first pair in the north row, in ``R0``, with
-its pins towards the ingress.
+its pins towards the ingress. The block's west edge is at x = 90.666 um, and
+the places are given in the following table.
 
-======  ================================  ==================================
-Row     West pair (x + 0, x + 8.36)       East pair (x + 19.096, x + 27.456)
-======  ================================  ==================================
-North   seed buffer ``fakeram_256x64``    hit layers 0 and 1
-Middle  hit layers 2 and 3                hit layers 4 and 5
-South   hit layers 6 and 7                hit layers 8 and 9
-======  ================================  ==================================
+======  =========  ================================  ==================================
+Row     y (um)     West pair (x + 0, x + 8.36)       East pair (x + 19.096, x + 27.456)
+======  =========  ================================  ==================================
+North   295.488    seed buffer ``fakeram_256x64``    hit layers 0 and 1
+Middle  247.296    hit layers 2 and 3                hit layers 4 and 5
+South   199.104    hit layers 6 and 7                hit layers 8 and 9
+======  =========  ================================  ==================================
 
 Hit buffers take their places in the order of their instance names, which is
 the layer order. The block's figures follow.
 
-=======================  ==========  =========================================
-Item                     Value       Derivation
-=======================  ==========  =========================================
-Middle channel           2.376 um    75 pins of each facing SRAM, half
-                                     escaping at each end on M3 and M5 at 70%
-                                     of the tracks, rounded up to 4 sites
-Gap between SRAM rows    6.192 um    2 um row halo on each side and 8 rows
-Block                    35.816 x    four 8.36 um columns and the channel,
-                         138.384 um  three 42 um rows and two gaps
-Strips                   7.664 and   the spine less the block, at least two
-                         7.704 um    2 um row halos and 2 um of rows
-=======================  ==========  =========================================
+=======================  ==============  =========================================
+Item                     Value           Derivation
+=======================  ==============  =========================================
+Middle channel           2.376 um        75 pins of each facing SRAM, half
+                                         escaping at each end on M3 and M5 at 70%
+                                         of the tracks, rounded up to 4 sites
+Gap between SRAM rows    6.192 um        2 um row halo on each side and 8 rows
+Block                    35.816 x        four 8.36 um columns and the channel,
+                         138.384 um      three 42 um rows and two gaps
+                                         (x 90.666 to 126.482,
+                                         y 199.104 to 337.488)
+Strips                   10.152 um west  the spine less the block, at least two
+                         10.084 um east  2 um row halos and 2 um of rows
+=======================  ==============  =========================================
 
-The SRAM inputs need about 50 ps of hold at every corner, about five
-``BUFx2`` cells (0.0729 um2) each, or 180 um2 for the 494 inputs. The
-ingress adds 428 um2. The strips, the row gaps and the north band give about
-1,540 um2 of rows beside the block, so these cells fill about 40% of them.
-The block's x position moves by whole sites until no M5 strap lies across an
+The strips hold the ingress and the hold buffers of the SRAM inputs. The
+block's x position moves by whole sites until no M5 strap lies across an
 SRAM edge, where it would meet too little of a supply pin for a via.
 
 4.3 Result SRAMs
 ----------------
 
-The two ``fakeram7_128x64`` stand one above the other in the middle of the
-spine, centred on the result band, in ``MY`` with their pins towards the
-egress and the east channel. They are 6.192 um apart, as the input rows are.
+The two ``fakeram7_128x64`` stand one above the other at x = 100.170 um, in the
+middle of the spine and centred on the result band, at y = 65.472 um and
+37.680 um. They are placed in ``MY`` with their pins towards the egress and the
+east channel, and are 6.192 um apart, as the input rows are.
 
 5 Pins
 ======
 
+5.1 Top ports
+-------------
+
 Every port has a fixed place, spread evenly over the free tracks of its
 stretch of edge. Tracks within two pitches of a power strap that will run
 along them are left out, so that each pin's wire leaves on its own layer. A
-port that matches no group stops the floorplan.
+port that matches no group stops the floorplan, as does a stretch with fewer
+free tracks than ports. The groups are listed in the following table.
 
-==============================  =====  ======  ==============================  ======
-Ports                           Count  Edge    Stretch                         Layers
-==============================  =====  ======  ==============================  ======
-``s_seed_*``, then ``s_hit_*``  197    west    west channel, north first       M4, M6
-``m_res_*``                     131    east    east channel                    M4, M6
-``core_clk``                    1      north   free track nearest the middle   M5
-``core_rst_n``                  1      north   1 um east of the clock          M5
-``scan_in``, ``scan_en``,       108    south   spine less 2 um each side,      M5
-``test_mode``, ``ahb_*``,                      west to east in that order
-``fab_clk``, ``fab_rst_n``,
+==============================  =====  ======  ================================  ======
+Ports                           Count  Edge    Stretch (um)                      Layers
+==============================  =====  ======  ================================  ======
+``s_seed_*``, then ``s_hit_*``  197    west    west channel, y 226.998 to        M4, M6
+                                               238.848, north first
+``m_res_*``                     131    east    east channel, y 108.342 to        M4, M6
+                                               120.000
+``core_clk``                    1      north   free track nearest x = 108.540    M5
+``core_rst_n``                  1      north   1 um east of the clock            M5
+``scan_in``, ``scan_en``,       108    south   x 82.514 to 134.566 (the spine    M5
+``test_mode``, ``ahb_*``,                      less 2 um each side), west to
+``fab_clk``, ``fab_rst_n``,                    east in that order
 ``scan_out``
-==============================  =====  ======  ==============================  ======
+==============================  =====  ======  ================================  ======
+
+5.2 Tile pins
+-------------
+
+The tile's 645 pins stand on its east edge, on M4 and M6, two M6 tracks clear
+of the tile's own M6 straps. The clock pin is at the edge's centre on M4. The
+broadcast bus (``bcast_*``, 450 pins) takes a 21 um band just below the clock
+pin, and the other 194 signals take a 20.5 um band just above it. The bands in
+the tile's frame are given in the following table.
+
+==================  =====  ========================
+Pins                Count  Tile y (um)
+==================  =====  ========================
+``core_clk``        1      53.595
+``bcast_*``         450    31.995 to 52.995
+Other signals       194    54.495 to 74.995
+==================  =====  ========================
+
+In the top the broadcast bands lie as follows.
+
+============  ======================  ===============================
+Tiles         Broadcast y (um)        Spine band beside them
+============  ======================  ===============================
+0 and 3       270.843 to 291.843      input SRAMs, middle row
+1             151.803 to 172.803      collapse
+4             151.995 to 172.995      collapse
+2 and 5       33.147 to 54.147        register bus and result unit
+============  ======================  ===============================
+
+The middle tiles thus meet the collapse near the die's centre, and the
+broadcast to the north tiles leaves the spine beside the SRAM block only
+within the short distance to the tile's centre. The pin placer's own choice
+had put the broadcast at the tile's north end (tile y 87.7 to 106.4 um), which
+for the middle tiles is beside the south SRAM row. The broadcast's buffer
+trees then crossed the spine over the SRAM block, where only M5 to M7 are free,
+and the top's global route overflowed there (section 9).
 
 6 Halos and keep-outs
 =====================
 
-The placement keep-outs around the macros and in the channels are listed
+The placement keep-outs around the macros and between the tiles are listed
 below. Soft blockages keep the global placer's cells out but let the repair
 steps place buffers, and a partial blockage would fail the placement check
 on the taps under it.
@@ -235,10 +314,13 @@ on the taps under it.
 Place                       Keep-out             Reason
 ==========================  ===================  ===================================
 Rows around every macro     2 um                 row cut (``MACRO_ROWS_HALO_X``, ``_Y``)
-Tile pin edge               3 um, soft           vias for the 645 tile pins on M4
+Tile pin edge               3 um, soft           vias for the 645 tile pins
 Other tile sides, SRAMs     2 um, soft           no more than the rows' halo, so
                                                  hold buffers stand at SRAM pins
-Stream channels             whole gap, soft      the streams' wires and repeaters
+Every gap between tiles     whole gap, soft      keeps the top's logic in the spine
+                                                 beside its buses, and the stream
+                                                 channels for their wires and
+                                                 repeaters
 Gaps between SRAM rows      spine width, soft    the middle channel's wires and the
                                                  SRAMs' hold buffers
 Grid around macros          2 um                 followpins stop short of the macro
@@ -256,7 +338,7 @@ supply pins. M7 straps run over the spine and the tiles alike and land on
 those pins. M8 and M9 carry only power, and the M9 straps are the top's
 supply pins. Offsets run from the core's lower left corner to the centre of
 the first VDD strap, and each VSS strap follows its VDD strap at the width
-plus the spacing.
+plus the spacing. The straps are listed in the following table.
 
 =====  ====  ==========  ============  ==========  ===========  ================
 Layer  Dir   Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Extent
@@ -267,15 +349,17 @@ M5     V     0.120       0.072         5.40        0.300        off the tiles
 M6     H     0.288       0.096         5.40        0.513        off the tiles
 M7     V     0.544       0.128         10.80       1.000        whole core
 M8     H     1.600       2.400         8.00        2.000        whole core
-M9     V     1.600       2.400         8.00        from bumps   whole core, pins
+M9     V     1.600       2.400         8.00        5.460        whole core, pins
 =====  ====  ==========  ============  ==========  ===========  ================
+
+The M9 offset follows from the bumps (section 7.3).
 
 7.2 Vias
 --------
 
 The router's default via arrays break the ASAP7 deck's V6 spacing and its
-rules between M8 and M9, so the connections above M6 take wider cut
-pitches.
+rules between M8 and M9, and the connections above M6 therefore take wider
+cut pitches, as listed in the following table.
 
 =====================  ===========================  ===============
 Layers                 Grid                         Cut pitch (um)
@@ -296,18 +380,19 @@ bumps therefore also stand over the input SRAM block, whose 17.5 mW is the
 densest load of the top. Neighbouring bump columns are half an M9 pitch
 apart modulo the pitch, and the M9 straps sit a quarter pitch off the first
 column, so that every pad covers two straps of each net. Each bump feeds the
-grid at four points along each of those straps, 4 um apart. The planned die
-has 99 bumps of each net.
+grid at four points along each of those straps, 4 um apart. The die has 11
+columns and 17 rows of bumps, 94 of VDD and 93 of VSS.
 
 7.4 Drop estimate
 -----------------
 
-The drop was estimated for the measured tile outline of section 2.4 on the
-placed grid, with the kit's resistances a square and a cut, M8 and M9 taken
-as M7 (0.401 ohm a square). The tiles' power was put on their M6 pins, the
-SRAMs' on theirs, and the top's logic spread over the spine's tap cells, so
-every figure is an estimate. The limit is 2.5% (17.5 mV of 0.7 V) in the
-top's grid.
+The drop was estimated before the present outline, for twelve tiles of
+108.108 x 73.170 um in a die of 283.878 x 454.140 um, on the placed grid. The
+kit's resistances a square and a cut were used, with M8 and M9 taken as M7
+(0.401 ohm a square). The tiles' power was put on their M6 pins, the SRAMs'
+on theirs, and the top's logic spread over the spine's tap cells, and every
+figure is an estimate. The limit is 2.5% (17.5 mV of 0.7 V) in the top's
+grid. The results are given in the following table.
 
 =========  ===========  =======  =======  ===========  ===========
 Tile       Top logic    SRAMs    Total    VDD drop     VSS drop
@@ -319,18 +404,32 @@ Tile       Top logic    SRAMs    Total    VDD drop     VSS drop
 
 Up to 50 mW a tile the worst point is in the spine, where the top's logic
 was lumped on the taps. A vectorless power estimate of the placed tile, at
-the typical corner and 10% input activity, gave 96 mW. The workload's
-activity will set the real figure. The flow's own drop analysis stops on M8
-and M9 until they are given a resistance (``set_layer_rc`` before the final
-report).
+the typical corner and 10% input activity, gave 96 mW. Sign-off run S2
+measured 8.9 mV (1.27%) of static drop on the layout of run P5, with each
+tile loaded by its own run's power. The drop has not been analysed on the
+present floorplan. The flow's parasitics give M8 and M9 the extraction rules'
+resistances, which its own drop analysis needs.
 
 8 Scripts and generated files
 =============================
 
 ``floorplan.py`` takes the path of a make include, writes the files below
-into its folder, and prints the figures above. The tile outline is read from
-``build/tile_outline.txt`` (width and height in um), and the plan's tile
-estimate stands in until that file exists.
+into its folder, and prints the figures above. Its options are listed in the
+following table.
+
+======================  ==========================================  ========================================
+Option                  Default                                     Use
+======================  ==========================================  ========================================
+``--tile-outline``      ``build/tile_outline.txt``                  tile width and height in um, written by
+                                                                    the tile's floorplan stage. The plan's
+                                                                    tile estimate stands in until it exists
+``--top-cell-area``     7290 (the top's cells placed in run P5)     cell area of the top's own logic in um2.
+                                                                    0 takes the plan's estimate
+``--tiles``             12                                          tile count, even, 6 to 12. The make
+                                                                    passes ``N_TILES`` of the RTL (6)
+======================  ==========================================  ========================================
+
+The generated files are listed in the following table.
 
 ==========================  ==================================================
 File                        Use
@@ -343,41 +442,58 @@ File                        Use
                             configuration's power sources
 ==========================  ==================================================
 
-The layout scripts read ``numbers.tcl`` at ``FLOORPLAN_NUMBERS``, so they
-always take the numbers that go with the die, and find objects by master
-name and port prefix. They run at these points of the flow.
+The layout scripts read ``numbers.tcl`` at ``FLOORPLAN_NUMBERS``, and always
+take the numbers that go with the die. They find objects by master name and
+port prefix, and run at the points of the flow listed in the following table.
 
-=================  ==================================  ===============================
-Script             Flow variable                       Work
-=================  ==================================  ===============================
-``floorplan.tcl``  ``POST_FLOORPLAN_TCL``, through      outline check, stream channels,
-                   the level's floorplan hook           then ``pins.tcl``
-``pins.tcl``       sourced by ``floorplan.tcl``, and    every port fixed, the same
-                   again as ``PRE_IO_PLACEMENT_TCL``    places each time
-``macros.tcl``     ``MACRO_PLACEMENT_TCL``              tiles and SRAMs locked, halos,
-                                                        row-gap keep-outs
-``pdn.tcl``        ``PDN_TCL``                          the grid of section 7
-=================  ==================================  ===============================
+=================  ======================================  ===============================
+Script             Flow variable                           Work
+=================  ======================================  ===============================
+``floorplan.tcl``  ``LEVEL_FLOORPLAN_TCL``, sourced by     outline check, soft blockages
+                   the common ``POST_FLOORPLAN_TCL`` hook  in every gap between tiles,
+                   before the scan flops are swapped       then ``pins.tcl``
+``pins.tcl``       sourced by ``floorplan.tcl``            every port fixed
+``macros.tcl``     ``MACRO_PLACEMENT_TCL``                 tiles and SRAMs locked, halos,
+                                                           row-gap keep-outs
+``pdn.tcl``        ``PDN_TCL``                             the grid of section 7
+=================  ======================================  ===============================
 
-``floorplan.py`` stops when a column of tiles does not fit or its gaps would
-pass 12 um. The hooks stop the flow when the die differs from the numbers,
-when the tile master differs from the outline they were derived for, when
-the netlist has another count of any macro, or when a port has no place in
-the pin map.
+The tile's pin bands of section 5.2 are set by the tile's own pin script, run
+as the tile's ``PRE_IO_PLACEMENT_TCL`` after a first global placement of its
+cells.
+
+``floorplan.py`` stops when the tile count is not one it accepts, when a
+column of tiles does not fit, when its gaps would pass 12 um, or when the
+strips beside the SRAM block fall under 6 um. The hooks stop the flow when
+the die differs from the numbers, when the tile master differs from the
+outline they were derived for, when the netlist has another count of any
+macro, or when a port has no place in the pin map.
 
 9 Checks
 ========
 
-Until the top is synthesized, the scripts have been run through floorplan,
-macro placement, taps, power grid and placement on a netlist that holds the
-12 tile macros, the 13 SRAMs and the top's ports, with about 3,500
-registers in place of the top's logic. They were run for the planned tile,
-for an earlier 60.048 x 38.88 um outline and for the present one. In every
-run each supply net was connected, no pin lay on a strap of its layer, and
-detailed placement was legal. With the present outline each tile had 247 to
-260 M6-M7 via arrays, and global routing of the tiles' 7,740 pins, with the
-re-broadcast, frame and gather buses in full, ended with one track of
-overflow on M6. Its tightest place was the east strip beside the SRAM
-block's middle row (97% of what detailed routing can fill). Detailed routing,
-the grid's DRC above M6, the drop with the workload's power and congestion
-with the top's own logic remain to be judged on the synthesized top.
+The top has been taken through the layout flow with six tiles (section
+"Runs" of the run log). Runs P1 to P5 used the floorplan drawn from the plan's
+cell estimate (section 2.2) with soft blockages in the two stream channels
+only. Run P5 reached the final stage with no router violations, but its first
+global route ended 3,853 tracks over the router's adjusted capacity, beside
+the input SRAM block, and the top region was 67.3% full once placed. The
+first global routes of the runs that followed are compared in the following
+table.
+
+=====  ==============================================  ========
+Run    Change                                          Overflow
+=====  ==============================================  ========
+P5     reference                                       3,853
+P6     spine widened to 56.05 um alone                 3,054
+P7a    tile broadcast pins at the tile's south end     3,191
+P7     tile broadcast pins below the clock             292
+P8     P7 and the ready decision registered            204
+P9     P8 with the beat selecting two compares         472
+=====  ==============================================  ========
+
+Run P9 is the layout of the present floorplan and tile pins. Its first global
+route ends 472 tracks over on 454 gcell edges, each with free tracks, and the
+tightest area is at tile 0's pins in the west strip (107% at x 84.4 um,
+y 247.4 um). Detailed routing of P9 left no router violations. The overflow is
+not zero, and the drop and sign-off remain to be run on this floorplan.

@@ -20,6 +20,8 @@ Run    Level and change             Stage      WNS     TNS      Hold   Overflow 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 T1     tile, first netlist          final      -6.9    -29.6    \-     0         0     4,900    tile_first_layout.rst
 T2     tile, test-control budget    final      +21.9   0        +10.6  0         0     5,038    tile_first_layout.rst
+T3     tile, broadcast pins below   final      +24.5   0        \-     6         0     \-       top_pins_and_ingress.rst
+       the clock
 P1     top, tile pins on M4 only    grt        \-      \-       \-     48,277    \-    \-       top_first_route.rst
 P2     top, tile pins on M4 and M6  grt        \-      \-       \-     4,401     \-    \-       top_first_route.rst
 P3     top, no repair on global     grt        -32.7   -295.4   -14.0  0         \-    \-       top_first_route.rst
@@ -27,6 +29,15 @@ P3     top, no repair on global     grt        -32.7   -295.4   -14.0  0        
 P4     top, routed repair           route      +5.8    \-       +5.1   0         0     \-       top_first_route.rst
 P5     top, clock structure,        final      +23.3   0        +5.2   3,853     0     8,380    top_closure.rst
        repair where limits break
+P6     top, spine 56.05 um          grt        \-      \-       \-     3,054     \-    \-       top_pins_and_ingress.rst
+P7a    top, tile broadcast pins     grt        \-      \-       \-     3,191     \-    \-       top_pins_and_ingress.rst
+       at the south end
+P7     top, tile broadcast pins     place      -44.4   \-       \-     292       \-    \-       top_pins_and_ingress.rst
+       below the clock
+P8     top, ready decision          grt        +29.5   0        +5.6   204       \-    \-       top_pins_and_ingress.rst
+       registered
+P9     top, beat selects compares   final      +21.7   0        \-     472       0     \-       top_pins_and_ingress.rst
+       (commit b0b2ee2)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -49,6 +60,7 @@ Run    Level     Commit    Result                                          Recor
 S1     tile      573317d   24 passed; failed mutants, gatesim, record      signoff_tile.rst
 S2     top       40696f0   26 passed; failed structure, crossings, levels  signoff_top.rst
 S3     tile      0951f7e   25 passed; open mutants (listed)                signoff_tile.rst
+S4     tile      b0b2ee2   SIGNOFF PASS, 26 passed (layout T3)             signoff_tile.rst
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (run C1).

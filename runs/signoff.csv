@@ -22,15 +22,15 @@ gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073
 gsf_tile,bench_offered_mtracks_per_s,21.3703
 gsf_tile,bench_stall_share,0.5327
-gsf_tile,cell_area_um2,6160.4
+gsf_tile,cell_area_um2,6148.33
 gsf_tile,core_area_um2,8161.46
 gsf_tile,die_area_um2,8514.53
 gsf_tile,excepted_endpoints,0
 gsf_tile,exceptions,4
-gsf_tile,hold_slack_ns,0.010189
+gsf_tile,hold_slack_ns,0.010071
 gsf_tile,period_ns,0.709
-gsf_tile,power_mw,12.3843
-gsf_tile,setup_slack_ns,0.025604
+gsf_tile,power_mw,12.7538
+gsf_tile,setup_slack_ns,0.029271
 gsf_tile,synth_cells,33503
 gsf_tile,timed_endpoints,28386
-gsf_tile,wire_length_um,181735
+gsf_tile,wire_length_um,186776

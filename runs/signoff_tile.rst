@@ -65,3 +65,38 @@ its figures recorded, at 12 cores in 23 minutes. The gate-level runs passed 24 o
    PASS  rtl          6 of 6 items passed
    PASS  ir           2 of 2 items passed
    SIGNOFF OPEN gsf_tile (not signed off): 25 passed; open: mutants
+
+Run S4: Tile Sign-off on Layout T3
+==================================
+
+Run S4 was the whole run on the tile layout of run T3 (broadcast pins below
+the clock) with the RTL of commit 5b75105, at 6 cores in 31 minutes, with its
+figures recorded. It passed every check:
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS gsf_tile: 26 passed
+
+The mutant check now passes at its limit; survivors 1, 21, 26 and 30 change no
+output for any input (tests/mutant_survivors.py), and the tool said that
+nothing failed under the pending row of the tile's mutants, which was then
+removed. The figures of the run are listed in the following table.
+
+=================================  ===================
+Figure                             S4
+=================================  ===================
+Setup slack, func SS               +29.3 ps
+Hold slack, func FF                +10.1 ps
+Clock latency, SS and FF           169 ps and 98 ps
+Clock skew                         18.4 ps
+Clock slew                         27.0 ps
+Port register skew                 8.6 ps
+Power in the workload              12.75 mW
+Static drop, VDD and VSS           0.406% (2.84 mV) and 0.369%
+Cell area                          6,148 um2
+Cells in synthesis                 33,503
+=================================  ===================
+
+The run's logs were on a build machine that was later replaced, so only this
+excerpt and the recorded figures in signoff.csv remain.

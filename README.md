@@ -14,30 +14,35 @@ macros.
 **Status: not signed off.** The table below compares the targets of the
 specification with the figures measured so far, and names the commit and run
 that gave each figure. Runs are recorded in `runs/`, and open items stand in
-`signoff/pending`. Besides those, the top's global route still ends 3,853 tracks
-over the router's adjusted capacity beside the input SRAM block, although
-detailed routing is clean, and the top's placed setup slack before repair was
--39 ps.
+`signoff/pending`. Besides those, the top's first global route ends 472 tracks
+over the router's adjusted capacity on 454 gcell edges, each with free tracks
+(run P9), although detailed routing is clean, and the top's placed setup slack
+before repair is -40.6 ps. The top's whole sign-off has not been run on the
+current layout.
+
+**RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
+give its reason (a report, a review finding or a failing test) in its commit
+message.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.6 ps; top setup +27.3 ps (tile by its views), +13.3 ps in flat timing | tile: sign-off run S1 (commit 573317d); top: sign-off run S2 (commit 40696f0) and own flat timing on layout P5 |
-| Hold | met at SS and FF, all modes | tile +10.2 ps; top +3.1 ps; +3.3 ps at FF in flat timing | S1; S2; own flat timing on P5 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +29.3 ps; top setup +27.3 ps (tile by its views), +13.3 ps in flat timing | tile: sign-off run S4 (commit b0b2ee2, layout T3); top: sign-off run S2 (commit 40696f0) and own flat timing on layout P5 |
+| Hold | met at SS and FF, all modes | tile +10.1 ps; top +3.1 ps; +3.3 ps at FF in flat timing | S4; S2; own flat timing on P5 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S1 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S1 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
 | Insertion delay | at most 650 ps | 368 ps at SS, 216 ps at FF | own clock check on P5 |
 | Skew | at most 120 ps | 63 ps at SS, 35 ps at FF | own clock check on P5 |
-| SLVT share | at most 35% of cells | tile 24.4%, top 16.9% | flow reports of T2 and P5 |
-| Utilization | tiles 68%, top region 62% | tiles 68% at floorplan (76% routed); top region 67.3% placed | floorplan check on T2 and P5 |
-| Channels between tiles | at most 12 um | 11.85 um | floorplan check on P5 |
-| Outline | rectangular, 1.6:1 | 214.3 x 342.9 um, 1.600 | floorplan check on P5 |
+| SLVT share | at most 35% of cells | tile 24.4%, top 15.1% | flow reports of T2 and P9 |
+| Utilization | tiles 68%, top region 62% | tiles 68% at floorplan (76% routed); top region 63.3% placed (missed) | floorplan check on T2 and P9 |
+| Channels between tiles | at most 12 um | 11.85 um | floorplan check on P9 |
+| Outline | rectangular, 1.6:1 | 217.08 x 347.22 um, 1.600 | floorplan check on P9 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T2 and P5 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.43%, top 1.27% with each tile loaded by its own run's power | S1; S2 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.406%, top 1.27% with each tile loaded by its own run's power | S4; S2 |
 | Cells | about 320,000 placed | 296,300 (6 x 40,837 + 51,245) | S1; S2 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | setup +13.3 ps, hold +3.3 ps, all modes and corners | own flat timing on P5 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | not signed off: tile SIGNOFF OPEN (25 passed, mutants listed) in S3; top 26 of 29 passed in S2, two of its misses since mended in the configuration | S2; S3 (commit 0951f7e) |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 passed); top not signed off: 26 of 29 passed in S2 on layout P5, not yet run whole on P9 | S4 (commit b0b2ee2); S2 |
 
 ## Contents
 
