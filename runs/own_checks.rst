@@ -50,3 +50,39 @@ clock pin, through the tiles. At SS the insertion delay is 368.2 ps against 650 
 and the skew 63.3 ps against 120 ps; at FF they are 216.1 ps and 35.3 ps. The tiles'
 own spread is 19.2 ps at SS. The tightest hold paths are the west stream inputs,
 at 3.3 ps, which is thin but not negative.
+
+=================================
+Run C2: Own Checks on P9
+=================================
+
+The same checks (``make check-own``) were run on the final netlists and
+parasitics of the tile layout of run T3 and the top layout of run P9, and each
+passed:
+
+::
+
+   SCAN SHIFT PASS in 2 s        (gsf_tile)
+   SCAN SHIFT PASS in 13 s       (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup       7.84 ps  u_collapse.bcast_child[93] -> g_tile[3].u_tile/bcast_child_q[93]
+   gather       setup      40.49 ps  g_tile[0].u_tile/gather_valid -> clockgate$_945/ENA
+   stall_in     setup     146.42 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[2]
+   stall_tile   setup     134.44 ps  g_tile[4].u_tile/stall_in_q[2] -> g_tile[4].u_tile/clockgate$_970/ENA
+   overall      hold        6.09 ps  u_collapse.bcast_child[272] -> u_collapse.gather_q_data[390]   (fast)
+
+The clock check measured the ``core_clk`` insertion delay at 405.2 ps at SS
+and 235.1 ps at FF, against 650 ps, and the skew at 63.8 ps at SS and 39.0 ps
+at FF, against 120 ps, over the 48,354 register and SRAM clock pins of both
+levels.

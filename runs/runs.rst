@@ -61,6 +61,9 @@ S1     tile      573317d   24 passed; failed mutants, gatesim, record      signo
 S2     top       40696f0   26 passed; failed structure, crossings, levels  signoff_top.rst
 S3     tile      0951f7e   25 passed; open mutants (listed)                signoff_tile.rst
 S4     tile      b0b2ee2   SIGNOFF PASS, 26 passed (layout T3)             signoff_tile.rst
+S5     tile      b0b2ee2   SIGNOFF PASS, 26 passed (T3 rebuilt)            signoff_tile.rst
+S6     top       b0b2ee2   28 passed; failed levels on its stale open row  signoff_top.rst
+S7     top       b0b2ee2   SIGNOFF PASS, 29 passed (layout P9)             signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (run C1).
+The project's own checks are recorded in own_checks.rst (runs C1 and C2).

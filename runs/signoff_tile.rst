@@ -100,3 +100,17 @@ Cells in synthesis                 33,503
 
 The run's logs were on a build machine that was later replaced, so only this
 excerpt and the recorded figures in signoff.csv remain.
+
+Run S5: Tile Sign-off on the Rebuilt Layout
+===========================================
+
+The build machine was replaced after run S4, and the tile was rebuilt from the
+committed files (commit b0b2ee2) with the same thread count. Run S5 was the
+whole run on that layout, at 6 cores in 31 minutes, with its figures recorded.
+Its figures equal those of S4 to the last digit:
+
+::
+
+   SIGNOFF PASS gsf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The top's levels check reads this run.

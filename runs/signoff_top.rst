@@ -56,3 +56,63 @@ The top's slack is timed with the tile's Liberty views as given, not flat. The
 project's own flat timing on the same layout gave +13.3 ps of setup at SS and
 +3.3 ps of hold at FF. Paths that touch the SRAMs are estimates, because their
 timing views are typical only.
+
+Runs S6 and S7: Top Sign-off on Layout P9
+=========================================
+
+Run S6 was the whole run on the top layout of run P9 (commit b0b2ee2), after
+the tile's whole run S5 had passed on the same tile layout and RTL, at 7 cores
+in 32 minutes, with its figures recorded. Every check passed but one: the
+levels check passed the tile's run and then failed its own open row, since
+nothing failed under it any more:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       1 of 2 items passed
+         fail pending/*: nothing fails under the pending row gsf_fitter:levels: remove the row
+   SIGNOFF FAIL gsf_fitter (not signed off): 28 passed; failed: levels
+
+The row was removed from signoff/pending, and run S7 repeated the whole run
+on the same layout and inputs, at 7 cores in 31 minutes. It signed the top
+off:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the runs are listed in the following table.
+
+=================================  ===================
+Figure                             S6 and S7
+=================================  ===================
+Setup slack, func SS               +19.3 ps
+Hold slack, func FF                +6.0 ps
+Clock latency, SS                  362 ps
+Clock skew (top's own registers)   45.8 ps
+Port register skew                 26.9 ps
+Clock slew                         24.5 ps
+Power in the workload              163.1 mW
+Static drop, VDD and VSS           1.20% (8.40 mV) and 1.21%
+Mutants caught                     93.3% and 90%
+Router violations, DRC             0 and 0
+Placed cells, top region           56,236
+Cells in all levels                236,535
+=================================  ===================
+
+The top's slack is timed with the tile's Liberty views as given, not flat.
+The project's own flat timing on the same layout (run C2) gave +7.8 ps of
+setup at SS and +6.1 ps of hold at FF.
