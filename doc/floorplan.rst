@@ -18,9 +18,10 @@ copies mirrored about the vertical axis (``MY``). Tile j takes place j of the
 west column from north to south for j < N/2, and place j - N/2 of the east
 column otherwise, which matches the order of the tile scan chains.
 
-From north to south the spine holds the core clock entry, the stream ingress
-beside the 11 input SRAMs, the scheduler, the collapse, the result unit with
-its two SRAMs, and the register bus. The input streams cross the west column
+From north to south the spine holds the 11 input SRAMs from the core's top,
+with the stream ingress beside them and a crossing gap under their north row,
+then the scheduler, the collapse, the result unit with its two SRAMs, and the
+register bus. The input streams cross the west column
 in the gap between tiles nearest the input SRAMs, and the result stream
 crosses the east column in the gap nearest the result unit.
 
@@ -29,7 +30,7 @@ which derives them from the tile outline that the tile flow writes, from the
 tile count and from the top region's cell area. A new tile outline or a new
 cell area therefore moves the whole top. The figures below are those of the
 tile as now drawn, 79.434 um wide and 107.19 um high, at N = 6. The layout of
-run P9 was made on this floorplan.
+run P15 was made on this floorplan.
 
 2 Outline
 =========
@@ -179,12 +180,12 @@ is placed by the placer. The bands are listed in the following table.
 =============================  ==================  ===============================
 Band                           y (um)              Contents
 =============================  ==================  ===============================
-North band                     337.50 to 346.14    clock entry, reset synchronizer
-Input SRAMs and ingress        199.12 to 337.50    11 SRAMs, ingress in the strips
-Scheduler                      184.92 to 199.12
-Collapse                       84.91 to 184.92     across the die's centre (173.61)
-Result unit                    39.92 to 84.91      two result SRAMs
-Register bus                   1.08 to 39.92       AHB slave, CSR, stall
+Input SRAMs and ingress        184.91 to 346.14    11 SRAMs, ingress in the strips,
+                                                   crossing gap
+Scheduler                      171.73 to 184.91
+Collapse                       78.89 to 171.73     across the die's centre (173.61)
+Result unit                    37.14 to 78.89      two result SRAMs
+Register bus                   1.08 to 37.14       AHB slave, CSR, stall
 =============================  ==================  ===============================
 
 The collapse band faces the broadcast pins of the middle tiles (section 5.2).
@@ -204,9 +205,9 @@ the places are given in the following table.
 ======  =========  ================================  ==================================
 Row     y (um)     West pair (x + 0, x + 8.36)       East pair (x + 19.096, x + 27.456)
 ======  =========  ================================  ==================================
-North   295.488    seed buffer ``fakeram_256x64``    hit layers 0 and 1
-Middle  247.296    hit layers 2 and 3                hit layers 4 and 5
-South   199.104    hit layers 6 and 7                hit layers 8 and 9
+North   304.128    seed buffer ``fakeram_256x64``    hit layers 0 and 1
+Middle  233.088    hit layers 2 and 3                hit layers 4 and 5
+South   184.896    hit layers 6 and 7                hit layers 8 and 9
 ======  =========  ================================  ==================================
 
 Hit buffers take their places in the order of their instance names, which is
@@ -218,11 +219,14 @@ Item                     Value           Derivation
 Middle channel           2.376 um        75 pins of each facing SRAM, half
                                          escaping at each end on M3 and M5 at 70%
                                          of the tracks, rounded up to 4 sites
-Gap between SRAM rows    6.192 um        2 um row halo on each side and 8 rows
+Gap between the middle   6.192 um        2 um row halo on each side and 8 rows
+and south rows
+Crossing gap, under the  29.04 um        29 um rounded up to the M4 grid
+north row                                (y 275.088 to 304.128)
 Block                    35.816 x        four 8.36 um columns and the channel,
-                         138.384 um      three 42 um rows and two gaps
+                         161.232 um      three 42 um rows and the two gaps
                                          (x 90.666 to 126.482,
-                                         y 199.104 to 337.488)
+                                         y 184.896 to 346.128)
 Strips                   10.152 um west  the spine less the block, at least two
                          10.084 um east  2 um row halos and 2 um of rows
 =======================  ==============  =========================================
@@ -231,12 +235,22 @@ The strips hold the ingress and the hold buffers of the SRAM inputs. The
 block's x position moves by whole sites until no M5 strap lies across an
 SRAM edge, where it would meet too little of a supply pin for a via.
 
+The north row stands at the core's top, and the crossing gap under it lies
+at the height of the north tiles' pins (tile 0 and tile 3, y 238.848 +
+31.995 to 74.995 um, section 5.2). Over an SRAM only M5 to M7 are free, and
+M6 is then the only horizontal layer, so the broadcast and frame buses to the
+two north tiles, whose trees join them across the spine, crossed the middle
+SRAM row on M6 alone in the earlier floorplan, with the rows 6.192 um apart
+and a clock entry band above them. In the gap every horizontal layer is free
+(run record ``top_overflow_trials.rst``). The core clock and reset pins at
+the north edge stand over the middle channel.
+
 4.3 Result SRAMs
 ----------------
 
 The two ``fakeram7_128x64`` stand one above the other at x = 100.170 um, in the
-middle of the spine and centred on the result band, at y = 65.472 um and
-37.680 um. They are placed in ``MY`` with their pins towards the egress and the
+middle of the spine and centred on the result band, at y = 61.104 um and
+33.312 um. They are placed in ``MY`` with their pins towards the egress and the
 east channel, and are 6.192 um apart, as the input rows are.
 
 5 Pins
@@ -288,7 +302,7 @@ In the top the broadcast bands lie as follows.
 ============  ======================  ===============================
 Tiles         Broadcast y (um)        Spine band beside them
 ============  ======================  ===============================
-0 and 3       270.843 to 291.843      input SRAMs, middle row
+0 and 3       270.843 to 291.843      input SRAMs, crossing gap
 1             151.803 to 172.803      collapse
 4             151.995 to 172.995      collapse
 2 and 5       33.147 to 54.147        register bus and result unit
@@ -321,8 +335,8 @@ Every gap between tiles     whole gap, soft      keeps the top's logic in the sp
                                                  beside its buses, and the stream
                                                  channels for their wires and
                                                  repeaters
-Gaps between SRAM rows      spine width, soft    the middle channel's wires and the
-                                                 SRAMs' hold buffers
+Gap between the middle and  spine width, soft    the middle channel's wires and the
+south SRAM rows                                  SRAMs' hold buffers
 Grid around macros          2 um                 followpins stop short of the macro
 ==========================  ===================  ===================================
 

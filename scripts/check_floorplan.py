@@ -209,9 +209,13 @@ def columns(tiles):
 
 
 def next_hop(net, chain):
-    """The next scan pin behind a net, through buffers and inverters."""
+    """The next scan pin behind a net, through buffers and inverters.
+
+    Up to 64 levels are followed: the placement's timing repair can leave a
+    long buffer string on a scan input that crosses the die.
+    """
     frontier, visited = [net], set()
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             if current.getName() in visited:

@@ -59,6 +59,7 @@ export LEVEL_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export FASTROUTE_TCL       = $(LEVEL_DIR)/fastroute.tcl
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -79,6 +80,8 @@ export CENTRED_PINS       = core_clk
 export PLACE_DENSITY_LB_ADDON = 0.04
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_post.tcl
 
 # ----------------------------------------------------------------------------

@@ -74,7 +74,7 @@ EAST_PORTS = 1 + 1 + 128 + 1
 # ----------------------------------------------------------------------------
 # SRAM block
 # ----------------------------------------------------------------------------
-NORTH_BAND = 8.64            # clock entry and reset synchronizer above the SRAMs
+CROSSING_GAP = 29.0          # gap under the north SRAM row, at the north tiles' pins
 TRACK_USE = 0.7              # share of the channel's tracks that escapes may take
 HOLD_ROWS = 8                # cell rows kept in each gap between SRAM rows
 
@@ -271,12 +271,13 @@ def derive(options):
     # Spine bands, north to south
     # ------------------------------------------------------------------------
     row_gap = snap(2 * MACRO_ROW_HALO + HOLD_ROWS * ROW_HEIGHT, SRAM_Y_GRID, "up")
-    block_height = 3 * SRAM_256X32[1] + 2 * row_gap
-    block_top = core_top - NORTH_BAND
+    crossing_gap = snap(CROSSING_GAP, SRAM_Y_GRID, "up")
+    block_height = 3 * SRAM_256X32[1] + row_gap + crossing_gap
+    block_top = core_top
     block_bottom = block_top - block_height
     below = {name: areas[name] for name in ("scheduler", "collapse", "result", "register bus")}
     below["result"] += RESULT_BUFFERS * SRAM_128X64[0] * SRAM_128X64[1]
-    bands = [("north band", block_top, core_top), ("input SRAMs and ingress", block_bottom, block_top)]
+    bands = [("input SRAMs and ingress", block_bottom, block_top)]
     top = block_bottom
     for name, area in below.items():
         height = (block_bottom - core_bottom) * area / sum(below.values())
@@ -361,14 +362,20 @@ def derive(options):
                 block_west + 2 * SRAM_256X32[0] + channel, block_west + 3 * SRAM_256X32[0] + channel]
     column_x = [round(x, 3) for x in column_x]
     orient = ["R0", "MY", "R0", "MY"]
-    row_y = [snap(block_top - SRAM_256X32[1] - row * (SRAM_256X32[1] + row_gap), SRAM_Y_GRID, "down")
-             for row in range(3)]
+    # The north row stands at the core's top. Under it the crossing gap takes
+    # the north tiles' buses across the spine on every horizontal layer, since
+    # over an SRAM only M6 is free; the two lower rows keep the hold rows'
+    # gap between them.
+    row_y = [snap(block_top - SRAM_256X32[1], SRAM_Y_GRID, "down")]
+    row_y.append(snap(row_y[0] - crossing_gap - SRAM_256X32[1], SRAM_Y_GRID, "down"))
+    row_y.append(snap(row_y[1] - row_gap - SRAM_256X32[1], SRAM_Y_GRID, "down"))
     seed = (column_x[0], row_y[0], "R0")
     places = [(row, column) for row in range(3) for column in range(4) if not (row == 0 and column < 2)]
     hits = [(column_x[column], row_y[row], orient[column]) for row, column in places]
     block = (block_west, row_y[2], round(block_west + block_width, 3), round(row_y[0] + SRAM_256X32[1], 3))
     middle_channel = (column_x[1] + SRAM_256X32[0], block[1], column_x[2], block[3])
-    row_gaps = [(spine_west, round(row_y[row + 1] + SRAM_256X32[1], 3), spine_east, row_y[row]) for row in range(2)]
+    row_gaps = [(spine_west, round(row_y[2] + SRAM_256X32[1], 3), spine_east, row_y[1])]
+    crossing = (spine_west, round(row_y[1] + SRAM_256X32[1], 3), spine_east, row_y[0])
     strip = block_west - spine_west
     if strip < strip_least - 1e-6:
         raise SystemExit(f"floorplan.py: the strips beside the SRAM block are {strip:.2f} um, under {strip_least:g}")
@@ -451,6 +458,7 @@ def derive(options):
         "block": block,
         "middle_channel": middle_channel,
         "row_gaps": row_gaps,
+        "crossing": crossing,
         "strip": strip,
         "channel": channel,
         "row_gap": row_gap,
@@ -494,6 +502,7 @@ def write_tcl(plan, path):
               "  variable row_gaps {"]
     lines += [f"    {{{fmt(*gap)}}}" for gap in plan["row_gaps"]]
     lines += ["  }",
+              f"  variable crossing_gap   {{{fmt(*plan['crossing'])}}}",
               f"  variable west_channel   {{{fmt(*plan['west_channel'])}}}",
               f"  variable east_channel   {{{fmt(*plan['east_channel'])}}}",
               f"  variable clock_x        {plan['clock_x']:.3f}",
@@ -549,6 +558,7 @@ def summary(plan):
         ("east channel (um)", f"gap {plan['east_gap']}, {fmt(*plan['east_channel'])}"),
         ("SRAM block (um)", f"{fmt(*plan['block'])}, middle channel {plan['channel']:.3f}, "
                             f"row gap {plan['row_gap']:.3f}, strips {plan['strip']:.3f}"),
+        ("crossing gap (um)", fmt(plan['crossing'][1], plan['crossing'][3])),
         ("bumps", f"{len(plan['bumps']['VDD'])} VDD, {len(plan['bumps']['VSS'])} VSS"),
     ]
     for name, value in rows:
