@@ -91,7 +91,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_post.tcl
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
-export CTS_SKEW_LIMIT       = 60
+# With the SRAM block at the core's top, a skew bound of 60 ps left the
+# top's registers 88 ps apart after routing and the ingress registers by the
+# north clock pin 40 ps after the port registers' mean (sign-off run S8).
+export CTS_SKEW_LIMIT       = 35
 export CTS_NDR              = half
 
 # The SRAMs' clock pins leave the tree builder and join the register leaves

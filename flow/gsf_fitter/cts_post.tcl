@@ -153,6 +153,174 @@ foreach name $::sram_clock_pins {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Gated clocks far from their gate
+# ----------------------------------------------------------------------------
+# The tree builder leaves the net of a clock gate with few registers without
+# a buffer. Where the placer set a gate far from some of its registers (48 um
+# in run P15, with 73 ps of clock slew at SS), the gate moves to the middle
+# of its registers, which adds no stage to their clock. A register still
+# more than 45 um away then gets a buffer beside it. A gate whose net the
+# tree builder buffered is left alone.
+proc gate_sinks {block net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    lappend sinks [list $pin $x $y]
+  }
+  return $sinks
+}
+
+proc far_sinks {sinks x y reach} {
+  set far {}
+  foreach sink $sinks {
+    lassign $sink pin sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+      lappend far $sink
+    }
+  }
+  return $far
+}
+
+set reach [ord::microns_to_dbu 40]
+set gates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [gate_sinks $block $net]
+  lassign [$driver getAvgXY] found gate_x gate_y
+  if {[llength [far_sinks $sinks $gate_x $gate_y $reach]] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set gate [$driver getInst]
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend gates $net
+  puts [format "Gated clock %s: gate %s moved to %.1f %.1f, the middle of %d registers" [$net getName] \
+    [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks]]
+}
+detailed_placement
+puts "Clock gates moved: [llength $gates]"
+
+set reach [ord::microns_to_dbu 45]
+foreach net $gates {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found gate_x gate_y
+  set far [far_sinks [gate_sinks $block $net] $gate_x $gate_y $reach]
+  if {[llength $far] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach sink $far {
+    lappend pins [lindex $sink 0]
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_gate -net_name clknet_gate]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  puts [format "Gated clock %s: a buffer at %.1f %.1f for %d far registers" [$net getName] $x $y [llength $far]]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers near their mean arrival
+# ----------------------------------------------------------------------------
+# The stream ports' budgets count from the mean clock arrival of the
+# registers at those ports, and sign-off holds each of them within 5% of the
+# period (35.45 ps) of that mean. The trunk from the north clock pin turns
+# at the spine's middle, so registers near the pin can come late. A port
+# register on a free-running leaf that lies more than 12 ps from the mean
+# moves to the nearest leaf within 8 ps of it. These are estimates on
+# placement wires, on which the spread is about half of sign-off's (run S8).
+set port_registers [dict create]
+foreach port [get_ports -quiet {s_seed_* s_hit_* m_res_*}] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "input"} {
+      dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+  }
+}
+estimate_parasitics -placement
+set leaf_nets [dict create]
+foreach leaf $timed {
+  dict set leaf_nets [[lindex $leaf 0] getName] 1
+}
+set arrivals {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} continue
+  lappend arrivals [list $inst $clock_net $name]
+}
+proc clock_arrival {name clock_net} {
+  foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
+    if {[get_full_name [get_property $pin instance]] eq $name && [get_property $pin lib_pin_name] eq "CLK"} {
+      return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+  }
+  return ""
+}
+set times {}
+set port_timed {}
+foreach pair $arrivals {
+  lassign $pair inst clock_net name
+  set arrival [clock_arrival $name $clock_net]
+  if {$arrival eq ""} continue
+  lappend times $arrival
+  lappend port_timed [list $inst $clock_net $arrival]
+}
+if {[llength $times] == 0} {
+  error "cts_post.tcl: no port register has a clock arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "Port registers: %d, arrivals %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+set moved 0
+foreach entry $port_timed {
+  lassign $entry inst clock_net arrival
+  if {abs($arrival - $mean) <= 12.0 || ![dict exists $leaf_nets [$clock_net getName]]} continue
+  lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $timed {
+    lassign $leaf net x y registers leaf_arrival
+    if {abs($leaf_arrival - $mean) > 8.0 || $net eq $clock_net} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $leaf_arrival]
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best net distance leaf_arrival
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $net
+  incr moved
+  puts [format "Port register %s: %.1f ps, moved to %s at %.1f ps, %.1f um away" [$inst getName] $arrival \
+    [$net getName] $leaf_arrival [ord::dbu_to_microns $distance]]
+}
+puts "Port registers moved: $moved"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Limits on placement wires
 # ----------------------------------------------------------------------------
 # Slew and load are checked on the built tree, with the SRAM buffers in
