@@ -194,9 +194,9 @@ ci-early-top:
 
 ci-floorplan: check
 
-# The top's own proof is not run: its job stops because the reference has no
-# definition of the hardened tile (UNCHECKABLE-SETUP). Sign-off's equiv and rtl
-# checks cover the top until the job boxes the tile.
+# The top's own proof (make top.equiv) is not run here: with the tile boxed
+# and the reset held it ends with no answer (exit 2) when its hour is spent,
+# which signoff/pending lists. Sign-off's equiv and rtl checks cover the top.
 ci-equiv: tile.equiv
 
 # One view of a level, without the stage stamps: make view-typical LEVEL=tile

@@ -30,7 +30,7 @@ which derives them from the tile outline that the tile flow writes, from the
 tile count and from the top region's cell area. A new tile outline or a new
 cell area therefore moves the whole top. The figures below are those of the
 tile as now drawn, 79.434 um wide and 107.19 um high, at N = 6. The layout of
-run P15 was made on this floorplan.
+run P16 was made on this floorplan.
 
 2 Outline
 =========
@@ -506,8 +506,20 @@ P8     P7 and the ready decision registered            204
 P9     P8 with the beat selecting two compares         472
 =====  ==============================================  ========
 
-Run P9 is the layout of the present floorplan and tile pins. Its first global
-route ends 472 tracks over on 454 gcell edges, each with free tracks, and the
-tightest area is at tile 0's pins in the west strip (107% at x 84.4 um,
-y 247.4 um). Detailed routing of P9 left no router violations. The overflow is
-not zero, and the drop and sign-off remain to be run on this floorplan.
+Run P9 was the layout of the floorplan before the crossing gap. Its first
+global route ended 472 tracks over on 454 gcell edges, each with free tracks,
+and the tightest area was at tile 0's pins in the west strip (107% at x 84.4 um,
+y 247.4 um). The causes and the trials that followed are recorded in the run
+record ``top_overflow_trials.rst``: the north tiles' broadcast trees crossed the
+middle SRAM row on M6 alone, and the strips carried most of the spine's
+vertical routes on M3. Both levels were signed off on the layout of P9 (runs
+S5 and S7).
+
+Run P16 is the layout of the present floorplan (section 4.2), with 10% routing
+reserve on M5 and M7, a setup repair before legalization, and the clock tree
+of commit 7bc466f. Its first global route ends 40 tracks over on 40 gcell
+edges, each with free tracks, and its placed setup slack is +31.8 ps after the
+repair (-51.1 ps before it). The floorplan check passes on it with the top
+region 63.8% full once placed, against 62%. Detailed routing left no router
+violations, and the flow's final setup slack is +22.5 ps. The overflow is not
+zero.

@@ -86,3 +86,37 @@ The clock check measured the ``core_clk`` insertion delay at 405.2 ps at SS
 and 235.1 ps at FF, against 650 ps, and the skew at 63.8 ps at SS and 39.0 ps
 at FF, against 120 ps, over the 48,354 register and SRAM clock pins of both
 levels.
+
+=================================
+Run C3: Own Checks on P16
+=================================
+
+The same checks were run on the tile layout of run T3 and the top layout of
+run P16 (commit 7bc466f), and each passed:
+
+::
+
+   SCAN SHIFT PASS in 2 s        (gsf_tile)
+   SCAN SHIFT PASS in 6 s        (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup       8.79 ps  u_collapse.bcast_child[94] -> g_tile[0].u_tile/bcast_child_q[94]
+   gather       setup      51.71 ps  g_tile[3].u_tile/gather_data[9] -> u_collapse.gather_q_data[327]
+   stall_in     setup      51.08 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[2]
+   stall_tile   setup     134.44 ps  g_tile[2].u_tile/stall_in_q[2] -> g_tile[2].u_tile/clockgate$_970/ENA
+   overall      hold        6.47 ps  u_result_calc.result_cov_kp[0] -> u_result_calc.result_cov_pp[0]   (fast)
+
+The clock check measured the ``core_clk`` insertion delay at 380.9 ps at SS
+and 235.2 ps at FF, against 650 ps, and the skew at 63.4 ps at SS and 44.4 ps
+at FF, against 120 ps.

@@ -13,7 +13,9 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure.
+stage did not report the figure. The pictures layout_top.png (run P16) and
+layout_tile.png (run T3) are written by scripts/layout_picture.tcl from the
+final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 Run    Level and change             Stage      WNS     TNS      Hold   Overflow  DRC   Area     Record
@@ -38,6 +40,23 @@ P8     top, ready decision          grt        +29.5   0        +5.6   204      
        registered
 P9     top, beat selects compares   final      +21.7   0        \-     472       0     \-       top_pins_and_ingress.rst
        (commit b0b2ee2)
+P10    top, 100 congestion          grt        \-      \-       \-     375       \-    \-       top_overflow_trials.rst
+       iterations
+P11    top, 10% reserve on M5, M7   grt        \-      \-       \-     198       \-    \-       top_overflow_trials.rst
+P12    P11, region reserve on M6    grt        \-      \-       \-     1,209     \-    \-       top_overflow_trials.rst
+P13    P11, 15% reserve on M6       grt        \-      \-       \-     91        \-    \-       top_overflow_trials.rst
+P14    top on tile T4 (spread       place      -9.7    -18.5    \-     1,999     \-    \-       top_overflow_trials.rst
+       broadcast pins)
+T4     tile, broadcast pins spread  final      +23.1   0        +10.7   \-        0     \-       top_overflow_trials.rst
+P15a   top, crossing gap            place      -92.7   -697.5   \-     77        \-    \-       top_overflow_trials.rst
+P15b   P15a, repair at placement    place      +32.0   0        \-     70        \-    \-       top_overflow_trials.rst
+P15c   P15b, scheduler fenced       place      +24.6   \-       \-     12,078    \-    \-       top_overflow_trials.rst
+P15d   P15b, reserve of P11         grt        +37.0   \-       +6.4   19        \-    \-       top_overflow_trials.rst
+P15e   P15d, 20% reserve on M6      grt        +30.1   \-       +5.2   12        \-    \-       top_overflow_trials.rst
+P15    top, committed crossing gap  final      +33.1   0        +5.8   83        0     64,721   top_overflow_trials.rst
+       (commit 14d44ba)
+P16    P15, clock tree bound 35 ps  final      +22.5   0        +6.5   40        0     \-       top_overflow_trials.rst
+       (commit 7bc466f)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -64,6 +83,8 @@ S4     tile      b0b2ee2   SIGNOFF PASS, 26 passed (layout T3)             signo
 S5     tile      b0b2ee2   SIGNOFF PASS, 26 passed (T3 rebuilt)            signoff_tile.rst
 S6     top       b0b2ee2   28 passed; failed levels on its stale open row  signoff_top.rst
 S7     top       b0b2ee2   SIGNOFF PASS, 29 passed (layout P9)             signoff_top.rst
+S8     top       14d44ba   28 passed; failed clocks (layout P15)           signoff_top.rst
+S9     top       7bc466f   SIGNOFF PASS, 29 passed (layout P16)            signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 and C2).
+The project's own checks are recorded in own_checks.rst (runs C1 to C3).

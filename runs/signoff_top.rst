@@ -116,3 +116,71 @@ Cells in all levels                236,535
 The top's slack is timed with the tile's Liberty views as given, not flat.
 The project's own flat timing on the same layout (run C2) gave +7.8 ps of
 setup at SS and +6.1 ps of hold at FF.
+
+Run S8: Top Sign-off on Layout P15
+==================================
+
+Run S8 was the whole run on the top layout of run P15 (commit 14d44ba, the
+crossing gap), at 7 cores in 35 minutes, with its figures recorded. It
+passed 28 checks and failed the clock check:
+
+::
+
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.039826 ns (at most 0.03545), u_seed_in.beat_valid_q$_SDFF_PP0_/CLK at 0.3753, mean 0.3355; 4 of 340 port registers over
+         fail slew/func/TT: 64.742 ps (at most 60), u_scheduler.retired_tag_q[7][5]$_DFFE_PP_/CLK; 3 of 9097 pins over
+         fail slew/shift/TT: 64.742 ps (at most 60), u_scheduler.retired_tag_q[7][5]$_DFFE_PP_/CLK; 3 of 9097 pins over
+   SIGNOFF FAIL gsf_fitter (not signed off): 28 passed; failed: clocks
+
+The slew miss was a clock gate that the placer had set 48 um from three of
+its four registers, with no buffer after it. The port skew miss was one leaf
+of four ingress registers near the north clock pin: the trunk turns at the
+spine's middle and comes back north, so those registers were clocked about
+40 ps after the mean of the port registers. Setup slack was +29.7 ps, hold
++4.2 ps, the static drop 1.28%, and there were no DRC markers. The top's
+clock tree step now moves such a gate to the middle of its registers and
+moves a port register that lies more than 12 ps from the mean (on placement
+wires) to a nearby leaf near the mean.
+
+Run S9: Top Sign-off on Layout P16
+==================================
+
+Run S9 was the whole run on the top layout of run P16 (commit 7bc466f: the
+crossing gap and the clock tree fixes of the run record
+``top_overflow_trials.rst``), with the tile of run S5, at 7 cores in
+35 minutes, with its figures recorded. It signed the top off:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the run are listed in the following table.
+
+=================================  ===================
+Figure                             S9
+=================================  ===================
+Setup slack, func SS               +28.5 ps
+Hold slack, func FF                +5.6 ps
+Clock latency, SS                  339 ps
+Clock skew (top's own registers)   50.8 ps
+Port register skew                 25.4 ps
+Clock slew                         25.7 ps
+Power in the workload              162.7 mW
+Static drop, VDD and VSS           1.28% (8.94 mV) and 1.24%
+Mutants caught                     93.3% and 90%
+Router violations, DRC             0 and 0
+Placed cells, top region           54,669
+Cells in all levels                236,535
+=================================  ===================
+
+The project's own flat timing on the same layout (run C3) gave +8.8 ps of
+setup at SS and +6.5 ps of hold at FF.
