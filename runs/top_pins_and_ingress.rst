@@ -2,9 +2,9 @@
 .. top_pins_and_ingress.rst : top overflow and stream ingress timing
 .. ===========================================================================
 
-======================================================
+=======================================================
 Runs P6 to P9: Tile Pin Bands and Stream Ingress Timing
-======================================================
+=======================================================
 
 1 Cause
 =======
