@@ -99,7 +99,8 @@ def check(block, settings, limits, report):
     utilization = 100.0 * (cell_area + sram_area) / region
     target = float(settings["TARGET_UTILIZATION"])
     report("utilization", target - 3 <= utilization <= target + 8,
-           f"{utilization:.1f}% placed, target {target:.0f}% (-3 to +8 points for repair)")
+           f"{utilization:.1f}% placed, target {target:.0f}% (-3 to +8 points for repair); "
+           f"cells {cell_area:.0f} um2, macros {sram_area:.0f} um2, region {region:.0f} um2")
 
     # Outline
     width, height = um(block, die.dx()), um(block, die.dy())
