@@ -57,7 +57,7 @@ inputs_floorplan = --section $(call config,$(1)):Floorplan \
   $(wildcard $(ROOT)/flow/$(call design,$(1))/*.tcl $(ROOT)/flow/$(call design,$(1))/*.py)
 
 inputs_place = --section $(call config,$(1)):Placement \
-  $(common_tcl)/scan_stitch.tcl $(common_tcl)/place_post.tcl
+  $(common_tcl)/scan_stitch.tcl $(common_tcl)/place_repair.tcl $(common_tcl)/place_post.tcl
 
 inputs_cts = --section $(call config,$(1)):Clock\ tree \
   $(common_tcl)/cts_post.tcl $(common_tcl)/wire_rc.tcl

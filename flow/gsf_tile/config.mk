@@ -44,8 +44,11 @@ export SYNTH_CLOCK_GATE_CELLS = ICGx1_ASAP7_75t_L
 # this stage: the core holds the cells, every flop as its scan twin, and the
 # taps at 68%. Its shape is the one with which three tiles a column fill a
 # 1.6:1 die around a spine at the top region's utilization.
+# At 0.72 the spine takes the width that the top region's area asks for, and
+# the columns' gaps stay within 12 um (the top's floorplan.py prints the
+# fitting shape).
 -include $(PROJECT_ROOT)/build/gsf_tile/outline.mk
-export TILE_ASPECT = 0.74
+export TILE_ASPECT = 0.72
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
@@ -75,6 +78,8 @@ export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_post.tcl
 
 # ----------------------------------------------------------------------------
