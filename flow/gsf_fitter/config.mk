@@ -80,7 +80,8 @@ export CENTRED_PINS       = core_clk
 export PLACE_DENSITY_LB_ADDON = 0.04
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_channels.tcl
+export PLACE_REPAIR_TCL      = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_post.tcl
 

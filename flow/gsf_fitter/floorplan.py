@@ -53,10 +53,11 @@ CORE_MARGIN = 1.08
 MACRO_ROW_HALO = 2.0         # MACRO_ROWS_HALO_X and _Y of the flow
 MAX_TILE_GAP = 12.0
 
-# Cells of the top region after placement in run P5, with scan flops, taps
-# and the repair's buffers. It replaces the plan's estimate below, which left
-# the region at 67.3% once placed.
-PLACED_CELL_AREA = 7290.0
+# Cells of the top region after placement in run P17, with scan flops, taps
+# and the buffers and sizes of the placement's repair. It replaces the plan's
+# estimate below, which left the region at 67.3% once placed (run P5), and
+# the area of run P5, which placement repair has since outgrown.
+PLACED_CELL_AREA = 7719.0
 
 # Units of the top, as (cells, flops), by spine band from north to south.
 UNITS = {
@@ -321,6 +322,11 @@ def derive(options):
         gaps = [wide if index == wide_index else other for index in range(column_tiles - 1)]
         steps = [max(least_step, math.floor((tile_height + gap) / TILE_Y_GRID + 1e-6)) for gap in gaps]
         spare = top - bottom - sum(steps)
+        # Snapping the core's edges can take a step or two from the gaps.
+        for index in sorted(range(column_tiles - 1), key=lambda index: -gaps[index])[:max(0, -spare)]:
+            if steps[index] > least_step:
+                steps[index] -= 1
+                spare += 1
         if spare < 0:
             raise SystemExit(f"floorplan.py: a column of {column_tiles} tiles {tile_height:g} um high "
                              f"does not fit {core_height:.3f} um")
