@@ -379,8 +379,10 @@ has a test enable driven by ``test_mode``.
 10 Power
 ========
 
-ASAP7 supplies a grid of M1 and M2 rails. Each tile adds M5 and M6 straps and has
-its supply pins on M6. The top adds M5 and M6 straps in the spine, M7 straps over
+ASAP7 supplies a grid of M1 and M2 rails. Each tile adds M5 straps at a 2.7 um
+pitch and M6 straps at 5.4 um, and has its supply pins on M6. The M5 pitch is
+half that of M6 because the thin M2 rails, not the straps, limit the drop under
+clusters of clock buffers. The top adds M5 and M6 straps in the spine, M7 straps over
 the spine and the tiles, which join the tiles' M6 pins, and an M8 and M9 mesh fed
 from bumps on M9, with bumps directly over the input SRAM block. The static drop
 limit of 3% per rail is shared as 2.5% in the top's grid and 0.5% inside a tile,
