@@ -75,7 +75,9 @@ EAST_PORTS = 1 + 1 + 128 + 1
 # ----------------------------------------------------------------------------
 # SRAM block
 # ----------------------------------------------------------------------------
-CROSSING_GAP = 29.0          # gap under the north SRAM row, at the north tiles' pins
+CROSSING_GAP = 29.0          # least gap under the north SRAM row, at the north tiles' pins
+# Tile pin bands, as pins.tcl places them: the broadcast below the clock pin
+BROADCAST_BAND = (0.6, 21.6)  # from and to, below the tile's centre
 TRACK_USE = 0.7              # share of the channel's tracks that escapes may take
 HOLD_ROWS = 8                # cell rows kept in each gap between SRAM rows
 
@@ -272,7 +274,12 @@ def derive(options):
     # Spine bands, north to south
     # ------------------------------------------------------------------------
     row_gap = snap(2 * MACRO_ROW_HALO + HOLD_ROWS * ROW_HEIGHT, SRAM_Y_GRID, "up")
-    crossing_gap = snap(CROSSING_GAP, SRAM_Y_GRID, "up")
+    # The gap reaches down past the north tiles' broadcast pins, so that the
+    # broadcast reaches them without crossing an SRAM, where M6 is the only
+    # free horizontal layer.
+    north_tile_centre = math.floor((core_top - tile_height) / TILE_Y_GRID + 1e-6) * TILE_Y_GRID + tile_height / 2
+    broadcast_low = north_tile_centre - BROADCAST_BAND[1] - MACRO_ROW_HALO
+    crossing_gap = snap(max(CROSSING_GAP, core_top - SRAM_256X32[1] - broadcast_low), SRAM_Y_GRID, "up")
     block_height = 3 * SRAM_256X32[1] + row_gap + crossing_gap
     block_top = core_top
     block_bottom = block_top - block_height
