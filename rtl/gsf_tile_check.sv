@@ -41,12 +41,19 @@ module gsf_tile_check (
     end
   end
 
-  // Checks start once the reset has been seen, because before it the
-  // registers hold their random power-up values.
-  logic checks_armed = 1'b0;
+  // Checks start once the reset has been held for four cycles. Before that
+  // the registers hold their random power-up values, and so do the plain
+  // registers that carry the reset, for up to three cycles.
+  logic       checks_armed = 1'b0;
+  logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset && reset_cycles == 3'd3) begin
       checks_armed <= 1'b1;
     end
   end
