@@ -78,6 +78,7 @@ EAST_PORTS = 1 + 1 + 128 + 1
 CROSSING_GAP = 29.0          # least gap under the north SRAM row, at the north tiles' pins
 # Tile pin bands, as pins.tcl places them: the broadcast below the clock pin
 BROADCAST_BAND = (0.6, 21.6)  # from and to, below the tile's centre
+OTHER_BAND = (0.9, 21.4)      # the other signals, above it
 TRACK_USE = 0.7              # share of the channel's tracks that escapes may take
 HOLD_ROWS = 8                # cell rows kept in each gap between SRAM rows
 
@@ -226,9 +227,12 @@ def derive(options):
     region_area = (cell_area + sram_area()) / TOP_UTILIZATION
 
     # Middle channel of the SRAM block: half the facing pins escape at each end
-    # on M3 and M5.
+    # on M3 and M5, and rows between the two halos take the hold and repair
+    # buffers of the inner columns' inputs, which otherwise stand in the strips
+    # and reach the pins over an outer column on M6 alone.
     escape_tracks_per_um = 1 / 0.036 + 1 / TRACKS["M5"]
-    channel = snap(SRAM_PINS_256X32 / (escape_tracks_per_um * TRACK_USE), 4 * SITE_WIDTH, "up")
+    channel = snap(SRAM_PINS_256X32 / (escape_tracks_per_um * TRACK_USE) + 2 * MACRO_ROW_HALO,
+                   4 * SITE_WIDTH, "up")
     strip_least = 2 * MACRO_ROW_HALO + 2.0
     least_spine = sram_block_width(channel) + 2 * strip_least
 
@@ -393,14 +397,20 @@ def derive(options):
     if strip < strip_least - 1e-6:
         raise SystemExit(f"floorplan.py: the strips beside the SRAM block are {strip:.2f} um, under {strip_least:g}")
 
-    # Result SRAMs: stacked in the spine's middle, pins east to the egress
-    result_centre = sum(band["result"]) / 2
+    # Result SRAMs: stacked in the spine's middle, pins east to the egress,
+    # just above the south tiles' pins and below the middle tiles' broadcast,
+    # so that no tile's buses cross the spine over them.
     stack = 2 * SRAM_128X64[1] + row_gap
+    south_pins_top = west_rows[-1] + tile_height / 2 + OTHER_BAND[1]
+    middle_broadcast_low = min(west_rows[1], east_rows[1]) + tile_height / 2 - BROADCAST_BAND[1]
+    result_bottom = snap(south_pins_top + MACRO_ROW_HALO, SRAM_Y_GRID, "up")
+    if result_bottom + stack + MACRO_ROW_HALO > middle_broadcast_low:
+        raise SystemExit("floorplan.py: the result SRAMs do not fit between the south tiles' pins "
+                         "and the middle tiles' broadcast")
     result_x = snap((spine_west + spine_east - SRAM_128X64[0]) / 2, X_GRID, "down")
     result_x = clear_of_straps(result_x, [0, SRAM_128X64[0]], core[0])
-    result_top = snap(result_centre + stack / 2 - SRAM_128X64[1], SRAM_Y_GRID, "down")
-    results = [(result_x, result_top, "MY"),
-               (result_x, snap(result_top - SRAM_128X64[1] - row_gap, SRAM_Y_GRID, "down"), "MY")]
+    result_top = snap(result_bottom + SRAM_128X64[1] + row_gap, SRAM_Y_GRID, "up")
+    results = [(result_x, result_top, "MY"), (result_x, result_bottom, "MY")]
 
     # ------------------------------------------------------------------------
     # Power grid offsets and bumps
