@@ -120,3 +120,40 @@ Flat timing gave the following worst paths at the slow corner in mode
 The clock check measured the ``core_clk`` insertion delay at 380.9 ps at SS
 and 235.2 ps at FF, against 650 ps, and the skew at 63.4 ps at SS and 44.4 ps
 at FF, against 120 ps.
+
+=================================
+Run C4: Own Checks on P21
+=================================
+
+The same checks were run on the tile layout of run T6 and the top layout of
+run P21 (commit fc74abf), and each passed:
+
+::
+
+   SCAN SHIFT PASS in 2 s        (gsf_tile)
+   SCAN SHIFT PASS in 6 s        (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup      85.85 ps  u_collapse.bcast_child[138] -> g_tile[3].u_tile/bcast_child_q[138]
+   gather       setup     119.42 ps  g_tile[0].u_tile/gather_valid -> clockgate$_946/ENA
+   stall_in     setup     168.21 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[1]
+   stall_tile   setup     133.87 ps  g_tile[0].u_tile/stall_in_q[1] -> g_tile[0].u_tile/clockgate$_496/ENA
+   overall      setup      16.88 ps  g_tile[2].u_tile/u_child.u_weight.y[8] -> g_tile[2].u_tile/u_child.u_weight.g_piece[1].g_top.piece_product[34]
+   overall      hold        1.90 ps  s_hit_tdata[1] -> u_hit_in.beat_data_q[1]   (fast, func and shift)
+
+The worst hold is the hit stream's input budget at the fast corner, 1.9 ps,
+and the broadcast, gather and stall paths keep at least 14.4 ps of hold at
+FF. The clock check measured the ``core_clk`` insertion delay at 346.4 ps at
+SS and 213.2 ps at FF, against 650 ps, and the skew at 52.8 ps at SS and
+38.7 ps at FF, against 120 ps.

@@ -13,8 +13,8 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P16) and
-layout_tile.png (run T3) are written by scripts/layout_picture.tcl from the
+stage did not report the figure. The pictures layout_top.png (run P21) and
+layout_tile.png (run T6) are written by scripts/layout_picture.tcl from the
 final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -57,6 +57,24 @@ P15    top, committed crossing gap  final      +33.1   0        +5.8   83       
        (commit 14d44ba)
 P16    P15, clock tree bound 35 ps  final      +22.5   0        +6.5   40        0     \-       top_overflow_trials.rst
        (commit 7bc466f)
+T5     tile, outline 0.72, repair   final      +23.0   0        +10.4  13        0     \-       tile_shape_and_top_region.rst
+       at placement
+T6     T5, M5 straps at 2.7 um      final      +16.9   0        +10.3  19        0     \-       tile_shape_and_top_region.rst
+P17    top on T5, region from P16   final      -22.9   -221.2   +6.9   42        0     \-       tile_shape_and_top_region.rst
+P18    P17, region from P17, cells  final      +20.5   0        +1.7   19        0     \-       tile_shape_and_top_region.rst
+       out of the tile channels
+P18a   P18, crossing gap soft-      grt        \-      \-       \-     48        \-    \-       tile_shape_and_top_region.rst
+       blocked
+P19    P18 on tile T6               final      +20.4   0        +7.2   86        0     \-       tile_shape_and_top_region.rst
+P20    P19, crossing gap 36.14 um   final      +20.6   0        +5.2   40        0     \-       tile_shape_and_top_region.rst
+       (commit 8a3226c)
+P20d   P20, middle channel rows     grt        +29.2   0        +6.0   28        \-    \-       tile_shape_and_top_region.rst
+P20e   P20d, result SRAMs clear of  grt        +39.5   0        +6.2   12        \-    \-       tile_shape_and_top_region.rst
+       the tile pins
+P20f   P20e, tile broadcast pins    grt        \-      \-       \-     64        \-    \-       tile_shape_and_top_region.rst
+       over 30 um
+P21    P20e on the committed flow   final      +43.1   0        +3.1   12        0     \-       tile_shape_and_top_region.rst
+       (commit fc74abf)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -85,6 +103,12 @@ S6     top       b0b2ee2   28 passed; failed levels on its stale open row  signo
 S7     top       b0b2ee2   SIGNOFF PASS, 29 passed (layout P9)             signoff_top.rst
 S8     top       14d44ba   28 passed; failed clocks (layout P15)           signoff_top.rst
 S9     top       7bc466f   SIGNOFF PASS, 29 passed (layout P16)            signoff_top.rst
+S10    tile      33afe0d   25 passed; failed ir, 0.60% (layout T5)         signoff_tile.rst
+S11    tile      619db63   SIGNOFF PASS, 26 passed (layout T6)             signoff_tile.rst
+S12    top       8a3226c   failed gatesim (checks armed too early); the     signoff_top.rst
+                           run was stopped (layout P20)
+S13    tile      fc74abf   SIGNOFF PASS, 26 passed (layout T6)             signoff_tile.rst
+S14    top       fc74abf   SIGNOFF PASS, 29 passed (layout P21)            signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C3).
+The project's own checks are recorded in own_checks.rst (runs C1 to C4).

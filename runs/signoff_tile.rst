@@ -114,3 +114,47 @@ Its figures equal those of S4 to the last digit:
    SIGNOFF PASS gsf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The top's levels check reads this run.
+
+=========================================================
+Runs S10, S11 and S13: Tile Sign-off on Layouts T5 and T6
+=========================================================
+
+Run S10 was the whole run on layout T5 (commit 33afe0d), the tile drawn 0.72
+wide to high with its setup repair at placement. It failed only its drop
+check:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 597 s
+         fail drop/VSS: 0.59943 % (at most 0.5), 4.2 mV at clkbuf_leaf_5_core_clk (19.332, 51.84)
+   SIGNOFF FAIL gsf_tile (not signed off): 25 passed; failed: ir
+
+The tile's M5 straps were then laid at 2.7 um, half the M6 pitch (layout T6,
+commit 619db63, run record ``tile_shape_and_top_region.rst``). Run S11 on T6
+passed. Run S13 repeated it after the RTL checks' arming was changed (commit
+1da1d5b), because the top's levels check wants a tile run on the same RTL;
+the tile's netlist and layout were identical, and so were the figures:
+
+::
+
+   PASS  slack        30 of 30 items passed
+         setup/func/SS 0.025546 ns (at least 0), u_child.u_o1.y[3] to u_child.u_o1.g_piece[0].g_low.piece_product[21]
+         hold/func/SS 0.024151 ns (at least 0), child_a[17] to u_merge.u_first_context.value[1]
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 0.31371 % (at most 0.5), 2.2 mV at clkbuf_leaf_36_core_clk (59.292, 80.19)
+         drop/VSS: 0.30171 % (at most 0.5), 2.11 mV at clkbuf_leaf_36_core_clk (59.292, 79.92)
+   PASS  mutants      2 of 2 items passed
+         all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+         control 85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS gsf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures (``runs/signoff.csv``) are: setup +25.5 ps, hold
++10.1 ps at FF, 12.8 mW on the workload at TT, cell area 6,138 um2.
+
+The mutants that survived in S11 and S13 are the same seven, and the same
+kinds as in run F4: rounding guards of ``gsf_tile_round.sv`` (survivors 1
+and 21), bit 6 of ``chi_scaled_q`` stuck at 1 (26), bit 18 of
+``b_quotient_q`` stuck at 0 (30), ``merge_last`` loaded on every first beat
+(90), and the loads of ``p_q`` and ``b_round_q`` not held by the stall (98,
+104). No new test was written for them in these runs, and they stay listed
+here as open weaknesses of the bench.

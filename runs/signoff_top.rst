@@ -184,3 +184,72 @@ Cells in all levels                236,535
 
 The project's own flat timing on the same layout (run C3) gave +8.8 ps of
 setup at SS and +6.5 ps of hold at FF.
+
+===========================================
+Runs S12 and S14: Top Sign-off on P20, P21
+===========================================
+
+Run S12 was the whole run on the top layout of run P20 (commit 8a3226c), with
+the tile of run S11. It was stopped after its gate simulation had failed, on
+the top's synthesized netlist from random start 1 only:
+
+::
+
+   FAIL  gatesim      12 of 24 items passed, 879 s
+         fail synth/test=smoke: fails from seed1: %Error: gsf_tile_check.sv:117: Assertion failed in
+         gsf_fitter_tb.dut.u_g_tile[1].u_tile.u_check.children_first: 'assert' failed.
+
+The assertion fired 2 ns into the run. The RTL checks armed on the first cycle
+in which their reset was high, and the reset of a tile passes through three
+plain registers (two in ``gsf_reset_sync``, one in the tile), whose random
+power-up values can read high for a cycle and then low before the reset
+from the port arrives. The checks then judged registers that still held
+their power-up values. The checks now arm after four cycles of reset (commit
+1da1d5b, assertion code only; the synthesized netlists of both levels were
+unchanged). A gate simulation alone on the same netlists then passed 24 of
+24, and the bench 16 of 16. The checks that S12 had passed before it was
+stopped included slack, clocks, electrical and drop.
+
+Run S14 was the whole run on the top layout of run P21 (commit fc74abf), with
+the tile of run S13, at 7 cores in 32 minutes, with its figures recorded. It
+signed the top off:
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+         setup/func/SS 0.035472 ns (at least 0), s_seed_tdata[53] to u_seed_in.beat_data_q[53]
+         hold/func/SS 0.009935 ns (at least 0), s_hit_tdata[93] to u_hit_in.beat_data_q[93]
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+         port_skew/func/SS/core_clk 0.017508 ns (at most 0.03545); 0 of 339 port registers over
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 1.1216 % (at most 2.5), 7.85 mV at u_hit_in.g_buffer[5].u_buffer.u_macro (124.732, 248.208)
+         drop/VSS 1.2001 % (at most 2.5), 8.4 mV at u_hit_in.g_buffer[1].u_buffer.u_macro (124.732, 325.968)
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the run are compared with those of S9 in the following table.
+
+=================================  ===================  ===================
+Figure                             S9 (P16)             S14 (P21)
+=================================  ===================  ===================
+Setup slack, func SS               +28.5 ps             +35.5 ps
+Hold slack, func FF                +5.6 ps              +4.8 ps
+Clock latency, SS                  339 ps               320 ps
+Clock skew (top's own registers)   50.8 ps              47.6 ps
+Port register skew                 25.4 ps              17.5 ps
+Clock slew                         25.7 ps              25.2 ps
+Power in the workload              162.7 mW             163.2 mW
+Static drop, VDD and VSS           1.28% and 1.24%      1.12% and 1.20%
+Mutants caught                     93.3% and 90%        93.3% and 90%
+Router violations, DRC             0 and 0              0 and 0
+Placed cells, top region           54,669               50,402
+Cells in all levels                236,535              236,543
+=================================  ===================  ===================
+
+The project's own flat timing on P21 (run C4) gave +16.9 ps of setup at SS
+and +1.9 ps of hold at FF.
