@@ -61,13 +61,13 @@ R9    Nothing makes the fitter idle under a       Medium    Run bit, clear after
       the cleared tables fit with zero variance.            idle ends with ERROR and is counted.
 R10   The nearest-size rule could choose an odd   Medium    N is chosen among 6, 8, 10 and 12.          First synthesis, recorded in runs/.
       N, which two tile columns cannot hold.
-R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        Top placement P16: region at 63.8%
-      because repeater and double-buffer flops              count, the outline derived from measured    against 62% by the floorplan check
-      were not counted.                                     areas.                                      (missed); first global route 40
-                                                                                                        tracks over (missed).
-R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Sign-off drop analysis: tile 0.406%
-      SRAM block, and the spine had no path from            over the spine, sources over the SRAM       in run S5, top 1.28% in run S9.
-      its straps to the M8 and M9 mesh.                     block.
+R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        Top placement P21: region 62.0% at
+      because repeater and double-buffer flops              count, the outline derived from measured    the floorplan, 60.4% placed, by the
+      were not counted.                                     areas.                                      floorplan check; first global route
+                                                                                                        12 tracks over (missed).
+R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Sign-off drop analysis: tile 0.314%
+      SRAM block, and the spine had no path from            over the spine, sources over the SRAM       in run S13, top 1.20% in run S14.
+      its straps to the M8 and M9 mesh.                     block, tile M5 straps at 2.7 um.
 ====  ==========================================  ========  ==========================================  =======================================
 
 The second review's cases are listed in the following table.

@@ -29,8 +29,8 @@ The layout scripts take every position from ``flow/gsf_fitter/floorplan.py``,
 which derives them from the tile outline that the tile flow writes, from the
 tile count and from the top region's cell area. A new tile outline or a new
 cell area therefore moves the whole top. The figures below are those of the
-tile as now drawn, 79.434 um wide and 107.19 um high, at N = 6. The layout of
-run P16 was made on this floorplan.
+tile as now drawn, 78.300 um wide and 108.810 um high, at N = 6. The layout of
+run P20 was made on this floorplan.
 
 2 Outline
 =========
@@ -39,25 +39,27 @@ run P16 was made on this floorplan.
 --------------
 
 The top region holds the top's own cells and the 13 SRAMs at 62%
-utilization. Its cell area is taken as 7,290 um2, the area of the top's cells
-after placement in run P5, with scan flops, taps and the repair's buffers.
-The plan had estimated the area from the units below, with 0.3645 um2 for
-each scan flop (``SDFHx1``) and 0.08 um2 for every other cell. A floorplan
-drawn from that estimate (run P5) left the region 67.3% full once placed.
-The units keep the plan's shares, scaled to the placed area, because the
-bands of section 4.1 are drawn from them.
+utilization. Its cell area is taken as 7,719 um2, the area of the top's cells
+after placement in run P17, with scan flops, taps and the buffers and sizes of
+the placement's setup repair. The plan had estimated the area from the units
+below, with 0.3645 um2 for each scan flop (``SDFHx1``) and 0.08 um2 for every
+other cell. A floorplan drawn from that estimate (run P5) left the region
+67.3% full once placed, and one drawn from the placed area of run P5
+(7,290 um2) left it 63.8% full in run P16, after the placement's repair had
+been added. The units keep the plan's shares, scaled to the placed area,
+because the bands of section 4.1 are drawn from them.
 
 =============================  =======  ======  ===========  ============
 Unit                           Cells    Flops   Plan (um2)   Scaled (um2)
 =============================  =======  ======  ===========  ============
-Seed and hit ingress           2,500    800     428          493
-Scheduler                      3,000    800     468          539
-Collapse                       17,000   6,800   3,295        3,797
-Result unit                    5,000    1,600   855          986
-CSR, AHB slave and stall       6,500    2,670   1,280        1,475
-Top cells                      34,000   12,670  6,325        7,290
+Seed and hit ingress           2,500    800     428          522
+Scheduler                      3,000    800     468          571
+Collapse                       17,000   6,800   3,295        4,021
+Result unit                    5,000    1,600   855          1,044
+CSR, AHB slave and stall       6,500    2,670   1,280        1,562
+Top cells                      34,000   12,670  6,325        7,719
 SRAMs (10 + 1 + 2)                              4,936        4,936
-Top region at 62%                               18,162       19,719
+Top region at 62%                               18,162       20,411
 =============================  =======  ======  ===========  ============
 
 2.2 Spine and die
@@ -84,28 +86,28 @@ column leaves the region under its utilization, and the script then prints
 the tile heights that fit at the tile's width and the outline of the same
 area that fits best.
 
-With the present tile, the gap limit caps the spine at 56.01 um, under the
-56.90 um that the region's area asks for. The region is therefore 63.2% full
-at the floorplan. The figures are given in the following table.
+The tile's outline is drawn 0.72 times as wide as it is high, so that the
+spine can take the width that the region's area asks for. The tile drawn
+earlier at 0.74 (79.434 x 107.19 um) capped the spine at 56.01 um by the gap
+limit, under the 56.90 um that its region needed, and left the region 63.2%
+full at the floorplan. With the present tile the spine takes its width by
+area, and the figures are given in the following table.
 
 ==================================  ====================================
 Quantity                            Value
 ==================================  ====================================
-Tile (width x height)               79.434 x 107.19 um
-Spine by area                       56.90 um
-Spine for the column                49.04 um
-Widest spine                        56.01 um
-Spine, after snapping to sites      56.052 um (x 80.514 to 136.566)
-Die                                 217.080 x 347.220 um (1.5995)
-Core                                (1.080, 1.080) to (216.000, 346.140)
-Spine utilization                   63.2%
-Tile heights that fit at 79.434 um  102.87 to 111.24 um
-Best outline of the tile's area     78.1 x 109.0 um
+Tile (width x height)               78.300 x 108.810 um
+Spine by area                       58.96 um
+Widest spine                        61.32 um
+Spine, after snapping to sites      58.968 um (x 79.380 to 138.348)
+Die                                 217.728 x 348.300 um (1.5997)
+Core                                (1.080, 1.080) to (216.648, 347.220)
+Spine utilization                   62.0%
+Tile heights that fit at 78.300 um  101.79 to 111.24 um
 ==================================  ====================================
 
-With the plan's cell estimate (``--top-cell-area 0``) the same tile gives a
-spine of 53.298 um by area and a die of 214.326 x 342.900 um, which is the
-floorplan of run P5.
+Run P5 was drawn from the plan's cell estimate (``--top-cell-area 0``) and the
+earlier tile, with a spine of 53.298 um and a die of 214.326 x 342.900 um.
 
 2.3 Tile orientation
 --------------------
@@ -118,9 +120,8 @@ die 223 um wide and 357 um high, in which six tiles take 330 um and leave
 first fits a 1.6:1 outline.
 
 At N = 6 a column holds three tiles, and the tile is drawn tall, with its pin
-edge on its 107.19 um side. Turned to 107.19 um wide and 79.434 um high, three
-tiles would leave gaps of more than 12 um in a 1.6:1 die. At that width only
-heights of 132.57 to 136.08 um fit.
+edge on its 108.81 um side. Turned to 108.81 um wide and 78.30 um high, three
+tiles would leave gaps of more than 12 um in a 1.6:1 die.
 
 3 Tile columns
 ==============
@@ -136,34 +137,35 @@ table.
 ====  ==============  ==============  ======
 Tile  x (um)          y (um)          Orient
 ====  ==============  ==============  ======
-0     1.080           238.848         R0
-1     1.080           119.808         R0
+0     1.080           238.272         R0
+1     1.080           117.504         R0
 2     1.080           1.152           R0
-3     136.566         238.848         MY
-4     136.566         120.000         MY
-5     136.566         1.152           MY
+3     138.348         238.272         MY
+4     138.348         119.808         MY
+5     138.348         1.152           MY
 ====  ==============  ==============  ======
 
-Three tiles leave 23.49 um of each column for two gaps. Each column has one
+Three tiles leave 19.71 um of each column for two gaps. Each column has one
 gap for its stream channel, and the other gap takes what is left. A channel
 must give each port two free track slots, on M4 at 0.048 um and on M6 at
 0.064 um less the power straps, with 0.5 um to spare. The west channel needs
 12.05 um by this rule and is held to the 12 um limit. The east channel needs
-8.18 um, which is less than an even share, and both east gaps are then alike.
-Snapping to the tile grid gives the widths in the following table.
+8.18 um, which is less than an even share, and both east gaps are then
+nearly alike. Snapping to the tile grid gives the widths in the following
+table.
 
 =================  =====  =====  ===================  =====================  =========
 Channel            Ports  Gap    Between tiles        y (um)                 Width
 =================  =====  =====  ===================  =====================  =========
-West (streams in)  197    gap 0  0 and 1              226.998 to 238.848     11.850 um
-East (results)     131    gap 1  4 and 5              108.342 to 120.000     11.658 um
+West (streams in)  197    gap 0  0 and 1              226.314 to 238.272     11.958 um
+East (results)     131    gap 1  4 and 5              109.962 to 119.808     9.846 um
 =================  =====  =====  ===================  =====================  =========
 
 The west channel is the gap nearest the SRAM block's middle, and lies beside
-its south row. The east channel is the gap nearest the result band's middle,
-and with three tiles a column it lies in the collapse band, 23.4 um above the
-result band. The other gaps are 11.466 um (west gap 1) and 11.658 um (east
-gap 0).
+the south end of its middle row. The east channel is the gap nearest the
+result band's middle, and with three tiles a column it lies in the collapse
+band, 34.2 um above the result band. The other gaps are 7.542 um (west gap 1)
+and 9.654 um (east gap 0).
 
 4 Spine
 =======
@@ -173,22 +175,24 @@ gap 0).
 
 The bands below the input SRAMs share the spine's length in proportion to
 their units' scaled area (section 2.1), the result band including its two
-SRAMs. The result band sets the height of the result SRAMs and of the east
-channel, and the SRAM block's middle sets the west channel. The units' logic
+SRAMs. The result band's middle sets the east channel, and the SRAM block's
+middle sets the west channel. The result SRAMs stand above the result band,
+clear of the tiles' pins (section 4.3). The units' logic
 is placed by the placer. The bands are listed in the following table.
 
 =============================  ==================  ===============================
 Band                           y (um)              Contents
 =============================  ==================  ===============================
-Input SRAMs and ingress        184.91 to 346.14    11 SRAMs, ingress in the strips,
+Input SRAMs and ingress        178.88 to 347.22    11 SRAMs, ingress in the strips,
                                                    crossing gap
-Scheduler                      171.73 to 184.91
-Collapse                       78.89 to 171.73     across the die's centre (173.61)
-Result unit                    37.14 to 78.89      two result SRAMs
-Register bus                   1.08 to 37.14       AHB slave, CSR, stall
+Scheduler                      166.07 to 178.88
+Collapse                       75.79 to 166.07     south of the die's centre (174.15)
+Result unit                    36.14 to 75.79      result logic
+Register bus                   1.08 to 36.14       AHB slave, CSR, stall
 =============================  ==================  ===============================
 
-The collapse band faces the broadcast pins of the middle tiles (section 5.2).
+The collapse band faces most of the broadcast pins of the middle tiles
+(section 5.2), and the scheduler band the rest.
 
 4.2 Input SRAM block
 --------------------
@@ -199,15 +203,15 @@ spine. All fakeram pins are on one edge, on M4, which is the west edge in
 columns face the strips of logic beside the block, the two inner columns
 face a shared middle channel, and the backs of each pair abut. The seed
 buffer takes both places of the first pair in the north row, in ``R0``, with
-its pins towards the ingress. The block's west edge is at x = 90.666 um, and
+its pins towards the ingress. The block's west edge is at x = 89.208 um, and
 the places are given in the following table.
 
 ======  =========  ================================  ==================================
-Row     y (um)     West pair (x + 0, x + 8.36)       East pair (x + 19.096, x + 27.456)
+Row     y (um)     West pair (x + 0, x + 8.36)       East pair (x + 22.984, x + 31.344)
 ======  =========  ================================  ==================================
-North   304.128    seed buffer ``fakeram_256x64``    hit layers 0 and 1
-Middle  233.088    hit layers 2 and 3                hit layers 4 and 5
-South   184.896    hit layers 6 and 7                hit layers 8 and 9
+North   305.184    seed buffer ``fakeram_256x64``    hit layers 0 and 1
+Middle  227.040    hit layers 2 and 3                hit layers 4 and 5
+South   178.848    hit layers 6 and 7                hit layers 8 and 9
 ======  =========  ================================  ==================================
 
 Hit buffers take their places in the order of their instance names, which is
@@ -216,42 +220,58 @@ the layer order. The block's figures follow.
 =======================  ==============  =========================================
 Item                     Value           Derivation
 =======================  ==============  =========================================
-Middle channel           2.376 um        75 pins of each facing SRAM, half
+Middle channel           6.264 um        75 pins of each facing SRAM, half
                                          escaping at each end on M3 and M5 at 70%
-                                         of the tracks, rounded up to 4 sites
+                                         of the tracks, and a 2 um row halo on
+                                         each side, rounded up to 4 sites
 Gap between the middle   6.192 um        2 um row halo on each side and 8 rows
 and south rows
-Crossing gap, under the  29.04 um        29 um rounded up to the M4 grid
-north row                                (y 275.088 to 304.128)
-Block                    35.816 x        four 8.36 um columns and the channel,
-                         161.232 um      three 42 um rows and the two gaps
-                                         (x 90.666 to 126.482,
-                                         y 184.896 to 346.128)
-Strips                   10.152 um west  the spine less the block, at least two
-                         10.084 um east  2 um row halos and 2 um of rows
+Crossing gap, under the  36.144 um       from the north row down to 2 um under
+north row                                the north tiles' broadcast pins, at
+                                         least 29 um, rounded up to the M4 grid
+                                         (y 269.040 to 305.184)
+Block                    39.704 x        four 8.36 um columns and the channel,
+                         168.336 um      three 42 um rows and the two gaps
+                                         (x 89.208 to 128.912,
+                                         y 178.848 to 347.184)
+Strips                   9.828 um west   the spine less the block, at least two
+                         9.436 um east   2 um row halos and 2 um of rows
 =======================  ==============  =========================================
 
-The strips hold the ingress and the hold buffers of the SRAM inputs. The
-block's x position moves by whole sites until no M5 strap lies across an
-SRAM edge, where it would meet too little of a supply pin for a via.
+The strips hold the ingress and the hold buffers of the outer columns' SRAM
+inputs. The middle channel has rows between its halos for the hold and repair
+buffers of the inner columns' inputs. With a channel of 2.376 um and no rows,
+those buffers stood in the strips and reached their pins over an outer column
+on M6 alone (run record ``tile_shape_and_top_region.rst``). The block's x
+position moves by whole sites until no M5 strap lies across an SRAM edge,
+where it would meet too little of a supply pin for a via.
 
 The north row stands at the core's top, and the crossing gap under it lies
-at the height of the north tiles' pins (tile 0 and tile 3, y 238.848 +
-31.995 to 74.995 um, section 5.2). Over an SRAM only M5 to M7 are free, and
+at the height of the north tiles' pins (tile 0 and tile 3, y 238.272 +
+32.805 to 75.305 um, section 5.2). Over an SRAM only M5 to M7 are free, and
 M6 is then the only horizontal layer, so the broadcast and frame buses to the
 two north tiles, whose trees join them across the spine, crossed the middle
 SRAM row on M6 alone in the earlier floorplan, with the rows 6.192 um apart
 and a clock entry band above them. In the gap every horizontal layer is free
-(run record ``top_overflow_trials.rst``). The core clock and reset pins at
-the north edge stand over the middle channel.
+(run record ``top_overflow_trials.rst``). A gap of 29 um left the lowest
+5 um of the broadcast band beside the middle row, and the gap now reaches
+2 um below it (run record ``tile_shape_and_top_region.rst``). The 9 um of
+the other signals' band above the gap still face the north row. The core
+clock and reset pins at the north edge stand over the middle channel.
 
 4.3 Result SRAMs
 ----------------
 
-The two ``fakeram7_128x64`` stand one above the other at x = 100.170 um, in the
-middle of the spine and centred on the result band, at y = 61.104 um and
-33.312 um. They are placed in ``MY`` with their pins towards the egress and the
-east channel, and are 6.192 um apart, as the input rows are.
+The two ``fakeram7_128x64`` stand one above the other at x = 100.494 um, in the
+middle of the spine, at y = 106.752 um and 78.960 um. They are placed in ``MY``
+with their pins towards the egress and the east channel, and are 6.192 um
+apart, as the input rows are. The stack stands 2 um above the south tiles'
+pins (up to y 76.957 um) and below the middle tiles' broadcast (from
+y 150.309 um), so that no tile's buses cross the spine over them. Centred on
+the result band, as they were drawn first, they stood at the height of the
+south tiles' broadcast pins, and the broadcast to tiles 2 and 5 crossed them
+on M6 alone. The east channel (y 109.962 to 119.808 um) lies beside the upper
+SRAM.
 
 5 Pins
 ======
@@ -268,13 +288,13 @@ free tracks than ports. The groups are listed in the following table.
 ==============================  =====  ======  ================================  ======
 Ports                           Count  Edge    Stretch (um)                      Layers
 ==============================  =====  ======  ================================  ======
-``s_seed_*``, then ``s_hit_*``  197    west    west channel, y 226.998 to        M4, M6
-                                               238.848, north first
-``m_res_*``                     131    east    east channel, y 108.342 to        M4, M6
-                                               120.000
-``core_clk``                    1      north   free track nearest x = 108.540    M5
+``s_seed_*``, then ``s_hit_*``  197    west    west channel, y 226.314 to        M4, M6
+                                               238.272, north first
+``m_res_*``                     131    east    east channel, y 109.962 to        M4, M6
+                                               119.808
+``core_clk``                    1      north   free track nearest x = 108.864    M5
 ``core_rst_n``                  1      north   1 um east of the clock            M5
-``scan_in``, ``scan_en``,       108    south   x 82.514 to 134.566 (the spine    M5
+``scan_in``, ``scan_en``,       108    south   x 81.380 to 136.348 (the spine    M5
 ``test_mode``, ``ahb_*``,                      less 2 um each side), west to
 ``fab_clk``, ``fab_rst_n``,                    east in that order
 ``scan_out``
@@ -292,9 +312,9 @@ the tile's frame are given in the following table.
 ==================  =====  ========================
 Pins                Count  Tile y (um)
 ==================  =====  ========================
-``core_clk``        1      53.595
-``bcast_*``         450    31.995 to 52.995
-Other signals       194    54.495 to 74.995
+``core_clk``        1      54.405
+``bcast_*``         450    32.805 to 53.805
+Other signals       194    55.305 to 75.305
 ==================  =====  ========================
 
 In the top the broadcast bands lie as follows.
@@ -302,10 +322,10 @@ In the top the broadcast bands lie as follows.
 ============  ======================  ===============================
 Tiles         Broadcast y (um)        Spine band beside them
 ============  ======================  ===============================
-0 and 3       270.843 to 291.843      input SRAMs, crossing gap
-1             151.803 to 172.803      collapse
-4             151.995 to 172.995      collapse
-2 and 5       33.147 to 54.147        register bus and result unit
+0 and 3       271.077 to 292.077      crossing gap
+1             150.309 to 171.309      collapse and scheduler
+4             152.613 to 173.613      collapse and scheduler
+2 and 5       33.957 to 54.957        register bus and result unit
 ============  ======================  ===============================
 
 The middle tiles thus meet the collapse near the die's centre, and the
@@ -334,7 +354,10 @@ Other tile sides, SRAMs     2 um, soft           no more than the rows' halo, so
 Every gap between tiles     whole gap, soft      keeps the top's logic in the spine
                                                  beside its buses, and the stream
                                                  channels for their wires and
-                                                 repeaters
+                                                 repeaters; cells other than
+                                                 buffers found there before
+                                                 legalization are moved to the
+                                                 spine
 Gap between the middle and  spine width, soft    the middle channel's wires and the
 south SRAM rows                                  SRAMs' hold buffers
 Grid around macros          2 um                 followpins stop short of the macro
@@ -363,7 +386,7 @@ M5     V     0.120       0.072         5.40        0.300        off the tiles
 M6     H     0.288       0.096         5.40        0.513        off the tiles
 M7     V     0.544       0.128         10.80       1.000        whole core
 M8     H     1.600       2.400         8.00        2.000        whole core
-M9     V     1.600       2.400         8.00        5.460        whole core, pins
+M9     V     1.600       2.400         8.00        5.784        whole core, pins
 =====  ====  ==========  ============  ==========  ===========  ================
 
 The M9 offset follows from the bumps (section 7.3).
@@ -420,8 +443,10 @@ Up to 50 mW a tile the worst point is in the spine, where the top's logic
 was lumped on the taps. A vectorless power estimate of the placed tile, at
 the typical corner and 10% input activity, gave 96 mW. Sign-off run S2
 measured 8.9 mV (1.27%) of static drop on the layout of run P5, with each
-tile loaded by its own run's power. The drop has not been analysed on the
-present floorplan. The flow's parasitics give M8 and M9 the extraction rules'
+tile loaded by its own run's power. On the present floorplan (layout P21),
+sign-off run S14 measured 1.12% on VDD and 1.20% on VSS (8.4 mV), at the
+input SRAMs' east column, with the tiles at 12.8 mW each from run S13. The
+flow's parasitics give M8 and M9 the extraction rules'
 resistances, which its own drop analysis needs.
 
 8 Scripts and generated files
@@ -437,7 +462,7 @@ Option                  Default                                     Use
 ``--tile-outline``      ``build/tile_outline.txt``                  tile width and height in um, written by
                                                                     the tile's floorplan stage. The plan's
                                                                     tile estimate stands in until it exists
-``--top-cell-area``     7290 (the top's cells placed in run P5)     cell area of the top's own logic in um2.
+``--top-cell-area``     7719 (the top's cells placed in run P17)    cell area of the top's own logic in um2.
                                                                     0 takes the plan's estimate
 ``--tiles``             12                                          tile count, even, 6 to 12. The make
                                                                     passes ``N_TILES`` of the RTL (6)
@@ -460,17 +485,20 @@ The layout scripts read ``numbers.tcl`` at ``FLOORPLAN_NUMBERS``, and always
 take the numbers that go with the die. They find objects by master name and
 port prefix, and run at the points of the flow listed in the following table.
 
-=================  ======================================  ===============================
-Script             Flow variable                           Work
-=================  ======================================  ===============================
-``floorplan.tcl``  ``LEVEL_FLOORPLAN_TCL``, sourced by     outline check, soft blockages
-                   the common ``POST_FLOORPLAN_TCL`` hook  in every gap between tiles,
-                   before the scan flops are swapped       then ``pins.tcl``
-``pins.tcl``       sourced by ``floorplan.tcl``            every port fixed
-``macros.tcl``     ``MACRO_PLACEMENT_TCL``                 tiles and SRAMs locked, halos,
-                                                           row-gap keep-outs
-``pdn.tcl``        ``PDN_TCL``                             the grid of section 7
-=================  ======================================  ===============================
+======================  ======================================  ===============================
+Script                  Flow variable                           Work
+======================  ======================================  ===============================
+``floorplan.tcl``       ``LEVEL_FLOORPLAN_TCL``, sourced by     outline check, soft blockages
+                        the common ``POST_FLOORPLAN_TCL`` hook  in every gap between tiles,
+                        before the scan flops are swapped       then ``pins.tcl``
+``pins.tcl``            sourced by ``floorplan.tcl``            every port fixed
+``macros.tcl``          ``MACRO_PLACEMENT_TCL``                 tiles and SRAMs locked, halos,
+                                                                row-gap keep-outs
+``pdn.tcl``             ``PDN_TCL``                             the grid of section 7
+``place_channels.tcl``  ``PRE_DETAIL_PLACE_TCL``                cells other than buffers moved
+                                                                from the tile gaps to the
+                                                                spine, then the setup repair
+======================  ======================================  ===============================
 
 The tile's pin bands of section 5.2 are set by the tile's own pin script, run
 as the tile's ``PRE_IO_PLACEMENT_TCL`` after a first global placement of its
@@ -515,11 +543,18 @@ middle SRAM row on M6 alone, and the strips carried most of the spine's
 vertical routes on M3. Both levels were signed off on the layout of P9 (runs
 S5 and S7).
 
-Run P16 is the layout of the present floorplan (section 4.2), with 10% routing
+Run P16 was the layout of the crossing gap's first form, with 10% routing
 reserve on M5 and M7, a setup repair before legalization, and the clock tree
-of commit 7bc466f. Its first global route ends 40 tracks over on 40 gcell
-edges, each with free tracks, and its placed setup slack is +31.8 ps after the
-repair (-51.1 ps before it). The floorplan check passes on it with the top
-region 63.8% full once placed, against 62%. Detailed routing left no router
-violations, and the flow's final setup slack is +22.5 ps. The overflow is not
-zero.
+of commit 7bc466f. Its first global route ended 40 tracks over on 40 gcell
+edges, each with free tracks, and the top region was 63.8% full once placed.
+
+Run P21 is the layout of the present floorplan: the tile drawn at 0.72, the
+region sized from the placed area of run P17, the crossing gap down to the
+north tiles' broadcast, rows in the middle channel and the result SRAMs
+clear of the tiles' pins (run record ``tile_shape_and_top_region.rst``). Its
+first global route ends 12 tracks over on 12 gcell edges, each with free
+tracks, beside the middle tiles' broadcast pins in the strips and in the
+crossing gap. The placed setup slack is +54.1 ps after the placement's repair
+(-8.4 ps before it), and the floorplan check passes with the region 60.4%
+full once placed. Detailed routing left no router violations, and the flow's
+final setup slack is +43.1 ps. The overflow is not zero.

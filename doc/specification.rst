@@ -420,9 +420,9 @@ pipeline stages, and because ASAP7's scan flops have only an inverted output.
 ================================
 
 The tile's outline is derived from its synthesized cell area with every register
-as its scan twin and the taps, at 68% utilization, and is 0.74 as wide as it is
-high, so that three tiles stand in each column beside the spine at N = 6. The first
-tile netlist gave an outline of 79.4 x 107.2 um.
+as its scan twin and the taps, at 68% utilization, and is 0.72 as wide as it is
+high, so that three tiles stand in each column beside a spine that holds the top
+region at 62% at N = 6. The tile netlist gives an outline of 78.3 x 108.8 um.
 
 Every tile port is registered at both ends, so a bus hop between the top and a tile
 is split at the tile's pin. The budgets are given in the following table. The part
