@@ -11,47 +11,48 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off at commit 7bc466f.** Both levels passed the whole
-sign-off on the layouts of that commit: the tile in run S5 (SIGNOFF PASS, 26
-passed; the tile is unchanged since commit b0b2ee2) and the top in run S9
-(SIGNOFF PASS, 29 passed). The table below compares the targets of the
-specification with the figures measured, and names the commit and run that
-gave each figure. Runs are recorded in `runs/`, and open items stand in
-`signoff/pending`. Besides those, three targets of the layout plan are
-missed: the top's first global route ends 40 tracks over the router's
-adjusted capacity on 40 gcell edges, each with free tracks (run P16), although
-detailed routing is clean; the top region is 63.8% full once placed, against
-62%; and the tile's placed setup slack before repair is -58.2 ps (run T3),
-against about -35 ps. The top's placed setup slack, +31.8 ps, is read after
-the placement's own setup repair; before that repair it is -51.1 ps. The top's
-own equivalence proof ends with no answer (see `signoff/pending`); sign-off's
-equivalence and RTL checks of the top pass.
+**Status: signed off at commit fc74abf.** Both levels passed the whole
+sign-off on the layouts of that commit: the tile in run S13 (SIGNOFF PASS, 26
+passed, layout T6) and the top in run S14 (SIGNOFF PASS, 29 passed, layout
+P21). The table below compares the targets of the specification with the
+figures measured, and names the run that gave each figure. Runs are recorded
+in `runs/`, and open items stand in `signoff/pending`. Besides those, one
+target of the layout plan is missed: the top's first global route ends 12
+tracks over the router's adjusted capacity on 12 gcell edges, each with free
+tracks (run P21), although detailed routing is clean. Placed setup slack is
+read after the placement's own setup repair at both levels, and the slack
+before that repair is given beside it. The top's own equivalence proof ends
+with no answer (see `signoff/pending`); sign-off's equivalence and RTL checks
+of the top pass.
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
-message.
+message. One such change followed: commit 1da1d5b arms the RTL assertions
+only after four cycles of reset, because a gate simulation from a random
+start fired one before the reset had reached the tile (run S12). It changes
+no synthesized logic.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +29.3 ps; top setup +28.5 ps (tile by its views), +8.8 ps in flat timing | tile: sign-off run S5 (commit b0b2ee2, layout T3); top: sign-off run S9 (commit 7bc466f, layout P16) and own flat timing C3 on P16 |
-| Hold | met at SS and FF, all modes | tile +10.1 ps; top +5.6 ps; +6.5 ps at FF in flat timing | S5; S9; C3 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S9 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S9 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +35.5 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S13 (commit fc74abf, layout T6); top: sign-off run S14 (commit fc74abf, layout P21) and own flat timing C4 on P21 |
+| Hold | met at SS and FF, all modes | tile +10.1 ps; top +4.8 ps; +1.9 ps at FF in flat timing | S13; S14; C4 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S14 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S14 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 381 ps at SS, 235 ps at FF | own clock check C3 on P16 |
-| Skew | at most 120 ps | 63 ps at SS, 44 ps at FF | own clock check C3 on P16 |
-| SLVT share | at most 35% of cells | tile 14.6%, top 24.9% | floorplan check on T3 and P16 |
-| Utilization | tiles 68%, top region 62% | tile 70.1% placed (75.8% routed); top region 63.8% placed (missed) | floorplan check on T3 and P16; tile S5 |
-| Placed setup slack | WNS no worse than about -35 ps at both levels | tile -58.2 ps (missed); top +31.8 ps after the placement's setup repair, -51.1 ps before it | flow reports of T3 and P16 |
-| Global route | no overflow at the top | top 40 tracks over the adjusted capacity, every edge with free tracks (missed); tile 6 over | flow logs of P16 and T3 |
-| Channels between tiles | at most 12 um | 11.85 um | floorplan check on P16 |
-| Outline | rectangular, 1.6:1 | 217.08 x 347.22 um, 1.600 | floorplan check on P16 |
-| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T3 and P16 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.406%, top 1.28% with each tile loaded by its own run's power | S5; S9 |
-| Cells | about 320,000 placed | 298,077 (6 x 40,568 + 54,669) | S5; S9 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | setup +8.8 ps, hold +6.5 ps, all modes and corners | own flat timing C3 on P16 |
+| Insertion delay | at most 650 ps | 346 ps at SS, 213 ps at FF | own clock check C4 on P21 |
+| Skew | at most 120 ps | 53 ps at SS, 39 ps at FF | own clock check C4 on P21 |
+| SLVT share | at most 35% of cells | tile 18.6%, top 22.0% | floorplan check on T6 and P21 |
+| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P21; tile S13 |
+| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +18.1 ps after the placement's setup repair (-10.3 ps before it); top +54.1 ps after it (-8.4 ps before it) | flow reports of T6 and P21 |
+| Global route | no overflow at the top | top 12 tracks over the adjusted capacity, every edge with free tracks (missed); tile 19 over | flow logs of P21 and T6 |
+| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P21 |
+| Outline | rectangular, 1.6:1 | 217.73 x 348.30 um, 1.600 | floorplan check on P21 |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T6 and P21 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.20% with each tile loaded by its own run's power | S13; S14 |
+| Cells | about 320,000 placed | 294,800 (6 x 40,733 + 50,402) | S13; S14 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +85.9 ps, gather +119.4 ps, stall +133.9 ps at SS; worst hold on these paths +14.4 ps at FF; all modes and corners pass | own flat timing C4 on P21 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S5 (commit b0b2ee2) and S9 (commit 7bc466f) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S13 and S14 (commit fc74abf) |
 
 ## Contents
 
