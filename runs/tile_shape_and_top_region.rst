@@ -114,10 +114,14 @@ SRAM, where only M6 is free across it:
 P20 takes the crossing gap down to 2 um below the north tiles' broadcast
 band, P20d gives the middle channel rows between its halos, and P20e puts
 the result SRAMs between the south tiles' pins and the middle tiles'
-broadcast. The 12 edges left in P20e lie in the strips beside the middle
-tiles' broadcast pins (x 87.2 and 130.5 um, y 162 to 171 um), where the
-broadcast of two tiles meets the strips' own wiring, and one lies in the
-crossing gap. Spreading the tile's broadcast pins over 30 um (P20f) moved the
+broadcast. The 12 edges left in P20e (and P21) lie in the strips beside the
+middle tiles' broadcast pins (x 87.2 and 130.5 um, y 162 to 171 um), and one
+lies in the crossing gap. The nets across the west ones are mostly
+broadcast branches whose last buffer stands on the wrong side of the spine:
+buffers at x 82 to 86 um that drive only tile 4 (east), and buffers at
+x 127 to 136 um that drive only tile 1 (west), so that both branches cross
+the whole spine at the pins' height. The repair builds these trees, and no
+trial here changed how it places them. Spreading the tile's broadcast pins over 30 um (P20f) moved the
 crossing gap's lower edge and the SRAM block down, so that the middle tiles'
 broadcast came beside the south SRAM row, and was not taken. A soft blockage
 over the crossing gap (P18a) pushed the register bus and scheduler cells
