@@ -75,6 +75,8 @@ P20f   P20e, tile broadcast pins    grt        \-      \-       \-     64       
        over 30 um
 P21    P20e on the committed flow   final      +43.1   0        +3.1   12        0     \-       tile_shape_and_top_region.rst
        (commit fc74abf)
+P21g   P21, one-column branch       grt        +36.4   0        +5.6   34        \-    \-       tile_shape_and_top_region.rst
+       buffers moved to its side
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

@@ -83,6 +83,8 @@ P20e   P20d, result SRAMs clear of the tile    +54.1 (-8.4)    12        \-     
        pins
 P20f   P20e, tile broadcast pins over 30 um    +36.3 (-47.5)   64        \-      \-      \-
        (not taken)
+P21g   P21, one column's branch buffers    +55.6 (-8.4)    34        \-      \-      \-
+       moved to its side (not taken)
 =====  ======================================  ==============  ========  ======  ======  ======
 
 P17 missed the clock after routing by 22.9 ps: global placement had drawn the
@@ -120,8 +122,12 @@ lies in the crossing gap. The nets across the west ones are mostly
 broadcast branches whose last buffer stands on the wrong side of the spine:
 buffers at x 82 to 86 um that drive only tile 4 (east), and buffers at
 x 127 to 136 um that drive only tile 1 (west), so that both branches cross
-the whole spine at the pins' height. The repair builds these trees, and no
-trial here changed how it places them. Spreading the tile's broadcast pins over 30 um (P20f) moved the
+the whole spine at the pins' height. The repair builds these trees. A trial on P21 (P21g)
+moved every buffer that drives only tiles of one column to the spine's edge
+on that column's side before legalization (571 buffers): the first global
+route then ended 34 tracks over, with the overflow at the same x in the
+strips and in the crossing gap, where the moved buffers crowded the band
+beside the tile pins. It was not taken. Spreading the tile's broadcast pins over 30 um (P20f) moved the
 crossing gap's lower edge and the SRAM block down, so that the middle tiles'
 broadcast came beside the south SRAM row, and was not taken. A soft blockage
 over the crossing gap (P18a) pushed the register bus and scheduler cells
