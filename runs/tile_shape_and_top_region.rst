@@ -83,7 +83,7 @@ P20e   P20d, result SRAMs clear of the tile    +54.1 (-8.4)    12        \-     
        pins
 P20f   P20e, tile broadcast pins over 30 um    +36.3 (-47.5)   64        \-      \-      \-
        (not taken)
-P21g   P21, one column's branch buffers    +55.6 (-8.4)    34        \-      \-      \-
+P21g   P21, one column's branch buffers        +55.6 (-8.4)    34        \-      \-      \-
        moved to its side (not taken)
 =====  ======================================  ==============  ========  ======  ======  ======
 
