@@ -51,6 +51,12 @@ def main():
         reference += ["--blackbox", box]
     subprocess.run(reference + rtl_files(os.environ["RTL_FILE_LIST"]), check=True)
 
+    # An x that the RTL leaves open (a read past an array's end, say) may take
+    # any value, since synthesis fills it freely. Under golden_x: free the
+    # top's search found no relation between the registers.
+    kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
+    golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
+
     (inputs / "net.v").write_text(without_port(netlist.read_text(), "scan_out"))
     shutil.copytree(results / "1_2_hints", inputs / "hints")
 
@@ -62,7 +68,7 @@ def main():
         f"verilog_design2_top: '{design}'",
         f"liberty_files: [{', '.join(repr(lib) for lib in libraries)}]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: [{', '.join(clocks)}]",
         "hints: ['in/hints']",
@@ -75,12 +81,6 @@ def main():
     if len(clocks) > 1:
         job.append("control_rule: off")
 
-    # Without a reset, registers of the two designs could not be related at the
-    # top (no answer); EQUIV_RESET names it as NAME=VALUE pairs.
-    resets = dict(item.split("=") for item in os.environ.get("EQUIV_RESET", "").split())
-    if resets:
-        job.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
-        job.append("reset_cycles: 8")
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
 
     # Only exit 0 is a proof; 2 is no answer, and fails like a difference.
