@@ -132,11 +132,10 @@ $(foreach level,tile top,$(foreach stage,$(STAGES),\
 # ----------------------------------------------------------------------------
 tile_clocks := core_clk
 top_clocks  := core_clk fab_clk
-top_reset   := core_rst_n=0 fab_rst_n=0
 
 .PHONY: tile.equiv top.equiv
 tile.equiv top.equiv: %.equiv: %.final
-	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*) EQUIV_RESET="$($*_reset)")
+	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*))
 
 .PHONY: tile.check top.check
 tile.check top.check: %.check:
@@ -194,10 +193,7 @@ ci-early-top:
 
 ci-floorplan: check
 
-# The top's own proof (make top.equiv) is not run here: with the tile boxed
-# and the reset held it ends with no answer (exit 2) when its hour is spent,
-# which signoff/pending lists. Sign-off's equiv and rtl checks cover the top.
-ci-equiv: tile.equiv
+ci-equiv: tile.equiv top.equiv
 
 # One view of a level, without the stage stamps: make view-typical LEVEL=tile
 .PHONY: view-%
