@@ -1618,6 +1618,7 @@ module gsf_fitter_tb;
   // ---- rings: hit ring and seed ring filled to their 256 slots --------------
   task automatic test_rings();
     longint start_wait;
+    int ring_beats;
 
     ready_mode = READY_RANDOM;
     ready_permille = 900;
@@ -1626,23 +1627,31 @@ module gsf_fitter_tb;
     beat_gap_largest = 0;
 
     // Hit packets alone, so no track can start. The ring takes 256 packets
-    // and holds tready low with the next packet's first beat offered.
+    // and holds tready low with the next packet's first beat offered. The
+    // beats before that one include a dropped packet, which arrives when one
+    // slot is left and is the only drop of the run.
+    ring_beats = 0;
+    for (int i = 0; i < n_beats; i++) begin
+      if (beat_group(i) < phase_end(0)) begin
+        ring_beats++;
+      end
+    end
     seeds_ahead = -n_groups;
     start(0);
     release_groups(phase_end(1) - 1);
     start_wait = cycle;
-    while (hit_index < 3 * RING_SLOTS && cycle - start_wait < 8 * RING_SLOTS) begin
+    while (hit_index < ring_beats && cycle - start_wait < 8 * RING_SLOTS) begin
       cycles(8);
     end
     cycles(300);
-    $display("hit ring took %0d packets", hit_index / 3);
-    if (hit_index != 3 * RING_SLOTS) begin
-      fail($sformatf("hit ring took %0d beats with no track running, expected %0d", hit_index, 3 * RING_SLOTS));
+    $display("hit ring took %0d beats", hit_index);
+    if (hit_index != ring_beats) begin
+      fail($sformatf("hit ring took %0d beats with no track running, expected %0d", hit_index, ring_beats));
     end
     if (s_hit_tvalid !== 1'b1 || s_hit_tready !== 1'b0) begin
       fail("hit ring full, but no beat waits or tready is high");
     end
-    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, 0);
+    expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, info[6]);
 
     // Seeds for every group: the tracks of the full hit ring run, and the
     // seeds of groups without hits fill the seed ring behind them.

@@ -485,6 +485,9 @@ def rings():
     # done and the seed of group 513 waits. The hit packets of groups 384, 511,
     # 512 and 513 then pair with their seeds, and the seeds between are
     # discarded as the older heads.
+    # A packet cut short after two beats arrives when one slot is left. Its
+    # tlast drops tready for a cycle, and the ring must open again for group
+    # 255.
     config, tracks = physics.generate(2 * RING_SLOTS + 2, 110)
     run = Run("rings")
     run.add_writes(0, full_writes(config))
@@ -497,7 +500,10 @@ def rings():
         seed, words = retag(track, tag)
         seeds.append(Seed(group, seed))
         if group in with_hits:
-            beats += [Beat(group, n == 2, data) for n, data in enumerate(packet_beats(tag, words))]
+            packet = [Beat(group, n == 2, data) for n, data in enumerate(packet_beats(tag, words))]
+            if group == RING_SLOTS - 1:
+                beats += [packet[0], replace(packet[1], last=True)]
+            beats += packet
             run.records.append(Record(group, gsf.fit_track(seed, words, config, n_tiles=TILES)))
             underflow += underflow_layers(seed, words, config)
     run.seeds = seeds
