@@ -77,6 +77,18 @@ P21    P20e on the committed flow   final      +43.1   0        +3.1   12       
        (commit fc74abf)
 P21g   P21, one-column branch       grt        +36.4   0        +5.6   34        \-    \-       tile_shape_and_top_region.rst
        buffers moved to its side
+P22a   P21, broadcast registers     grt        +22.3   0        +5.8   79        \-    \-       top_broadcast_trees.rst
+       once for each column (RTL)
+P22b   P21, broadcast registers in  final      +21.7   0        +5.9   7         0     \-       top_broadcast_trees.rst
+       a region 12 um wide
+P22c   P22b, region 20 um wide      grt        +26.0   0        +5.2   9         \-    \-       top_broadcast_trees.rst
+P22d   P22b, region 30 um wide      grt        +20.4   0        +5.6   13        \-    \-       top_broadcast_trees.rst
+P22e   P22b, region 6 um wide       grt        +31.7   0        +5.5   51        \-    \-       top_broadcast_trees.rst
+P22f   P22b, frame and stall        grt        +25.8   0        +5.5   7         \-    \-       top_broadcast_trees.rst
+       registers in the region
+P22g   P21, M7 straps clear of      grt        +30.3   0        +5.8   41        \-    \-       top_broadcast_trees.rst
+       the M5 straps
+P22h   P22b and P22g                grt        +40.6   0        +6.2   5         \-    \-       top_broadcast_trees.rst
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
