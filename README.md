@@ -19,11 +19,15 @@ figures measured, and names the run that gave each figure. Runs are recorded
 in `runs/`, and open items stand in `signoff/pending`. Besides those, one
 target of the layout plan is missed: the top's first global route ends 12
 tracks over the router's adjusted capacity on 12 gcell edges, each with free
-tracks (run P21), although detailed routing is clean. Placed setup slack is
-read after the placement's own setup repair at both levels, and the slack
-before that repair is given beside it. The top's own equivalence proof ends
-with no answer (see `signoff/pending`); sign-off's equivalence and RTL checks
-of the top pass.
+tracks (run P21), although detailed routing is clean. Later trials that
+drove the broadcast trees from the spine's centre reached 5 to 13 tracks over,
+and none was taken (record `runs/top_broadcast_trees.rst`). Placed setup slack
+is read after the placement's own setup repair at both levels, and the slack
+before that repair is given beside it. The project's own equivalence proof now
+passes at both levels (`make tile.equiv top.equiv`). At the top it takes the
+reference's unknown values as don't-care, which come from three array reads
+whose index can pass the array's last entry (in the collapse, only while its
+read stage is idle), so the proof says nothing of those reads.
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
