@@ -1166,12 +1166,14 @@ module gsf_fitter_tb;
     longint window_start;
     longint window;
     real share;
+    int first_end;
+    first_end = phase_end(0);
     ready_mode = READY_LOW;
     release_interval = 58;
     release_jitter = 1'b1;
     start(0);
-    release_groups(n_groups - 1);
-    wait_stall(n_groups * 60 + 2 * TRACK_CYCLES);
+    release_groups(first_end - 1);
+    wait_stall(first_end * 60 + 2 * TRACK_CYCLES);
 
     // counters restart here, then the egress takes a beat on about 2% of cycles
     reg_write(CTRL, 32'h3);
@@ -1190,10 +1192,30 @@ module gsf_fitter_tb;
 
     ready_mode = READY_RANDOM;
     ready_permille = 900;
-    wait_results(n_groups, n_groups * 60 + 2 * TRACK_CYCLES);
+    wait_results(first_end, first_end * 60 + 2 * TRACK_CYCLES);
     settle(200);
     expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, info[6]);
     expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, info[7]);
+
+    // Stalls under the second configuration, with the egress about as fast as
+    // the loop, so that most results end a stall. A stall always begins in
+    // the same cycle of the frame, while each tile holds the gain of a child
+    // 0 and the rounding of its child 1 is already formed.
+    reg_write(CTRL, 32'h0);
+    wait_idle(3 * TRACK_CYCLES);
+    configure(1);
+    ready_mode = READY_LOW;
+    reg_write(CTRL, 32'h3);
+    release_groups(n_groups - 1);
+    wait_stall((n_groups - first_end) * 60 + 2 * TRACK_CYCLES);
+    ready_mode = READY_RANDOM;
+    ready_permille = 30;
+    cycles(6000);
+    reg_read(CNT_STALL, stalled);
+    $display("stall_q set on %0d cycles under the second configuration", stalled);
+    ready_permille = 900;
+    wait_results(n_groups, (n_groups - first_end) * 60 + 2 * TRACK_CYCLES);
+    settle(200);
   endtask
 
   // ---- backpressure: results held back until the stall, then released ------
@@ -1694,7 +1716,7 @@ module gsf_fitter_tb;
 
     if (test == "smoke") max_cycles = 6000;
     else if (test == "workload") max_cycles = 8000;
-    else if (test == "stalls") max_cycles = 16000;
+    else if (test == "stalls") max_cycles = 40000;
     else if (test == "backpressure") max_cycles = 14000;
     else if (test == "core_reset") max_cycles = 14000;
     else if (test == "fab_reset") max_cycles = 8000;

@@ -224,8 +224,19 @@ def workload():
     return plain_run("workload", 37, 16, 102)
 
 
+def wide_child_config():
+    # No energy loss, and child 1 adds far more curvature variance than child
+    # 0. The children of a parent then differ only in their variances, and the
+    # gain of one is often rounded the other way from the other's.
+    layer = gsf.LayerConfig(D=50, V=20000, a0=26214, f0=16384, q0=0, a1=6554, f1=16384, q1=65535)
+    return gsf.Config([layer] * 10, 20000)
+
+
 def stalls():
-    return plain_run("stalls", 100, 200, 103)
+    # The second phase repeats the stalls under the wide child configuration.
+    wide = wide_child_config()
+    phases = [physics.generate(100, 103), physics.generate(160, 114, config=wide)]
+    return phased_run("stalls", phases, 200)
 
 
 def backpressure():
