@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutant_survivors.py : proof that four tile survivors change nothing
+# mutant_survivors.py : proofs that tile mutant survivors change no output
 # ============================================================================
 # Sign-off's prover left these mutants of the tile undecided within its time
-# limit. Each is checked here exhaustively against the RTL's own arithmetic.
-# The fifth survivor, gather_last on the merged beat, is not arithmetic: the
-# top reads that flag only on a child's second beat.
+# limit. Mutants 1, 21, 26 and 30 are checked exhaustively against the RTL's
+# own arithmetic. Mutants 90 and 98 load a register in stalled cycles too, and
+# the stall path is searched to show that no stall reaches them.
 
 import sys
 from pathlib import Path
@@ -44,6 +44,54 @@ def changed_patterns(shift, deltas, on_sum=False):
 def rtl_rne(x, shift):
     odd = (x >> shift) & 1
     return (x + (1 << (shift - 1)) - 1 + odd) >> shift
+
+
+# ============================================================================
+# Frame phase of a stall
+# ============================================================================
+# The result unit captures the merged components of a track in one cycle of
+# the six-cycle frame, taken here as phase 0, and only while the loop is not
+# held. Its sequence then runs without hold, and the result is counted in the
+# buffer in the cycle its sequence ends, so the claimed places rise only at a
+# capture. stall_q follows the claimed places one cycle later, and the loop
+# and every tile are held one cycle after that. The egress may free a place in
+# any cycle. The search follows every such history from reset and returns the
+# phases in which a hold begins. The loop does not advance while held, so
+# these are the only phases that a held cycle sees.
+
+STALL_THRESHOLD = 62
+
+
+def hold_phases(sequence_cycles, capture_phases):
+    start = (0, 0, -1, False, False, False)
+    seen = {start}
+    frontier = [start]
+    phases = set()
+    while frontier:
+        following = []
+        for phase, used, step, valid, stall, hold in frontier:
+            claimed = used + (step >= 0 or valid)
+            next_phase = phase if hold else (phase + 1) % 6
+            if stall and not hold:
+                phases.add(next_phase)
+
+            can_capture = not hold and phase in capture_phases and step < 0
+            for capture in (False, True) if can_capture else (False,):
+                if capture:
+                    next_step = 0
+                elif 0 <= step < sequence_cycles - 1:
+                    next_step = step + 1
+                else:
+                    next_step = -1
+                next_valid = step == sequence_cycles - 1
+                for freed in (0, 1) if used > 0 else (0,):
+                    state = (next_phase, used + valid - freed, next_step, next_valid,
+                             claimed > STALL_THRESHOLD, stall)
+                    if state not in seen:
+                        seen.add(state)
+                        following.append(state)
+        frontier = following
+    return phases
 
 
 def main():
@@ -85,7 +133,21 @@ def main():
     if bit18 != 0:
         failed += 1
 
-    print(f"{4 - failed} passed, {failed} failed")
+    # Mutants 90 and 98: merge_last and p_q loaded in stalled cycles. The
+    # first is read when the merge starts, in phase 5, and the second in
+    # cycles 23 and 24 of a child, phases 5 and 0. Either changes an output
+    # only where the loop is held in phase 5. The control captures in every
+    # phase, as a stall taken from a port would.
+    held = set()
+    for sequence_cycles in range(1, 61):
+        held |= hold_phases(sequence_cycles, {0})
+    control = hold_phases(28, set(range(6)))
+    print(f"mutants 90 and 98: a hold begins in phases {sorted(held)}; "
+          f"with captures in any phase, in {sorted(control)}")
+    if held != {3} or control != set(range(6)):
+        failed += 1
+
+    print(f"{5 - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
