@@ -88,7 +88,7 @@ P22f   P22b, frame and stall        grt        +25.8   0        +5.5   7        
        registers in the region
 P22g   P21, M7 straps clear of      grt        +30.3   0        +5.8   41        \-    \-       top_broadcast_trees.rst
        the M5 straps
-P22h   P22b and P22g                grt        +40.6   0        +6.2   5         \-    \-       top_broadcast_trees.rst
+P22h   P22b and P22g                final      +50.4   0        +3.9   5         0     \-       top_broadcast_trees.rst
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

@@ -79,15 +79,21 @@ cause.
 P22b was taken through detailed routing. It routed with no violation, and its
 hold slack was +5.9 ps, but its setup slack was +21.7 ps against +43.1 ps in
 P21, on the seed and hit ingress registers, whose placement had changed. Its
-repair on global routes also ended with 94 tracks over, against 56.
+repair on global routes also ended with 94 tracks over, against 56. P22h, the
+same region with the M7 straps moved, also routed with no violation, at
++50.4 ps of setup and +3.9 ps of hold. The two differ in setup by more than
+the region could explain, so the final slack of one placement says little
+about a change of this kind.
 
 3 Result
 ========
 
 No trial reached a first global route without overflow, and none was taken.
 P22b lowered the first route's overflow from 12 to 7 tracks, but it halved
-the final setup margin and raised the overflow after the repair, so the
-signed-off layout P21 stands. The remaining overflow lies where the tiles'
+the final setup margin and raised the overflow after the repair. P22h gave the
+best figures of all, but its grid change has no reason of its own (P22g), and
+taking it for one good placement would be a choice of draw. The signed-off
+layout P21 stands. The remaining overflow lies where the tiles'
 broadcast wires enter the spine, and in every run at M5 strap columns. That
 the straps' via stacks lower the router's capacity there is likely but was not
 measured. The missed target stays listed in the README with the figure of
