@@ -81,9 +81,9 @@ hold slack was +5.9 ps, but its setup slack was +21.7 ps against +43.1 ps in
 P21, on the seed and hit ingress registers, whose placement had changed. Its
 repair on global routes also ended with 94 tracks over, against 56. P22h, the
 same region with the M7 straps moved, also routed with no violation, at
-+50.4 ps of setup and +3.9 ps of hold. The two differ in setup by more than
-the region could explain, so the final slack of one placement says little
-about a change of this kind.
++50.4 ps of setup and +3.9 ps of hold. The two runs differ by 29 ps of setup,
+so one placement of each change does not show how a change moves the final
+slack.
 
 3 Result
 ========
