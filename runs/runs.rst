@@ -125,4 +125,6 @@ S13    tile      fc74abf   SIGNOFF PASS, 26 passed (layout T6)             signo
 S14    top       fc74abf   SIGNOFF PASS, 29 passed (layout P21)            signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C4).
+The project's own checks are recorded in own_checks.rst (runs C1 to C4), and
+the runs that made the top's own equivalence proof pass in
+equivalence_top.rst (runs E1 to E7).
