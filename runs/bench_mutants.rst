@@ -3,8 +3,11 @@
 .. ===========================================================================
 
 ===============================
-Run F1 to F5: Bench and Mutants
+Run F1 to F7: Bench and Mutants
 ===============================
+
+1 Runs F1 to F5
+===============
 
 The first sign-off function run of the top (F1) passed the bench with eleven runs
 and failed the design check, because the design description did not list the
@@ -50,3 +53,95 @@ F2          top       25           17
 F3          top       28           19
 F4          tile      25           17
 ==========  ========  ===========  ================
+
+2 Runs F6 and F7
+================
+
+The whole sign-off runs S13 and S14 passed their mutant bars, but left seven
+mutants of the tile's draw and four of the top's alive. Two of them can be
+reached from the ports, and the bench now reaches them.
+
+A stall always begins in the same cycle of the six-cycle frame. Phases are
+counted here as a tile's child age modulo 6. The result unit captures a track's
+merged components in phase 0, the claimed result places rise only then, and the
+loop is held two cycles after ``stall_q`` is decided, so every hold begins in
+phase 3. At that point each tile holds the gain of child 0 of the track-layer in
+its cycle 15, while ``b_round`` already carries the rounding of child 1. Tile
+mutant 104 of S13 (``b_round_q`` loaded in stalled cycles too) therefore gives
+child 0 the rounding of child 1 at every stall. That moves the child's ``cpp``,
+``ckp`` and ``phi`` by one least significant bit at most, and under the default
+layer constants the change was rounded away before any result (in tile 0 over
+the stalls run, 7 gains changed and no result did). The stalls run now has a
+second phase of 160 tracks under layer constants without energy loss, where
+child 1 adds a curvature variance of 65535 and the hit variance is 20000, with
+the egress taking a beat on 3% of cycles for 6000 cycles, so that about every
+result ends a stall. On a copy of the RTL with this mutation, 4 results of that
+phase differ from the model.
+
+Top mutant 104 of S14 (``~s_hit_tready`` taken as 0 in ``open_d``) keeps
+``s_hit_tready`` low when one hit ring slot is left and the ready has just
+fallen under a tlast beat that completes no packet. The rings run now sends a
+packet cut short after two beats in that state, and expects the ring to take the
+packet of group 255 after it. The mutated copy stops after 767 of the 770 beats.
+
+Tile mutants 90 (``merge_last`` loaded in every cycle) and 98 (``p_q`` loaded in
+every cycle) differ from the RTL only in held cycles, and change an output only
+where the loop is held in phase 5. ``merge_last`` is read when the merge starts,
+in phase 5, and ``p_q`` in cycles 23 and 24 of a child, in phases 5 and 0.
+tests/mutant_survivors.py now follows the stall path from reset over every
+egress pattern and every result sequence of 1 to 60 cycles. A hold begins in
+phase 3 only, and in all six phases when captures may fall in any phase. Copies
+of the RTL with either mutation pass all twelve bench runs. A probe of tile 0 in
+the stalls run as it was before this change found all 1,120 held cycles in
+phase 3. The probe was not kept, because the bench may not reach inside the
+design.
+
+Tile 5's ``merge_last`` stuck at 1 (top mutant 2 of S14) stays as argued in
+section 1.
+The RTL assertion ``gather_valid_agree`` fails on it in every run, but the
+mutants check runs the RTL without its assertions.
+
+Run F6 drew the tile's mutants again, and run F7 the top's, on the bench with
+both changes:
+
+::
+
+   F6   PASS  mutants      2 of 2 items passed, 171 s
+        86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+        95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+   F7   PASS  mutants      2 of 2 items passed, 520 s
+        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+        95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+F6 caught the ``b_round_q`` mutant in ``test=stalls`` (now number 103), and F7
+caught the ``open_d`` mutant in ``test=rings``. Neither draw contained a
+``merge_last`` mutant. Each drew one other mutant in its place, and caught it. Tile mutant 90 rests on the copy and the search above, and tile 5's
+``merge_last`` on the argument of section 1. The twelve runs take about 4 s
+together in Verilator, and 128,542 cycles against 115,413 before. Coverage on
+the changed bench is 99.8% of lines and 99.4% of branches at the top, and 100%
+and 99.8% in the tile. The gate simulations were not run on it.
+
+The counts before and after are compared in the following table.
+
+==========  ========  ===========  ================
+Run         Level     All (of 30)  Control (of 20)
+==========  ========  ===========  ================
+S13         tile      26           17
+F6          tile      26           19
+S14         top       28           18
+F7          top       29           19
+==========  ========  ===========  ================
+
+The following survivors remain, and none of them can change an output.
+
+=====  ======  ============================================  ============================================
+Run    Mutant  Change                                        Reason
+=====  ======  ============================================  ============================================
+F6     1       rounding guard of the merge's ``uk``          exhaustive check, mutant_survivors.py
+F6     21      rounding guard of the mixture's ``t``         exhaustive check, mutant_survivors.py
+F6     26      bit 6 of ``chi_scaled_q`` stuck at 1          exhaustive check, mutant_survivors.py
+F6     30      bit 18 of ``b_quotient_q`` stuck at 0         exhaustive check, mutant_survivors.py
+F6     97      ``p_q`` loaded in stalled cycles              stall path search, mutant_survivors.py
+F7     29      result rounding guard for shifts of 33 on     needs a weight sum of 4.0 (section 1)
+F7     111     ``access_word`` inverted                      inversion cancels when read (section 1)
+=====  ======  ============================================  ============================================

@@ -101,6 +101,8 @@ F2     top       design, bench, mutants             25 of 30 and 17 of 20 caught
 F3     top       design, bench, mutants             28 of 30 and 19 of 20 caught            bench_mutants.rst
 F4     tile      lock, design, bench, mutants       25 of 30 and 17 of 20 caught            bench_mutants.rst
 F5     top       design, bench, coverage            99.8% of lines, 99.3% of branches       bench_mutants.rst
+F6     tile      lock, design, bench, mutants       26 of 30 and 19 of 20 caught            bench_mutants.rst
+F7     top       lock, design, bench, mutants       29 of 30 and 19 of 20 caught            bench_mutants.rst
 =====  ========  =================================  ======================================  ===================
 
 The whole sign-off runs are listed in the following table.
