@@ -151,7 +151,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Every step runs, and the run fails at the end if any step failed.
 SIGNOFF := signoff
-CI_STEPS := ci-model ci-bench ci-function-tile ci-function-top ci-flow \
+CI_STEPS := ci-model ci-survivors ci-bench ci-function-tile ci-function-top ci-flow \
   ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
 
 .PHONY: ci $(CI_STEPS)
@@ -167,6 +167,10 @@ ci:
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ROOT)/model
+
+# Mutants that survive the bench, checked to change no output
+ci-survivors:
+	$(PYTHON) $(ROOT)/tests/mutant_survivors.py
 
 ci-bench:
 	bash $(ROOT)/tests/run_bench.sh

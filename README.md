@@ -87,8 +87,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the testbench, `signoff run --only lock,design,bench`
-and the mutants at each level, the flow at full size through detailed routing at
+It runs the model tests, the checks that the mutants surviving the testbench
+change no output (`tests/mutant_survivors.py`), the testbench,
+`signoff run --only lock,design,bench` and the mutants at each level, the flow at full size through detailed routing at
 each level, `signoff run --early` on each placed level, the floorplan check and
 the equivalence proof of the last netlist. `make` builds every result and the
 hand-off views from committed files, and `make signoff` runs the whole sign-off of
