@@ -125,6 +125,10 @@ S12    top       8a3226c   failed gatesim (checks armed too early); the     sign
                            run was stopped (layout P20)
 S13    tile      fc74abf   SIGNOFF PASS, 26 passed (layout T6)             signoff_tile.rst
 S14    top       fc74abf   SIGNOFF PASS, 29 passed (layout P21)            signoff_top.rst
+S15    tile      ff52b8b   SIGNOFF PASS, 26 passed (layout T6, bench of    signoff_tile.rst
+                           F6 and F7)
+S16    top       ff52b8b   SIGNOFF PASS, 29 passed (layout P21, bench of   signoff_top.rst
+                           F6 and F7)
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C4), and

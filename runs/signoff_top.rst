@@ -253,3 +253,32 @@ Cells in all levels                236,535              236,543
 
 The project's own flat timing on P21 (run C4) gave +16.9 ps of setup at SS
 and +1.9 ps of hold at FF.
+
+=============================================
+Run S16: Top Sign-off on the Extended Bench
+=============================================
+
+Run S16 repeated the whole run on layout P21 with the bench of commit ff52b8b
+(record ``bench_mutants.rst``, runs F6 and F7), after tile run S15, at 8 cores
+in 30 minutes, with its figures recorded. The layout and netlists were those
+of S14, and so were the slack, clock, drop and power figures:
+
+::
+
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  slack        42 of 42 items passed, 180 s
+   PASS  ir           2 of 2 items passed, 642 s
+   PASS  gatesim      24 of 24 items passed, 709 s
+   PASS  mutants      2 of 2 items passed, 1342 s
+         all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+         control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1421 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The survivors are tile 5's ``merge_last`` stuck at 1 (2), the result unit's
+rounding guard for shifts of 33 and more (29) and the inverted
+``access_word`` of the register file (111). Run record ``bench_mutants.rst``
+gives the reason why none of them can be seen at the ports. The first is
+caught by the RTL's own assertion that every tile's gather control agrees,
+which the mutant check leaves out.

@@ -11,23 +11,25 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off at commit fc74abf.** Both levels passed the whole
-sign-off on the layouts of that commit: the tile in run S13 (SIGNOFF PASS, 26
-passed, layout T6) and the top in run S14 (SIGNOFF PASS, 29 passed, layout
-P21). The table below compares the targets of the specification with the
-figures measured, and names the run that gave each figure. Runs are recorded
-in `runs/`, and open items stand in `signoff/pending`. Besides those, one
-target of the layout plan is missed: the top's first global route ends 12
-tracks over the router's adjusted capacity on 12 gcell edges, each with free
-tracks (run P21), although detailed routing is clean. Later trials that
-drove the broadcast trees from the spine's centre reached 5 to 13 tracks over,
-and none was taken (record `runs/top_broadcast_trees.rst`). Placed setup slack
-is read after the placement's own setup repair at both levels, and the slack
-before that repair is given beside it. The project's own equivalence proof now
-passes at both levels (`make tile.equiv top.equiv`). At the top it takes the
-reference's unknown values as don't-care, which come from three array reads
-whose index can pass the array's last entry (in the collapse, only while its
-read stage is idle), so the proof says nothing of those reads.
+**Status: signed off at commit ff52b8b.** Both levels passed the whole sign-off
+on the layouts of that commit: the tile in run S15 (SIGNOFF PASS, 26 passed,
+layout T6) and the top in run S16 (SIGNOFF PASS, 29 passed, layout P21). The
+layouts are those of runs S13 and S14 at commit fc74abf, whose figures S15 and
+S16 repeat, and the bench has since been extended for surviving mutants (runs F6
+and F7). The table below compares the targets of the specification with the
+figures measured, and names the run that gave each figure. Runs are recorded in
+`runs/`. `signoff/pending` lists no open item, but one target of the layout plan
+is missed: the top's first global route ends 12 tracks over the router's
+adjusted capacity on 12 gcell edges, each with free tracks (run P21), although
+detailed routing is clean. Later trials that drove the broadcast trees from the
+spine's centre reached 5 to 13 tracks over, and none was taken (record
+`runs/top_broadcast_trees.rst`). Placed setup slack is read after the
+placement's own setup repair at both levels, and the slack before that repair is
+given beside it. The project's own equivalence proof now passes at both levels
+(`make tile.equiv top.equiv`). At the top it takes the reference's unknown
+values as don't-care, which come from three array reads whose index can pass the
+array's last entry (in the collapse, only while its read stage is idle), so the
+proof says nothing of those reads.
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
@@ -38,25 +40,25 @@ no synthesized logic.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +35.5 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S13 (commit fc74abf, layout T6); top: sign-off run S14 (commit fc74abf, layout P21) and own flat timing C4 on P21 |
-| Hold | met at SS and FF, all modes | tile +10.1 ps; top +4.8 ps; +1.9 ps at FF in flat timing | S13; S14; C4 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S14 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S14 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +35.5 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S15 (commit ff52b8b, layout T6); top: sign-off run S16 (commit ff52b8b, layout P21) and own flat timing C4 on P21 |
+| Hold | met at SS and FF, all modes | tile +10.1 ps; top +4.8 ps; +1.9 ps at FF in flat timing | S15; S16; C4 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S16 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S16 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
 | Insertion delay | at most 650 ps | 346 ps at SS, 213 ps at FF | own clock check C4 on P21 |
 | Skew | at most 120 ps | 53 ps at SS, 39 ps at FF | own clock check C4 on P21 |
 | SLVT share | at most 35% of cells | tile 18.6%, top 22.0% | floorplan check on T6 and P21 |
-| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P21; tile S13 |
+| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P21; tile S15 |
 | Placed setup slack | WNS no worse than about -35 ps at both levels | tile +18.1 ps after the placement's setup repair (-10.3 ps before it); top +54.1 ps after it (-8.4 ps before it) | flow reports of T6 and P21 |
 | Global route | no overflow at the top | top 12 tracks over the adjusted capacity, every edge with free tracks (missed); tile 19 over | flow logs of P21 and T6 |
 | Channels between tiles | at most 12 um | 11.96 um | floorplan check on P21 |
 | Outline | rectangular, 1.6:1 | 217.73 x 348.30 um, 1.600 | floorplan check on P21 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T6 and P21 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.20% with each tile loaded by its own run's power | S13; S14 |
-| Cells | about 320,000 placed | 294,800 (6 x 40,733 + 50,402) | S13; S14 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.20% with each tile loaded by its own run's power | S15; S16 |
+| Cells | about 320,000 placed | 294,800 (6 x 40,733 + 50,402) | S15; S16 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +85.9 ps, gather +119.4 ps, stall +133.9 ps at SS; worst hold on these paths +14.4 ps at FF; all modes and corners pass | own flat timing C4 on P21 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S13 and S14 (commit fc74abf) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S15 and S16 (commit ff52b8b) |
 
 ## Contents
 
