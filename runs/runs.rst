@@ -89,6 +89,9 @@ P22f   P22b, frame and stall        grt        +25.8   0        +5.5   7        
 P22g   P21, M7 straps clear of      grt        +30.3   0        +5.8   41        \-    \-       top_broadcast_trees.rst
        the M5 straps
 P22h   P22b and P22g                final      +50.4   0        +3.9   5         0     \-       top_broadcast_trees.rst
+P22i   P21, soft keep-outs beside   grt        +25.7   0        +5.9   17        \-    \-       top_broadcast_trees.rst
+       the tiles' broadcast pins
+P22j   P22b and P22i                grt        +32.7   0        +5.3   7         \-    \-       top_broadcast_trees.rst
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

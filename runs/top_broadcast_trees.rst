@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================
-Runs P22a to P22h: Broadcast Trees and Top Overflow
+Runs P22a to P22j: Broadcast Trees and Top Overflow
 ===================================================
 
 1 Cause
@@ -58,6 +58,9 @@ P22f   P22b with the frame and stall registers       +50.3 (-50.5)   7         7
 P22g   M7 straps at an offset of 2.7 um, clear of    +44.8 (-4.1)    41        93        787,156
        the M5 straps
 P22h   P22b and P22g                                 +52.4 (-38.6)   5         81        801,836
+P22i   soft keep-outs 9 um wide beside each tile's    +47.6 (-39.6)   17        36        781,121
+       broadcast pins
+P22j   P22b and P22i                                 +57.5 (-15.6)   7         96        800,841
 =====  ============================================  ==============  ========  ========  ===========
 
 With a copy for each column (P22a), the middle band had no overflow, but each
@@ -74,7 +77,10 @@ longer come from the west trunk:
 The region's first route ended 5 to 13 tracks over, depending on its width,
 and a narrow region crowded its own edges (P22e). Moving the M7 straps alone
 (P22g) left the overflow at the same M5 columns, so the M7 straps are not the
-cause.
+cause. Soft keep-outs 9 um wide beside the tiles' broadcast pins (P22i and
+P22j) kept the cells off the M5 columns at x 82.38 and 87.78 um there, and the
+overflow moved inward to the next columns with cells beside them (x 98.58,
+103.98 and 120.18 um).
 
 P22b was taken through detailed routing. It routed with no violation, and its
 hold slack was +5.9 ps, but its setup slack was +21.7 ps against +43.1 ps in
@@ -89,12 +95,13 @@ slack.
 ========
 
 No trial reached a first global route without overflow, and none was taken.
-P22b lowered the first route's overflow from 12 to 7 tracks, but it halved
-the final setup margin and raised the overflow after the repair. P22h gave the
+P22b lowered the first route's overflow from 12 to 7 tracks, but it halved the
+final setup margin and raised the overflow after the repair. P22h gave the
 best figures of all, but its grid change has no reason of its own (P22g), and
 taking it for one good placement would be a choice of draw. The signed-off
-layout P21 stands. The remaining overflow lies where the tiles'
-broadcast wires enter the spine, and in every run at M5 strap columns. That
-the straps' via stacks lower the router's capacity there is likely but was not
-measured. The missed target stays listed in the README with the figure of
-P21.
+layout P21 stands. The remaining overflow lies where the tiles' broadcast
+wires enter the spine, and in every run at an M5 strap column where cells
+stand beside the wires. That the straps' via stacks to the M2 rails lower the
+router's capacity there is likely but was not measured, and no grid without
+those stacks was tried, since the rails' drop rests on them (tile run S10).
+The missed target stays listed in the README with the figure of P21.

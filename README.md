@@ -22,7 +22,8 @@ figures measured, and names the run that gave each figure. Runs are recorded in
 is missed: the top's first global route ends 12 tracks over the router's
 adjusted capacity on 12 gcell edges, each with free tracks (run P21), although
 detailed routing is clean. Later trials that drove the broadcast trees from the
-spine's centre reached 5 to 13 tracks over, and none was taken (record
+spine's centre, or kept cells away from the tiles' broadcast pins, reached 5 to
+17 tracks over, always at M5 strap columns, and none was taken (record
 `runs/top_broadcast_trees.rst`). Placed setup slack is read after the
 placement's own setup repair at both levels, and the slack before that repair is
 given beside it. The project's own equivalence proof now passes at both levels
