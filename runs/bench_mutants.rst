@@ -115,11 +115,13 @@ both changes:
 
 F6 caught the ``b_round_q`` mutant in ``test=stalls`` (now number 103), and F7
 caught the ``open_d`` mutant in ``test=rings``. Neither draw contained a
-``merge_last`` mutant. Each drew one other mutant in its place, and caught it. Tile mutant 90 rests on the copy and the search above, and tile 5's
+``merge_last`` mutant. Each drew one other mutant in its place, and caught it.
+Tile mutant 90 rests on the copy and the search above, and tile 5's
 ``merge_last`` on the argument of section 1. The twelve runs take about 4 s
 together in Verilator, and 128,542 cycles against 115,413 before. Coverage on
 the changed bench is 99.8% of lines and 99.4% of branches at the top, and 100%
-and 99.8% in the tile. The gate simulations were not run on it.
+and 99.8% in the tile. The gate simulations ran on it in the whole sign-off
+runs S15 and S16, 24 of 24 at each level.
 
 The counts before and after are compared in the following table.
 
@@ -132,7 +134,10 @@ S14         top       28           18
 F7          top       29           19
 ==========  ========  ===========  ================
 
-The following survivors remain, and none of them can change an output.
+The following survivors remain. Each is shown by a check, or argued, to change
+no output, as the last column says. The stall path search models the RTL's stall
+timing by hand, and the two arguments of section 1 are not checked by a
+script.
 
 =====  ======  ============================================  ============================================
 Run    Mutant  Change                                        Reason
