@@ -65,7 +65,7 @@ R11   The top region was about 90% full,          High      No repeater stage, e
       because repeater and double-buffer flops              count, the outline derived from measured    the floorplan, 60.4% placed, by the
       were not counted.                                     areas.                                      floorplan check; first global route
                                                                                                         12 tracks over (missed), 5 to 79 in
-                                                                                                        the trials P22a to P22j.
+                                                                                                        the trials P22a to P22k.
 R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Sign-off drop analysis: tile 0.314%
       SRAM block, and the spine had no path from            over the spine, sources over the SRAM       in runs S13 and S15, top 1.20% in runs
       its straps to the M8 and M9 mesh.                     block, tile M5 straps at 2.7 um.            S14 and S16.

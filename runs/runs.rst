@@ -92,6 +92,8 @@ P22h   P22b and P22g                final      +50.4   0        +3.9   5        
 P22i   P21, soft keep-outs beside   grt        +25.7   0        +5.9   17        \-    \-       top_broadcast_trees.rst
        the tiles' broadcast pins
 P22j   P22b and P22i                grt        +32.7   0        +5.3   7         \-    \-       top_broadcast_trees.rst
+P22k   P21, M5 VSS straps half a    grt        +28.8   0        +6.0   16        \-    \-       top_broadcast_trees.rst
+       pitch from the VDD straps
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

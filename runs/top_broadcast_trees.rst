@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================
-Runs P22a to P22j: Broadcast Trees and Top Overflow
+Runs P22a to P22k: Broadcast Trees and Top Overflow
 ===================================================
 
 1 Cause
@@ -61,6 +61,8 @@ P22h   P22b and P22g                                 +52.4 (-38.6)   5         8
 P22i   soft keep-outs 9 um wide beside each tile's    +47.6 (-39.6)   17        36        781,121
        broadcast pins
 P22j   P22b and P22i                                 +57.5 (-15.6)   7         96        800,841
+P22k   M5 VSS straps half a pitch from the VDD        +52.2 (-27.6)   16        37        780,504
+       straps
 =====  ============================================  ==============  ========  ========  ===========
 
 With a copy for each column (P22a), the middle band had no overflow, but each
@@ -80,7 +82,9 @@ and a narrow region crowded its own edges (P22e). Moving the M7 straps alone
 cause. Soft keep-outs 9 um wide beside the tiles' broadcast pins (P22i and
 P22j) kept the cells off the M5 columns at x 82.38 and 87.78 um there, and the
 overflow moved inward to the next columns with cells beside them (x 98.58,
-103.98 and 120.18 um).
+103.98 and 120.18 um). With each M5 strap column holding one net's via stacks
+in place of two (P22k), the overflow stayed at the strap columns beside the
+pins (x 84.48 and 87.78 um).
 
 P22b was taken through detailed routing. It routed with no violation, and its
 hold slack was +5.9 ps, but its setup slack was +21.7 ps against +43.1 ps in
