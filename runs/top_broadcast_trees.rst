@@ -104,11 +104,12 @@ final setup margin and raised the overflow after the repair. P22h gave the
 best figures of all, but its grid change has no reason of its own (P22g), and
 taking it for one good placement would be a choice of draw. The signed-off
 layout P21 stands. The remaining overflow lies where the tiles' broadcast
-wires enter the spine, and in every run at an M5 strap column where cells
-stand beside the wires. In P21 every 12 um of an M5 strap column holds 45 via
-stacks from the straps down to the M2 rails, with 90 landing shapes on M4 and
-90 on M3, and the columns between the straps hold none, as a count of the
-grid's vias in the database showed (x 87.78, 93.18 and 98.58 um against 90 um,
-y 160 to 172 um). The router's own capacity per edge was not read out. No grid
-without those stacks was tried, since the rails' drop rests on them (tile run
-S10). The missed target stays listed in the README with the figure of P21.
+wires enter the spine, and in every run but P22a at an M5 strap column where
+cells stand beside the wires. In P21 every 12 um of an M5 strap column holds
+45 via stacks from the straps down to the M2 rails, with 90 landing shapes on
+M4 and 90 on M3, and the columns between the straps hold none, as a count of
+the grid's vias in the database showed (x 87.78, 93.18 and 98.58 um against 90
+um, y 160 to 172 um). The router's own capacity per edge was not read out. No
+grid without those stacks was tried, since the rails' drop rests on them (tile
+run S10). The missed target stays listed in the README and in the list of open
+items (signoff/pending) with the figure of P21.

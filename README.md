@@ -18,13 +18,13 @@ layouts are those of runs S13 and S14 at commit fc74abf, whose figures S15 and
 S16 repeat, and the bench has since been extended for surviving mutants (runs F6
 and F7). The table below compares the targets of the specification with the
 figures measured, and names the run that gave each figure. Runs are recorded in
-`runs/`. `signoff/pending` lists no open item, but one target of the layout plan
+`runs/`. `signoff/pending` lists one open item, a target of the layout plan that
 is missed: the top's first global route ends 12 tracks over the router's
 adjusted capacity on 12 gcell edges, each with free tracks (run P21), although
 detailed routing is clean. Later trials that drove the broadcast trees from the
 spine's centre, or kept cells away from the tiles' broadcast pins, reached 5 to
-17 tracks over, always at M5 strap columns, and none was taken (record
-`runs/top_broadcast_trees.rst`). Placed setup slack is read after the
+17 tracks over, at M5 strap columns beside the tiles' pins, and none was taken
+(record `runs/top_broadcast_trees.rst`). Placed setup slack is read after the
 placement's own setup repair at both levels, and the slack before that repair is
 given beside it. The project's own equivalence proof now passes at both levels
 (`make tile.equiv top.equiv`). At the top it takes the reference's unknown
