@@ -403,6 +403,16 @@ def derive(options):
     stack = 2 * SRAM_128X64[1] + row_gap
     south_pins_top = west_rows[-1] + tile_height / 2 + OTHER_BAND[1]
     middle_broadcast_low = min(west_rows[1], east_rows[1]) + tile_height / 2 - BROADCAST_BAND[1]
+    # Each row's two tiles face each other across the spine, so every
+    # broadcast net crosses the spine in the band of their broadcast pins.
+    broadcast_bands = [(round(min(west, east) + tile_height / 2 - BROADCAST_BAND[1], 3),
+                        round(max(west, east) + tile_height / 2 - BROADCAST_BAND[0], 3))
+                       for west, east in zip(west_rows, east_rows)]
+    # The middle tiles' broadcast must not face the SRAM block, over which
+    # M6 is the only free horizontal layer.
+    if block[1] - MACRO_ROW_HALO < broadcast_bands[1][1] - 1e-6:
+        raise SystemExit(f"floorplan.py: the SRAM block's halo (from y {block[1] - MACRO_ROW_HALO:.3f} um) "
+                         f"reaches the middle tiles' broadcast pins (up to y {broadcast_bands[1][1]:.3f} um)")
     result_bottom = snap(south_pins_top + MACRO_ROW_HALO, SRAM_Y_GRID, "up")
     if result_bottom + stack + MACRO_ROW_HALO > middle_broadcast_low:
         raise SystemExit("floorplan.py: the result SRAMs do not fit between the south tiles' pins "
@@ -482,6 +492,7 @@ def derive(options):
         "middle_channel": middle_channel,
         "row_gaps": row_gaps,
         "crossing": crossing,
+        "broadcast_bands": broadcast_bands,
         "strip": strip,
         "channel": channel,
         "row_gap": row_gap,
@@ -526,6 +537,9 @@ def write_tcl(plan, path):
     lines += [f"    {{{fmt(*gap)}}}" for gap in plan["row_gaps"]]
     lines += ["  }",
               f"  variable crossing_gap   {{{fmt(*plan['crossing'])}}}",
+              "  variable broadcast_bands {"]
+    lines += [f"    {{{fmt(*band)}}}" for band in plan["broadcast_bands"]]
+    lines += ["  }",
               f"  variable west_channel   {{{fmt(*plan['west_channel'])}}}",
               f"  variable east_channel   {{{fmt(*plan['east_channel'])}}}",
               f"  variable clock_x        {plan['clock_x']:.3f}",
