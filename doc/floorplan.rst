@@ -336,13 +336,23 @@ for the middle tiles is beside the south SRAM row. The broadcast's buffer
 trees then crossed the spine over the SRAM block, where only M5 to M7 are free,
 and the top's global route overflowed there (section 9).
 
+The band's height is bounded by the top's height. The crossing gap reaches
+2 um below the north tiles' broadcast pins, and the SRAM block's halo must
+stay above the middle tiles' broadcast pins, which leaves at most 24.3 um
+for the band with the tiles where they stand; the floorplan script stops
+when the SRAM block's halo reaches the middle tiles' broadcast pins. Each of
+the 450 broadcast nets crosses the spine once in each tile row's band, 12.2
+wires for each 0.57 um of the band's height (run record
+``top_broadcast_bands.rst``).
+
 6 Halos and keep-outs
 =====================
 
 The placement keep-outs around the macros and between the tiles are listed
 below. Soft blockages keep the global placer's cells out but let the repair
-steps place buffers, and a partial blockage would fail the placement check
-on the taps under it.
+steps place buffers. A partial blockage would fail the placement check on
+the taps under it, so the partial blockages over the broadcast bands are
+taken out before legalization and hold for global placement only.
 
 ==========================  ===================  ===================================
 Place                       Keep-out             Reason
@@ -360,6 +370,12 @@ Every gap between tiles     whole gap, soft      keeps the top's logic in the sp
                                                  spine
 Gap between the middle and  spine width, soft    the middle channel's wires and the
 south SRAM rows                                  SRAMs' hold buffers
+Each tile row's broadcast   spine width, 70%,    the row's 450 broadcast nets cross
+band (section 5.2)          global placement     the spine there and fill M4 and M6;
+                            only                 the cells are held near half
+                                                 density so that M2 is left to
+                                                 their own wires (run record
+                                                 ``top_broadcast_bands.rst``)
 Grid around macros          2 um                 followpins stop short of the macro
 ==========================  ===================  ===================================
 
@@ -558,3 +574,13 @@ crossing gap. The placed setup slack is +54.1 ps after the placement's repair
 (-8.4 ps before it), and the floorplan check passes with the region 60.4%
 full once placed. Detailed routing left no router violations, and the flow's
 final setup slack is +43.1 ps. The overflow is not zero.
+
+Run P23d is the layout of the present flow: P21's floorplan with the
+partial blockages over the broadcast bands of section 6 (run record
+``top_broadcast_bands.rst``). Its first global route ends 4 tracks over on 4
+gcell edges, each with free tracks, in the north and south bands, and 22
+after the repair on global routes against 56 in P21. The placed setup slack
+is +49.9 ps after the placement's repair (-66.3 ps before it, at the result
+unit's rounding register), and the floorplan check passes with the region
+60.4% full once placed. Detailed routing left no router violations, and the
+flow's final setup slack is +39.0 ps. The overflow is still not zero.
