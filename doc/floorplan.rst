@@ -461,9 +461,12 @@ the typical corner and 10% input activity, gave 96 mW. Sign-off run S2
 measured 8.9 mV (1.27%) of static drop on the layout of run P5, with each
 tile loaded by its own run's power. On the present floorplan (layout P21),
 sign-off run S14 measured 1.12% on VDD and 1.20% on VSS (8.4 mV), at the
-input SRAMs' east column, with the tiles at 12.8 mW each from run S13. The
-flow's parasitics give M8 and M9 the extraction rules'
-resistances, which its own drop analysis needs.
+input SRAMs' east column, with the tiles at 12.8 mW each from run S13. On
+layout P23d, with the same grid, sign-off run S17 measured 1.33% on VDD
+(9.3 mV) and 1.28% on VSS, at an SRAM clock buffer beside the north end of
+the input SRAMs' middle row, with the tiles at 12.8 mW each from run S15.
+The flow's parasitics give M8 and M9 the extraction rules' resistances,
+which its own drop analysis needs.
 
 8 Scripts and generated files
 =============================

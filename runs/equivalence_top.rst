@@ -59,3 +59,7 @@ findings name one, which is so at the top only, and holds no reset, so the
 proof covers every power-up state (commits 5b4add2 and 64672fe). CI runs the
 proofs of both levels, and the top's row in the list of open items was
 removed. The proof says nothing of the values read past an array's last entry.
+
+On the final netlist of layout P23d (commit cf55589), ``make top.equiv``
+again proved the netlist equal to the RTL (exit 0, about 25 s), with the same
+job.

@@ -157,3 +157,41 @@ and the broadcast, gather and stall paths keep at least 14.4 ps of hold at
 FF. The clock check measured the ``core_clk`` insertion delay at 346.4 ps at
 SS and 213.2 ps at FF, against 650 ps, and the skew at 52.8 ps at SS and
 38.7 ps at FF, against 120 ps.
+
+=================================
+Run C5: Own Checks on P23d
+=================================
+
+The same checks were run on the tile layout of run T6 and the top layout of
+run P23d (commit cf55589), and each passed:
+
+::
+
+   SCAN SHIFT PASS in 2 s        (gsf_tile)
+   SCAN SHIFT PASS in 7 s        (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup      82.07 ps  u_scheduler.frame_data_q[59] -> g_tile[5].u_tile/frame_data_q[59]
+   gather       setup     151.15 ps  g_tile[0].u_tile/gather_valid -> clockgate$_966/ENA
+   stall_in     setup     128.96 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[1]
+   stall_tile   setup     133.88 ps  g_tile[0].u_tile/stall_in_q[1] -> g_tile[0].u_tile/clockgate$_496/ENA
+   overall      setup      16.88 ps  g_tile[2].u_tile/u_child.u_weight.y[8] -> g_tile[2].u_tile/u_child.u_weight.g_piece[1].g_top.piece_product[34]
+   overall      hold        0.06 ps  s_seed_tdata[5] -> u_seed_in.beat_data_q[5]   (fast, func and shift)
+
+The worst hold is the seed stream's input budget at the fast corner,
+0.06 ps, against 1.90 ps on the hit stream in C4, and the broadcast, gather
+and stall paths keep at least 14.6 ps of hold at FF. The clock check
+measured the ``core_clk`` insertion delay at 378.0 ps at SS and 224.6 ps at
+FF, against 650 ps, and the skew at 53.7 ps at SS and 29.0 ps at FF,
+against 120 ps.

@@ -13,7 +13,7 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P21) and
+stage did not report the figure. The pictures layout_top.png (run P23d) and
 layout_tile.png (run T6) are written by scripts/layout_picture.tcl from the
 final DEF of each level.
 
@@ -94,6 +94,19 @@ P22i   P21, soft keep-outs beside   grt        +25.7   0        +5.9   17       
 P22j   P22b and P22i                grt        +32.7   0        +5.3   7         \-    \-       top_broadcast_trees.rst
 P22k   P21, M5 VSS straps half a    grt        +28.8   0        +6.0   16        \-    \-       top_broadcast_trees.rst
        pitch from the VDD straps
+P23a   P21, middle broadcast band   grt        +34.6   0        +5.5   8         \-    \-       top_broadcast_bands.rst
+       held to 50% in placement
+P23b   P21, all three broadcast     grt        -7.9    \-       +4.6   47        \-    \-       top_broadcast_bands.rst
+       bands at 50%
+P23c   P21, middle and south bands  grt        +34.3   0        +5.5   4         \-    \-       top_broadcast_bands.rst
+       at 50%
+P23d   P21, all three broadcast     final      +39.0   0        +1.1   4         0     \-       top_broadcast_bands.rst
+       bands at 70% (commit
+       cf55589)
+P23e   P21, middle and south bands  grt        +30.9   0        +5.1   6         \-    \-       top_broadcast_bands.rst
+       at 70%
+P23f   P23d, tile broadcast band    final      +35.0   0        +0.1   7         0     \-       top_broadcast_bands.rst
+       24 um high
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -134,8 +147,9 @@ S15    tile      ff52b8b   SIGNOFF PASS, 26 passed (layout T6, bench of    signo
                            F6 and F7)
 S16    top       ff52b8b   SIGNOFF PASS, 29 passed (layout P21, bench of   signoff_top.rst
                            F6 and F7)
+S17    top       cf55589   SIGNOFF PASS, 29 passed (layout P23d)           signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C4), and
+The project's own checks are recorded in own_checks.rst (runs C1 to C5), and
 the runs that made the top's own equivalence proof pass in
 equivalence_top.rst (runs E1 to E7).

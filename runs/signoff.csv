@@ -4,19 +4,19 @@ gsf_fitter,bench_cycles,4898
 gsf_fitter,bench_mtracks_per_s,23.5073
 gsf_fitter,bench_offered_mtracks_per_s,21.3703
 gsf_fitter,bench_stall_share,0.5327
-gsf_fitter,cell_area_um2,8047.34
+gsf_fitter,cell_area_um2,8005.05
 gsf_fitter,core_area_um2,74616.7
 gsf_fitter,die_area_um2,75834.7
 gsf_fitter,excepted_endpoints,292
 gsf_fitter,exceptions,12
-gsf_fitter,hold_slack_ns,0.004848
+gsf_fitter,hold_slack_ns,0.001639
 gsf_fitter,max_delays_ns,2.709
 gsf_fitter,period_ns,0.709
-gsf_fitter,power_mw,163.166
-gsf_fitter,setup_slack_ns,0.035472
+gsf_fitter,power_mw,162.836
+gsf_fitter,setup_slack_ns,0.04128
 gsf_fitter,synth_cells,35644
 gsf_fitter,timed_endpoints,47002
-gsf_fitter,wire_length_um,669438
+gsf_fitter,wire_length_um,673346
 gsf_tile,bench_arrival_mtracks_per_s,21.5369
 gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073

@@ -282,3 +282,55 @@ rounding guard for shifts of 33 and more (29) and the inverted
 gives the reason why none of them can be seen at the ports. The first is
 caught by the RTL's own assertion that every tile's gather control agrees,
 which the mutant check leaves out.
+
+=============================================
+Run S17: Top Sign-off on Layout P23d
+=============================================
+
+Run S17 was the whole run on the top layout of run P23d (commit cf55589,
+record ``top_broadcast_bands.rst``), after tile run S15, whose tile is
+unchanged, at 8 cores in 27 minutes, with its figures recorded. It signed the
+top off:
+
+::
+
+   PASS  slack        42 of 42 items passed, 344 s
+         setup/func/SS 0.04128 ns (at least 0), s_hit_tdata[43] to u_hit_in.beat_data_q[43]
+         hold/func/FF 0.001639 ns (at least 0), s_seed_tdata[5] to u_seed_in.beat_data_q[5]
+   PASS  routing      6 of 6 items passed, 370 s
+   PASS  lvs          7 of 7 items passed, 542 s
+   PASS  ir           2 of 2 items passed, 709 s
+         drop/VDD 1.3347 % (at most 2.5), 9.34 mV at clkbuf_sram_u_hit_in_g_buffer_2_u_buffer_u_macro (86.562, 269.19)
+         drop/VSS 1.2834 % (at most 2.5), 8.98 mV at clkbuf_sram_u_hit_in_g_buffer_2_u_buffer_u_macro (86.562, 268.92)
+   PASS  clocks       16 of 16 items passed, 726 s
+         port_skew/func/SS/core_clk 0.018426 ns (at most 0.03545); 0 of 339 port registers over
+   PASS  gatesim      24 of 24 items passed, 774 s
+   PASS  mutants      2 of 2 items passed, 1431 s
+         all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+         control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1586 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the run are compared with those of S16 in the following table.
+
+=================================  ===================  ===================
+Figure                             S16 (P21)            S17 (P23d)
+=================================  ===================  ===================
+Setup slack, func SS               +35.5 ps             +41.3 ps
+Hold slack, func FF                +4.8 ps              +1.6 ps
+Clock latency, SS                  320 ps               343 ps
+Clock skew (top's own registers)   47.6 ps              49.7 ps
+Port register skew                 17.5 ps              18.4 ps
+Power in the workload              163.2 mW             162.8 mW
+Static drop, VDD and VSS           1.12% and 1.20%      1.33% and 1.28%
+Mutants caught                     93.3% and 95%        93.3% and 95%
+Router violations, DRC             0 and 0              0 and 0
+Placed cells, top region           50,402               50,707
+Cells in all levels                236,543              236,543
+=================================  ===================  ===================
+
+The worst hold is now the seed stream's input budget at FF, 1.6 ps, where it
+was the hit stream's at 4.8 ps. The mutants' survivors are those of S16. The
+project's own flat timing on P23d (run C5) gave +16.9 ps of setup at SS and
++0.06 ps of hold at FF, on the same seed input path.

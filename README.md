@@ -11,22 +11,23 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off at commit ff52b8b.** Both levels passed the whole sign-off
-on the layouts of that commit: the tile in run S15 (SIGNOFF PASS, 26 passed,
-layout T6) and the top in run S16 (SIGNOFF PASS, 29 passed, layout P21). The
-layouts are those of runs S13 and S14 at commit fc74abf, whose figures S15 and
-S16 repeat, and the bench has since been extended for surviving mutants (runs F6
-and F7). The table below compares the targets of the specification with the
-figures measured, and names the run that gave each figure. Runs are recorded in
-`runs/`. `signoff/pending` lists one open item, a target of the layout plan that
-is missed: the top's first global route ends 12 tracks over the router's
-adjusted capacity on 12 gcell edges, each with free tracks (run P21), although
-detailed routing is clean. Later trials that drove the broadcast trees from the
-spine's centre, or kept cells away from the tiles' broadcast pins, reached 5 to
-17 tracks over, at M5 strap columns beside the tiles' pins, and none was taken
-(record `runs/top_broadcast_trees.rst`). Placed setup slack is read after the
-placement's own setup repair at both levels, and the slack before that repair is
-given beside it. The project's own equivalence proof now passes at both levels
+**Status: signed off.** Both levels passed the whole sign-off: the tile in run
+S15 (SIGNOFF PASS, 26 passed, commit ff52b8b, layout T6) and the top in run S17
+(SIGNOFF PASS, 29 passed, commit cf55589, layout P23d). The tile is unchanged
+since S15; the top's layout changed only in its placement settings (record
+`runs/top_broadcast_bands.rst`). The table below compares the targets of the
+specification with the figures measured, and names the run that gave each
+figure. Runs are recorded in `runs/`. `signoff/pending` lists one open item, a
+target of the layout plan that is missed: the top's first global route ends 4
+tracks over the router's adjusted capacity on 4 gcell edges, each with free
+tracks (run P23d), although detailed routing is clean. Each tile row's 450
+broadcast nets cross the spine in a band that the top's height holds to at most
+24.3 um, where they fill M4 and M6; holding the spine's cells there near half
+density during placement lowered the overflow from 12 tracks (P21) to 4, and its
+median over five placer seeds from 12 to 6, but no trial or seed reached zero
+(records `runs/top_broadcast_trees.rst` and `runs/top_broadcast_bands.rst`).
+Placed setup slack is read after the placement's own setup repair at both
+levels, and the slack before that repair is given beside it. The project's own equivalence proof now passes at both levels
 (`make tile.equiv top.equiv`). At the top it takes the reference's unknown
 values as don't-care, which come from three array reads whose index can pass the
 array's last entry (in the collapse, only while its read stage is idle), so the
@@ -41,25 +42,25 @@ no synthesized logic.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +35.5 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S15 (commit ff52b8b, layout T6); top: sign-off run S16 (commit ff52b8b, layout P21) and own flat timing C4 on P21 |
-| Hold | met at SS and FF, all modes | tile +10.1 ps; top +4.8 ps; +1.9 ps at FF in flat timing | S15; S16; C4 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S16 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S16 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +41.3 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S15 (commit ff52b8b, layout T6); top: sign-off run S17 (commit cf55589, layout P23d) and own flat timing C5 on P23d |
+| Hold | met at SS and FF, all modes | tile +10.1 ps; top +1.6 ps; +0.06 ps at FF in flat timing | S15; S17; C5 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S17 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S17 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 346 ps at SS, 213 ps at FF | own clock check C4 on P21 |
-| Skew | at most 120 ps | 53 ps at SS, 39 ps at FF | own clock check C4 on P21 |
-| SLVT share | at most 35% of cells | tile 18.6%, top 22.0% | floorplan check on T6 and P21 |
-| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P21; tile S15 |
-| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +18.1 ps after the placement's setup repair (-10.3 ps before it); top +54.1 ps after it (-8.4 ps before it) | flow reports of T6 and P21 |
-| Global route | no overflow at the top | top 12 tracks over the adjusted capacity, every edge with free tracks (missed); tile 19 over | flow logs of P21 and T6 |
-| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P21 |
-| Outline | rectangular, 1.6:1 | 217.73 x 348.30 um, 1.600 | floorplan check on P21 |
-| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T6 and P21 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.20% with each tile loaded by its own run's power | S15; S16 |
-| Cells | about 320,000 placed | 294,800 (6 x 40,733 + 50,402) | S15; S16 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +85.9 ps, gather +119.4 ps, stall +133.9 ps at SS; worst hold on these paths +14.4 ps at FF; all modes and corners pass | own flat timing C4 on P21 |
+| Insertion delay | at most 650 ps | 378 ps at SS, 225 ps at FF | own clock check C5 on P23d |
+| Skew | at most 120 ps | 54 ps at SS, 29 ps at FF | own clock check C5 on P23d |
+| SLVT share | at most 35% of cells | tile 18.6%, top 23.0% | floorplan check on T6 and P23d |
+| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P23d; tile S15 |
+| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +18.1 ps after the placement's setup repair (-10.3 ps before it); top +49.9 ps after it (-66.3 ps before it) | flow reports of T6 and P23d |
+| Global route | no overflow at the top | top 4 tracks over the adjusted capacity, every edge with free tracks (missed; 12 in P21); tile 19 over | flow logs of P23d and T6 |
+| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P23d |
+| Outline | rectangular, 1.6:1 | 217.73 x 348.30 um, 1.600 | floorplan check on P23d |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T6 and P23d |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.33% with each tile loaded by its own run's power | S15; S17 |
+| Cells | about 320,000 placed | 295,105 (6 x 40,733 + 50,707) | S15; S17 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +82.1 ps, gather +151.2 ps, stall +129.0 ps at SS; worst hold on these paths +14.6 ps at FF; all modes and corners pass | own flat timing C5 on P23d |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S15 and S16 (commit ff52b8b) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S15 (commit ff52b8b) and S17 (commit cf55589) |
 
 ## Contents
 
