@@ -107,6 +107,14 @@ P23e   P21, middle and south bands  grt        +30.9   0        +5.1   6        
        at 70%
 P23f   P23d, tile broadcast band    final      +35.0   0        +0.1   7         0     \-       top_broadcast_bands.rst
        24 um high
+P24a   P23d, band via stacks on     grt        +30.8   0        +5.1   5         \-    \-       top_crossing_capacity.rst
+       every second strap pair
+P24b   P23d, every third M5 strap   grt        +41.6   0        +5.3   16        \-    \-       top_crossing_capacity.rst
+       pair in the bands
+P24c   P23d, tile broadcast pins    grt        +33.4   0        +5.8   0         \-    \-       top_crossing_capacity.rst
+       spread (abstract only)
+P24d   P23d, layer table in a       place      \-      \-       \-     \-        \-    \-       top_crossing_capacity.rst
+       placement region (stopped)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

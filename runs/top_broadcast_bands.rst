@@ -123,3 +123,12 @@ stays missed: with two columns of tiles and the SRAM block in the spine, the
 top's height holds to at most 24.3 um, where M4 and M6 together hold about
 12 tracks a gcell row, so any cells in the band compete for the last
 tracks.
+
+5 Correction
+============
+
+The figure of 12.2 wires for each gcell row in section 1 took the broadcast
+pins as spread over the whole 21 um band. The pin placer had filled only the
+band's upper 15.1 um (tile y 38.656 to 53.792 um), so the crossing met 17.0
+nets a gcell row next to the tiles (run record ``top_crossing_capacity.rst``,
+section 1.2).
