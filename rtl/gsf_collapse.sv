@@ -370,60 +370,118 @@ module gsf_collapse #(
   end
 
   // ==========================================================================
+  // Ranks
+  // ==========================================================================
+
+  // Every child's rank is known before the first beat is read: the compares
+  // run while child 0 is aligned, the counts while child 1 is aligned, and
+  // the child of each rank is found beside the sum. Beat b then carries the
+  // two tiles of row b: ranks 2b and 2b + 1 of the west column's tile b on
+  // lanes 0 and 1, and ranks N + 2b and N + 2b + 1 of the east column's tile
+  // N/2 + b on lanes 2 and 3, so that each column's tiles take lanes of their
+  // own and no broadcast wire joins the two columns.
+  logic [CHILDREN*18-1:0] front_curvatures;
+  logic [CHILDREN-1:0]    below_q [CHILDREN];
+  logic [SLOT-1:0]        rank_q  [CHILDREN];
+  logic [SLOT-1:0]        slot_q  [CHILDREN];
+
+  for (genvar j = 0; j < CHILDREN; j++) begin : g_curvature
+    assign front_curvatures[18*j +: 18] = bank_data[front_bank_q][j][89:72];
+  end
+
+  for (genvar j = 0; j < CHILDREN; j++) begin : g_rank
+    logic [CHILDREN-1:0] below;
+    logic [SLOT-1:0]     rank;
+
+    gsf_collapse_rank #(
+      .CHILDREN (CHILDREN)
+    ) u_rank (
+      .curvature      (bank_data[front_bank_q][j][89:72]),
+      .index          (5'(j)),
+      .all_curvatures (front_curvatures),
+      .below          (below)
+    );
+
+    always_ff @(posedge core_clk) begin
+      if (advance && align_first_q) begin
+        below_q[j] <= below;
+      end
+    end
+
+    always_comb begin
+      rank = '0;
+      for (int k = 0; k < CHILDREN; k++) begin
+        rank = rank + SLOT'(below_q[j][k]);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (advance && align_second_q) begin
+        rank_q[j] <= rank;
+      end
+    end
+  end
+
+  // The child of each rank. Every rank is held by one child.
+  for (genvar r = 0; r < CHILDREN; r++) begin : g_slot
+    logic [SLOT-1:0] slot;
+
+    always_comb begin
+      slot = '0;
+      for (int j = 0; j < CHILDREN; j++) begin
+        if (rank_q[j] == SLOT'(r)) begin
+          slot = slot | SLOT'(j);
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (advance && sum_valid_q) begin
+        slot_q[r] <= slot;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Lanes
   // ==========================================================================
 
-  logic [CHILDREN*18-1:0] mul_curvatures;
-
-  for (genvar j = 0; j < CHILDREN; j++) begin : g_curvature
-    assign mul_curvatures[18*j +: 18] = bank_data[mul_bank_q][j][89:72];
-  end
-
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    logic [SLOT-1:0]     read_index;
-    logic [4:0]          mul_index;
-    logic [SLOT-1:0]     out_index;
-    logic [12:0]         magnitude_q;
-    logic [17:0]         curvature_q;
-    logic [22:0]         product_high_q;
-    logic [21:0]         product_low_q;
-    logic [28:0]         product;
-    logic [28:0]         halved;
-    logic [CHILDREN-1:0] below;
-    logic [CHILDREN-1:0] below_q;
-    logic [15:0]         quotient;
-    logic                guard;
-    logic                sticky;
-    logic [15:0]         weight;
-    logic [4:0]          rank;
+    logic [SLOT-1:0] read_rank;
+    logic [SLOT-1:0] read_index;
+    logic [SLOT-1:0] mul_index_q;
+    logic [SLOT-1:0] out_index_q;
+    logic [SLOT-1:0] out_rank;
+    logic [12:0]     magnitude_q;
+    logic [22:0]     product_high_q;
+    logic [21:0]     product_low_q;
+    logic [28:0]     product;
+    logic [28:0]     halved;
+    logic [15:0]     quotient;
+    logic            guard;
+    logic            sticky;
+    logic [15:0]     weight;
 
-    assign read_index = SLOT'({read_beat_q, 2'(l)});
-    assign mul_index  = {mul_beat_q, 2'(l)};
-    assign out_index  = SLOT'({out_beat_q, 2'(l)});
+    // Rank of the lane's child in beat b: 2b + (l mod 2), and N more on
+    // the east column's lanes.
+    assign read_rank  = SLOT'(2 * read_beat_q + (l % 2) + (l / 2) * N_TILES);
+    assign out_rank   = SLOT'(2 * out_beat_q + (l % 2) + (l / 2) * N_TILES);
+    assign read_index = slot_q[read_rank];
 
     // Read
     always_ff @(posedge core_clk) begin
       if (advance && read_valid_q) begin
         magnitude_q <= bank_weight[read_bank_q][read_index][12:0];
-        curvature_q <= bank_data[read_bank_q][read_index][89:72];
+        mul_index_q <= read_index;
       end
     end
 
-    // Multiply and compare
-    gsf_collapse_rank #(
-      .CHILDREN (CHILDREN)
-    ) u_rank (
-      .curvature      (curvature_q),
-      .index          (mul_index),
-      .all_curvatures (mul_curvatures),
-      .below          (below)
-    );
-
+    // Multiply
     always_ff @(posedge core_clk) begin
       if (advance && mul_valid_q) begin
         product_high_q <= magnitude_q[12:6] * reciprocal_q;
         product_low_q  <= magnitude_q[5:0] * reciprocal_q;
-        below_q        <= below;
+        out_index_q    <= mul_index_q;
       end
     end
 
@@ -437,19 +495,11 @@ module gsf_collapse #(
     assign sticky   = (product & ~(29'h1FFFFFFF << (out_shift_q - 5'd1))) != 29'd0;
     assign weight   = out_zero_q ? EQUAL_SHARE : quotient + {15'd0, guard & (sticky | quotient[0])};
 
-    // Rank
-    always_comb begin
-      rank = 5'd0;
-      for (int j = 0; j < CHILDREN; j++) begin
-        rank = rank + {4'd0, below_q[j]};
-      end
-    end
-
     // Output
     always_ff @(posedge core_clk) begin
       if (advance && out_valid_q) begin
-        bcast_child[106*l +: 106] <= {bank_data[out_bank_q][out_index], weight};
-        bcast_rank[5*l +: 5]      <= rank;
+        bcast_child[106*l +: 106] <= {bank_data[out_bank_q][out_index_q], weight};
+        bcast_rank[5*l +: 5]      <= 5'(out_rank);
       end
     end
   end

@@ -265,7 +265,8 @@ module gsf_fitter #(
   // ==========================================================================
 
   // Chain t runs through chain t mod 4 of the tiles of one column, tiles 0 to
-  // N/2 - 1 for t < 4 and the others for t >= 4.
+  // N/2 - 1 for t < 4 and the others for t >= 4. The tiles of the west column
+  // take broadcast lanes 0 and 1, those of the east column lanes 2 and 3.
   for (genvar j = 0; j < N_TILES; j++) begin : g_tile
     for (genvar c = 0; c < 4; c++) begin : g_chain
       if (j % COLUMN_TILES == 0) begin : g_first
@@ -286,8 +287,8 @@ module gsf_fitter #(
       .bcast_valid     (bcast_valid),
       .bcast_last      (bcast_last),
       .bcast_position  (bcast_position),
-      .bcast_rank      (bcast_rank),
-      .bcast_child     (bcast_child),
+      .bcast_rank      (bcast_rank[10 * (j / COLUMN_TILES) +: 10]),
+      .bcast_child     (bcast_child[212 * (j / COLUMN_TILES) +: 212]),
       .gather_valid    (tile_gather_valid[j]),
       .gather_merged   (tile_gather_merged[j]),
       .gather_data     (gather_data[j * CHILD_BITS +: CHILD_BITS]),

@@ -12,8 +12,8 @@ module gsf_tile (
   input  logic         bcast_valid,
   input  logic         bcast_last,
   input  logic [3:0]   bcast_position,
-  input  logic [19:0]  bcast_rank,
-  input  logic [423:0] bcast_child,
+  input  logic [9:0]   bcast_rank,
+  input  logic [211:0] bcast_child,
   output logic         gather_valid,
   output logic         gather_merged,
   output logic [105:0] gather_data,
@@ -66,8 +66,8 @@ module gsf_tile (
   logic         bcast_valid_q;
   logic         bcast_last_q;
   logic [3:0]   bcast_position_q;
-  logic [19:0]  bcast_rank_q;
-  logic [423:0] bcast_child_q;
+  logic [9:0]   bcast_rank_q;
+  logic [211:0] bcast_child_q;
 
   always_ff @(posedge core_clk) begin
     if (advance) begin
@@ -196,8 +196,8 @@ module gsf_tile (
   logic         merge_last;
   logic [4:0]   rank_a;
   logic [4:0]   rank_b;
-  logic [3:0]   lane_a;
-  logic [3:0]   lane_b;
+  logic [1:0]   lane_a;
+  logic [1:0]   lane_b;
   logic [105:0] lane_child_a;
   logic [105:0] lane_child_b;
   logic [105:0] child_a;
@@ -225,14 +225,15 @@ module gsf_tile (
 
   assign bcast_first = bcast_valid_q && (!bcast_previous_valid || bcast_previous_position != bcast_position_q);
 
-  // Ranks 2j and 2j + 1
+  // Ranks 2j and 2j + 1. The tile sees the two lanes of its column, which
+  // carry its two children in one beat of each track-layer.
   assign rank_a = {tile_index_q, 1'b0};
   assign rank_b = {tile_index_q, 1'b1};
 
   always_comb begin
     lane_child_a = '0;
     lane_child_b = '0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 2; lane++) begin
       lane_a[lane] = bcast_valid_q && bcast_rank_q[5*lane +: 5] == rank_a;
       lane_b[lane] = bcast_valid_q && bcast_rank_q[5*lane +: 5] == rank_b;
       lane_child_a = lane_child_a | ({106{lane_a[lane]}} & bcast_child_q[106*lane +: 106]);

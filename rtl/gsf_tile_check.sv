@@ -15,7 +15,7 @@ module gsf_tile_check (
   input  logic        bcast_valid,
   input  logic        bcast_first,
   input  logic [3:0]  bcast_position,
-  input  logic [19:0] bcast_rank,
+  input  logic [9:0]  bcast_rank,
   input  logic        merge_start,
   input  logic        store_write,
   input  logic [3:0]  store_position
@@ -127,24 +127,21 @@ module gsf_tile_check (
   // ==========================================================================
   // Ranks
   // ==========================================================================
-  // Within a track-layer every rank tag comes once, the beats fill ranks 0 to
-  // 4 * beats - 1, and this tile's two ranks are among them.
+  // Within a track-layer every rank tag on the tile's two lanes comes once,
+  // and this tile's two ranks are among them when the merge starts.
   logic [31:0] ranks_seen;
   logic [31:0] ranks_before;
   logic [31:0] ranks_now;
-  logic [2:0]  beats;
-  logic [2:0]  beats_total;
   logic        rank_repeated;
-  logic [5:0]  own_rank;
+  logic [4:0]  own_rank;
 
   assign ranks_before = bcast_first ? 32'd0 : ranks_seen;
-  assign beats_total  = (bcast_first ? 3'd0 : beats) + 3'd1;
-  assign own_rank     = {1'b0, tile_index, 1'b1};
+  assign own_rank     = {tile_index, 1'b1};
 
   always_comb begin
     ranks_now     = '0;
     rank_repeated = 1'b0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 2; lane++) begin
       if (ranks_before[bcast_rank[5*lane +: 5]] || ranks_now[bcast_rank[5*lane +: 5]]) begin
         rank_repeated = 1'b1;
       end
@@ -155,10 +152,8 @@ module gsf_tile_check (
   always_ff @(posedge core_clk) begin
     if (reset) begin
       ranks_seen <= '0;
-      beats      <= '0;
     end else if (advance && bcast_valid) begin
       ranks_seen <= ranks_before | ranks_now;
-      beats      <= beats_total;
     end
   end
 
@@ -166,6 +161,6 @@ module gsf_tile_check (
     1'b1 |=> ((advance && bcast_valid) |-> !rank_repeated));
 
   ranks_complete : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
-    1'b1 |=> ((advance && merge_start) |-> ranks_seen == ~(32'hFFFF_FFFF << (6'd4 * 6'(beats))) && 6'd4 * 6'(beats) > own_rank));
+    1'b1 |=> ((advance && merge_start) |-> ranks_seen[own_rank] && ranks_seen[own_rank - 5'd1]));
 
 endmodule

@@ -275,11 +275,15 @@ def build(rng, tiles, layers, results, seen):
         ranked, underflow = model.collapse(children)
         if underflow:
             underflows.append(position)
+        # Beat b carries ranks 2b and 2b + 1 on lanes 0 and 1, and N + 2b and
+        # N + 2b + 1 on lanes 2 and 3: the two tiles of row b.
+        by_rank = {rank: child for child, rank in ranked}
         for beat in range(len(ranked) // 4):
             ranks = 0
             lanes = 0
             for lane in range(4):
-                child, rank = ranked[4 * beat + lane]
+                rank = 2 * beat + lane % 2 + (lane // 2) * (len(ranked) // 2)
+                child = by_rank[rank]
                 ranks |= rank << (5 * lane)
                 lanes |= child.pack() << (106 * lane)
             beats.append((((last << 4 | position) << 20 | ranks) << 424) | lanes)

@@ -278,6 +278,12 @@ def build_segment(rng, frames, n_tiles, tile_index, start_chance):
         for child in (2 * tile_index, 2 * tile_index + 1):
             children.append((int(last), position, result["children"][child].pack()))
 
+        # Beat b carries the children of row b's two tiles, ranks 2b and
+        # 2b + 1 on the west column's two lanes and N + 2b and N + 2b + 1 on
+        # the east column's. The tile sees its own column's lanes, which it
+        # takes as its lanes 0 and 1.
+        column = tile_index // (n_tiles // 2)
+        by_rank = {rank: child for child, rank in result["ranked"]}
         beats = []
         for beat in range(6):
             if 4 * beat >= 2 * n_tiles:
@@ -285,10 +291,10 @@ def build_segment(rng, frames, n_tiles, tile_index, start_chance):
                 continue
             ranks = 0
             words = 0
-            for lane in range(4):
-                child, rank = result["ranked"][4 * beat + lane]
+            for lane in range(2):
+                rank = 2 * beat + lane + column * n_tiles
                 ranks |= rank << (5 * lane)
-                words |= child.pack() << (106 * lane)
+                words |= by_rank[rank].pack() << (106 * lane)
             beats.append((1, int(last), position, ranks, words))
         groups.append(beats)
 

@@ -52,14 +52,17 @@ def main():
     if unknown:
         parser.error(f"unknown cases: {' '.join(unknown)}")
 
-    # Lint
-    lint = run(["verilator", "--lint-only", "-Wall", "--top-module", "gsf_tile", *RTL])
+    # Lint. The checks' arming registers take an initial value and a
+    # procedural write on purpose (they are armed once a reset is seen), which
+    # Verilator 5.046 reports as PROCASSINIT.
+    lint = run(["verilator", "--lint-only", "-Wall", "-Wno-PROCASSINIT", "--top-module", "gsf_tile", *RTL])
     if lint.returncode != 0:
         print("TILE FAIL: lint")
         return 1
 
     # Bench
     binary = BUILD / "obj" / "tile_tb"
+    (BUILD / "obj").mkdir(parents=True, exist_ok=True)
     build = run(["verilator", "--binary", "--timing", "--assert", "-j", THREADS,
                  "--top-module", "tile_tb", "-Mdir", BUILD / "obj", "-o", "tile_tb",
                  HERE / "tile_tb.sv", *RTL], stdout=subprocess.DEVNULL)

@@ -57,8 +57,8 @@ module tile_tb;
   logic         bcast_valid;
   logic         bcast_last;
   logic [3:0]   bcast_position;
-  logic [19:0]  bcast_rank;
-  logic [423:0] bcast_child;
+  logic [9:0]   bcast_rank;
+  logic [211:0] bcast_child;
   logic         gather_valid;
   logic         gather_merged;
   logic [105:0] gather_data;
@@ -219,8 +219,8 @@ module tile_tb;
         bcast_valid    = 1'b1;
         bcast_last     = beat[448];
         bcast_position = beat[447:444];
-        bcast_rank     = beat[443:424];
-        bcast_child    = beat[423:0];
+        bcast_rank     = beat[433:424];
+        bcast_child    = beat[211:0];
       end
       if (group_beat == 5 || !group_beats[6*group_index + group_beat + 1][449]) begin
         group_beat  = 0;
