@@ -9,3 +9,6 @@ repair_routed_timing \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The placement ECO for the router's last violations follows the repair.
+source $::env(ROUTE_ECO_TCL)
