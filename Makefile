@@ -63,7 +63,7 @@ inputs_cts = --section $(call config,$(1)):Clock\ tree \
   $(common_tcl)/cts_post.tcl $(common_tcl)/wire_rc.tcl
 
 inputs_grt   = --section $(call config,$(1)):Routing $(TOOLS)/grt_limits.tcl
-inputs_route = --section $(call config,$(1)):Routing $(TOOLS)/route_repair.tcl
+inputs_route = --section $(call config,$(1)):Routing $(TOOLS)/route_repair.tcl $(common_tcl)/route_eco.tcl
 inputs_final = --section $(call config,$(1)):Finishing
 
 inputs_views = $(common_tcl)/views.tcl \

@@ -119,3 +119,7 @@ export SETUP_SLACK_MARGIN = 20
 # that these repairs change.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_post.tcl
+
+# After the routed repair, a placement ECO moves a cell under each spot where
+# the router gave up, and routes that cell's nets again.
+export ROUTE_ECO_TCL = $(FLOW_COMMON)/route_eco.tcl

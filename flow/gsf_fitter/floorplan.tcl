@@ -49,27 +49,6 @@ foreach {side west east} [list R0 $core_west $spine_west MY $spine_east $core_ea
 }
 
 # ----------------------------------------------------------------------------
-# Broadcast bands
-# ----------------------------------------------------------------------------
-# The two tiles of a row face each other across the spine, and each of the
-# 450 broadcast nets crosses the whole spine between them, within the band
-# of their broadcast pins: 12 tracks of every 0.57 um gcell row, which is
-# what M4 and M6 hold there after their reserve. The cells' own wires then
-# took M2 and the rest, and the first global route overflowed at the M5
-# strap columns in the middle tiles' band (run P21). Global placement keeps
-# the cells in each band near half density: a partial blockage of 70% under
-# the placer's own target of about 0.68 left the bands at 46 to 48% of
-# their area, against 58 to 60% before, while a blockage of 50% raised the
-# target over the whole spine to 0.73, and the strips beside the SRAM block
-# overflowed (runs P23). The blockages are taken out again before
-# legalization (place_channels.tcl), since the placement check fails on the
-# taps under a partial blockage.
-foreach band $::floorplan::broadcast_bands {
-  lassign $band band_low band_high
-  create_blockage -region [list $spine_west $band_low $spine_east $band_high] -max_density 70
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pins.tcl]

@@ -33,13 +33,4 @@ foreach inst [$block getInsts] {
 }
 puts "place_channels: $moved cells moved from the tile channels to the spine"
 
-# The partial blockages over the broadcast bands (floorplan.tcl) have
-# served global placement; legalization and the placement check go without.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-    puts "place_channels: partial blockage of global placement removed"
-  }
-}
-
 source $::env(PLACE_REPAIR_TCL)

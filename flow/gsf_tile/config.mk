@@ -100,6 +100,13 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# After the routed repair, a placement ECO moves a cell under each spot where
+# the router gave up, and routes that cell's nets again (run T7).
+export ROUTE_ECO_TCL = $(FLOW_COMMON)/route_eco.tcl
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # The top's sign-off times the tile at the typical corner too.

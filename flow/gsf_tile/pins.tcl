@@ -33,7 +33,7 @@ foreach band [lsort -unique $bands] {
 place_pin -pin_name core_clk -layer M4 -location [list $east $centre] -force_to_die_boundary
 
 # Signals
-# The broadcast bus (450 pins) takes the band just below the clock, the other
+# The broadcast bus (228 pins) takes the band just below the clock, the other
 # signals the band just above it. In the top, the middle tile of each column
 # then meets the collapse at the spine's centre, and the broadcast of the
 # north and south tiles leaves the spine beside the SRAM rows only over the
