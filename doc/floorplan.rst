@@ -29,8 +29,8 @@ The layout scripts take every position from ``flow/gsf_fitter/floorplan.py``,
 which derives them from the tile outline that the tile flow writes, from the
 tile count and from the top region's cell area. A new tile outline or a new
 cell area therefore moves the whole top. The figures below are those of the
-tile as now drawn, 78.300 um wide and 108.810 um high, at N = 6. The layout of
-run P20 was made on this floorplan.
+tile as now drawn, 77.382 um wide and 107.460 um high, at N = 6. The layout of
+run P25 was made on this floorplan.
 
 2 Outline
 =========
@@ -96,14 +96,14 @@ area, and the figures are given in the following table.
 ==================================  ====================================
 Quantity                            Value
 ==================================  ====================================
-Tile (width x height)               78.300 x 108.810 um
-Spine by area                       58.96 um
-Widest spine                        61.32 um
-Spine, after snapping to sites      58.968 um (x 79.380 to 138.348)
-Die                                 217.728 x 348.300 um (1.5997)
-Core                                (1.080, 1.080) to (216.648, 347.220)
-Spine utilization                   62.0%
-Tile heights that fit at 78.300 um  101.79 to 111.24 um
+Tile (width x height)               77.382 x 107.460 um
+Spine by area                       59.35 um
+Widest spine                        60.62 um
+Spine, after snapping to sites      59.400 um (x 78.462 to 137.862)
+Die                                 216.324 x 346.140 um (1.6001)
+Core                                (1.080, 1.080) to (215.244, 345.060)
+Spine utilization                   61.9%
+Tile heights that fit at 77.382 um  102.87 to 110.43 um
 ==================================  ====================================
 
 Run P5 was drawn from the plan's cell estimate (``--top-cell-area 0``) and the
@@ -120,7 +120,7 @@ die 223 um wide and 357 um high, in which six tiles take 330 um and leave
 first fits a 1.6:1 outline.
 
 At N = 6 a column holds three tiles, and the tile is drawn tall, with its pin
-edge on its 108.81 um side. Turned to 108.81 um wide and 78.30 um high, three
+edge on its 107.46 um side. Turned to 107.46 um wide and 77.38 um high, three
 tiles would leave gaps of more than 12 um in a 1.6:1 die.
 
 3 Tile columns
@@ -137,15 +137,15 @@ table.
 ====  ==============  ==============  ======
 Tile  x (um)          y (um)          Orient
 ====  ==============  ==============  ======
-0     1.080           238.272         R0
-1     1.080           117.504         R0
+0     1.080           237.504         R0
+1     1.080           118.080         R0
 2     1.080           1.152           R0
-3     138.348         238.272         MY
-4     138.348         119.808         MY
-5     138.348         1.152           MY
+3     137.862         237.504         MY
+4     137.862         119.232         MY
+5     137.862         1.152           MY
 ====  ==============  ==============  ======
 
-Three tiles leave 19.71 um of each column for two gaps. Each column has one
+Three tiles leave 21.60 um of each column for two gaps. Each column has one
 gap for its stream channel, and the other gap takes what is left. A channel
 must give each port two free track slots, on M4 at 0.048 um and on M6 at
 0.064 um less the power straps, with 0.5 um to spare. The west channel needs
@@ -157,15 +157,15 @@ table.
 =================  =====  =====  ===================  =====================  =========
 Channel            Ports  Gap    Between tiles        y (um)                 Width
 =================  =====  =====  ===================  =====================  =========
-West (streams in)  197    gap 0  0 and 1              226.314 to 238.272     11.958 um
-East (results)     131    gap 1  4 and 5              109.962 to 119.808     9.846 um
+West (streams in)  197    gap 0  0 and 1              225.540 to 237.504     11.964 um
+East (results)     131    gap 1  4 and 5              108.612 to 119.232     10.620 um
 =================  =====  =====  ===================  =====================  =========
 
 The west channel is the gap nearest the SRAM block's middle, and lies beside
 the south end of its middle row. The east channel is the gap nearest the
 result band's middle, and with three tiles a column it lies in the collapse
-band, 34.2 um above the result band. The other gaps are 7.542 um (west gap 1)
-and 9.654 um (east gap 0).
+band, 33.4 um above the result band. The other gaps are 9.468 um (west gap 1)
+and 10.812 um (east gap 0).
 
 4 Spine
 =======
@@ -183,12 +183,12 @@ is placed by the placer. The bands are listed in the following table.
 =============================  ==================  ===============================
 Band                           y (um)              Contents
 =============================  ==================  ===============================
-Input SRAMs and ingress        178.88 to 347.22    11 SRAMs, ingress in the strips,
+Input SRAMs and ingress        177.40 to 345.06    11 SRAMs, ingress in the strips,
                                                    crossing gap
-Scheduler                      166.07 to 178.88
-Collapse                       75.79 to 166.07     south of the die's centre (174.15)
-Result unit                    36.14 to 75.79      result logic
-Register bus                   1.08 to 36.14       AHB slave, CSR, stall
+Scheduler                      164.69 to 177.40
+Collapse                       75.17 to 164.69     south of the die's centre (173.07)
+Result unit                    35.85 to 75.17      result logic
+Register bus                   1.08 to 35.85       AHB slave, CSR, stall
 =============================  ==================  ===============================
 
 The collapse band faces most of the broadcast pins of the middle tiles
@@ -203,15 +203,15 @@ spine. All fakeram pins are on one edge, on M4, which is the west edge in
 columns face the strips of logic beside the block, the two inner columns
 face a shared middle channel, and the backs of each pair abut. The seed
 buffer takes both places of the first pair in the north row, in ``R0``, with
-its pins towards the ingress. The block's west edge is at x = 89.208 um, and
+its pins towards the ingress. The block's west edge is at x = 88.290 um, and
 the places are given in the following table.
 
 ======  =========  ================================  ==================================
 Row     y (um)     West pair (x + 0, x + 8.36)       East pair (x + 22.984, x + 31.344)
 ======  =========  ================================  ==================================
-North   305.184    seed buffer ``fakeram_256x64``    hit layers 0 and 1
-Middle  227.040    hit layers 2 and 3                hit layers 4 and 5
-South   178.848    hit layers 6 and 7                hit layers 8 and 9
+North   303.024    seed buffer ``fakeram_256x64``    hit layers 0 and 1
+Middle  225.552    hit layers 2 and 3                hit layers 4 and 5
+South   177.360    hit layers 6 and 7                hit layers 8 and 9
 ======  =========  ================================  ==================================
 
 Hit buffers take their places in the order of their instance names, which is
@@ -226,16 +226,16 @@ Middle channel           6.264 um        75 pins of each facing SRAM, half
                                          each side, rounded up to 4 sites
 Gap between the middle   6.192 um        2 um row halo on each side and 8 rows
 and south rows
-Crossing gap, under the  36.144 um       from the north row down to 2 um under
+Crossing gap, under the  35.472 um       from the north row down to 2 um under
 north row                                the north tiles' broadcast pins, at
                                          least 29 um, rounded up to the M4 grid
-                                         (y 269.040 to 305.184)
+                                         (y 267.552 to 303.024)
 Block                    39.704 x        four 8.36 um columns and the channel,
-                         168.336 um      three 42 um rows and the two gaps
-                                         (x 89.208 to 128.912,
-                                         y 178.848 to 347.184)
+                         167.664 um      three 42 um rows and the two gaps
+                                         (x 88.290 to 127.994,
+                                         y 177.360 to 345.024)
 Strips                   9.828 um west   the spine less the block, at least two
-                         9.436 um east   2 um row halos and 2 um of rows
+                         9.868 um east   2 um row halos and 2 um of rows
 =======================  ==============  =========================================
 
 The strips hold the ingress and the hold buffers of the outer columns' SRAM
@@ -247,8 +247,8 @@ position moves by whole sites until no M5 strap lies across an SRAM edge,
 where it would meet too little of a supply pin for a via.
 
 The north row stands at the core's top, and the crossing gap under it lies
-at the height of the north tiles' pins (tile 0 and tile 3, y 238.272 +
-32.805 to 75.305 um, section 5.2). Over an SRAM only M5 to M7 are free, and
+at the height of the north tiles' pins (tile 0 and tile 3, y 237.504 +
+32.130 to 75.130 um, section 5.2). Over an SRAM only M5 to M7 are free, and
 M6 is then the only horizontal layer, so the broadcast and frame buses to the
 two north tiles, whose trees join them across the spine, crossed the middle
 SRAM row on M6 alone in the earlier floorplan, with the rows 6.192 um apart
@@ -262,15 +262,15 @@ clock and reset pins at the north edge stand over the middle channel.
 4.3 Result SRAMs
 ----------------
 
-The two ``fakeram7_128x64`` stand one above the other at x = 100.494 um, in the
-middle of the spine, at y = 106.752 um and 78.960 um. They are placed in ``MY``
+The two ``fakeram7_128x64`` stand one above the other at x = 99.792 um, in the
+middle of the spine, at y = 106.080 um and 78.288 um. They are placed in ``MY``
 with their pins towards the egress and the east channel, and are 6.192 um
 apart, as the input rows are. The stack stands 2 um above the south tiles'
-pins (up to y 76.957 um) and below the middle tiles' broadcast (from
-y 150.309 um), so that no tile's buses cross the spine over them. Centred on
+pins (up to y 76.282 um) and below the middle tiles' broadcast (from
+y 150.210 um), so that no tile's buses cross the spine over them. Centred on
 the result band, as they were drawn first, they stood at the height of the
 south tiles' broadcast pins, and the broadcast to tiles 2 and 5 crossed them
-on M6 alone. The east channel (y 109.962 to 119.808 um) lies beside the upper
+on M6 alone. The east channel (y 108.612 to 119.232 um) lies beside the upper
 SRAM.
 
 5 Pins
@@ -288,13 +288,13 @@ free tracks than ports. The groups are listed in the following table.
 ==============================  =====  ======  ================================  ======
 Ports                           Count  Edge    Stretch (um)                      Layers
 ==============================  =====  ======  ================================  ======
-``s_seed_*``, then ``s_hit_*``  197    west    west channel, y 226.314 to        M4, M6
-                                               238.272, north first
-``m_res_*``                     131    east    east channel, y 109.962 to        M4, M6
-                                               119.808
-``core_clk``                    1      north   free track nearest x = 108.864    M5
+``s_seed_*``, then ``s_hit_*``  197    west    west channel, y 225.540 to        M4, M6
+                                               237.504, north first
+``m_res_*``                     131    east    east channel, y 108.612 to        M4, M6
+                                               119.232
+``core_clk``                    1      north   free track nearest x = 108.162    M5
 ``core_rst_n``                  1      north   1 um east of the clock            M5
-``scan_in``, ``scan_en``,       108    south   x 81.380 to 136.348 (the spine    M5
+``scan_in``, ``scan_en``,       108    south   x 80.462 to 135.862 (the spine    M5
 ``test_mode``, ``ahb_*``,                      less 2 um each side), west to
 ``fab_clk``, ``fab_rst_n``,                    east in that order
 ``scan_out``
@@ -303,29 +303,32 @@ Ports                           Count  Edge    Stretch (um)                     
 5.2 Tile pins
 -------------
 
-The tile's 645 pins stand on its east edge, on M4 and M6, two M6 tracks clear
+The tile's 423 pins stand on its east edge, on M4 and M6, two M6 tracks clear
 of the tile's own M6 straps. The clock pin is at the edge's centre on M4. The
-broadcast bus (``bcast_*``, 450 pins) takes a 21 um band just below the clock
-pin, and the other 194 signals take a 20.5 um band just above it. The bands in
-the tile's frame are given in the following table.
+broadcast bus (``bcast_*``, 228 pins, the two lanes of the tile's column) is
+held to a 21 um band just below the clock pin, and the other 194 signals to a
+20.5 um band just above it. The pin placer fills only part of each band, on
+the free M4 and M6 tracks nearest the cells behind the pins. The bands in the
+tile's frame, and the part that the pins take in layout T7, are given in the
+following table.
 
-==================  =====  ========================
-Pins                Count  Tile y (um)
-==================  =====  ========================
-``core_clk``        1      54.405
-``bcast_*``         450    32.805 to 53.805
-Other signals       194    55.305 to 75.305
-==================  =====  ========================
+==================  =====  ========================  ========================
+Pins                Count  Band, tile y (um)         Placed in T7, tile y (um)
+==================  =====  ========================  ========================
+``core_clk``        1      53.730                    53.712 to 53.736
+``bcast_*``         228    32.130 to 53.130          32.128 to 40.248
+Other signals       194    54.630 to 75.130          54.624 to 75.104
+==================  =====  ========================  ========================
 
 In the top the broadcast bands lie as follows.
 
 ============  ======================  ===============================
 Tiles         Broadcast y (um)        Spine band beside them
 ============  ======================  ===============================
-0 and 3       271.077 to 292.077      crossing gap
-1             150.309 to 171.309      collapse and scheduler
-4             152.613 to 173.613      collapse and scheduler
-2 and 5       33.957 to 54.957        register bus and result unit
+0 and 3       269.634 to 290.634      crossing gap
+1             150.210 to 171.210      collapse and scheduler
+4             151.362 to 172.362      collapse and scheduler
+2 and 5       33.282 to 54.282        register bus and result unit
 ============  ======================  ===============================
 
 The middle tiles thus meet the collapse near the die's centre, and the
@@ -336,29 +339,34 @@ for the middle tiles is beside the south SRAM row. The broadcast's buffer
 trees then crossed the spine over the SRAM block, where only M5 to M7 are free,
 and the top's global route overflowed there (section 9).
 
+The tiles of the west column take broadcast lanes 0 and 1, and those of the
+east column lanes 2 and 3 (interface, section 3.3), so that no broadcast net
+joins the two columns: each of a column's 228 broadcast nets runs from the
+collapse to its own side of the spine and along the column. While all tiles
+shared one bus of four lanes (layouts up to P24), each of its 450 nets
+crossed the spine in every tile row's band, next to the tiles 17 nets for
+each 0.57 um gcell row, and the top's first global route overflowed there
+(run records ``top_broadcast_bands.rst``, ``top_crossing_capacity.rst`` and
+``top_column_lanes.rst``).
+
 The band's height is bounded by the top's height. The crossing gap reaches
-2 um below the north tiles' broadcast pins, and the SRAM block's halo must
-stay above the middle tiles' broadcast pins, which leaves at most 24.3 um
+2 um below the north tiles' broadcast band, and the SRAM block's halo must
+stay above the middle tiles' broadcast band, which leaves at most about 24 um
 for the band with the tiles where they stand; the floorplan script stops
-when the SRAM block's halo reaches the middle tiles' broadcast pins. Each of
-the 450 broadcast nets crosses the spine once in each tile row's band, 12.2
-wires for each 0.57 um of the band's height (run record
-``top_broadcast_bands.rst``).
+when the SRAM block's halo reaches the middle tiles' broadcast band.
 
 6 Halos and keep-outs
 =====================
 
 The placement keep-outs around the macros and between the tiles are listed
 below. Soft blockages keep the global placer's cells out but let the repair
-steps place buffers. A partial blockage would fail the placement check on
-the taps under it, so the partial blockages over the broadcast bands are
-taken out before legalization and hold for global placement only.
+steps place buffers.
 
 ==========================  ===================  ===================================
 Place                       Keep-out             Reason
 ==========================  ===================  ===================================
 Rows around every macro     2 um                 row cut (``MACRO_ROWS_HALO_X``, ``_Y``)
-Tile pin edge               3 um, soft           vias for the 645 tile pins
+Tile pin edge               3 um, soft           vias for the 423 tile pins
 Other tile sides, SRAMs     2 um, soft           no more than the rows' halo, so
                                                  hold buffers stand at SRAM pins
 Every gap between tiles     whole gap, soft      keeps the top's logic in the spine
@@ -370,12 +378,6 @@ Every gap between tiles     whole gap, soft      keeps the top's logic in the sp
                                                  spine
 Gap between the middle and  spine width, soft    the middle channel's wires and the
 south SRAM rows                                  SRAMs' hold buffers
-Each tile row's broadcast   spine width, 70%,    the row's 450 broadcast nets cross
-band (section 5.2)          global placement     the spine there and fill M4 and M6;
-                            only                 the cells are held near half
-                                                 density so that M2 is left to
-                                                 their own wires (run record
-                                                 ``top_broadcast_bands.rst``)
 Grid around macros          2 um                 followpins stop short of the macro
 ==========================  ===================  ===================================
 
@@ -402,7 +404,7 @@ M5     V     0.120       0.072         5.40        0.300        off the tiles
 M6     H     0.288       0.096         5.40        0.513        off the tiles
 M7     V     0.544       0.128         10.80       1.000        whole core
 M8     H     1.600       2.400         8.00        2.000        whole core
-M9     V     1.600       2.400         8.00        5.784        whole core, pins
+M9     V     1.600       2.400         8.00        5.082        whole core, pins
 =====  ====  ==========  ============  ==========  ===========  ================
 
 The M9 offset follows from the bumps (section 7.3).

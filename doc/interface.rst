@@ -145,8 +145,8 @@ Port                   Dir    Width  Function
 ``bcast_valid``        in     1      re-broadcast beat
 ``bcast_last``         in     1      the track-layer is the tenth
 ``bcast_position``     in     4      position of the track-layer
-``bcast_rank``         in     20     rank tags, lane ``l`` in bits ``5l + 4`` to ``5l``
-``bcast_child``        in     424    children, lane ``l`` in bits ``106l + 105`` to ``106l``
+``bcast_rank``         in     10     rank tags, lane ``l`` in bits ``5l + 4`` to ``5l``
+``bcast_child``        in     212    children, lane ``l`` in bits ``106l + 105`` to ``106l``
 ``gather_valid``       out    1      gather beat
 ``gather_merged``      out    1      the beat is a merged component after layer 9
 ``gather_data``        out    106    child or merged component word
@@ -207,9 +207,13 @@ sends no child. All tiles send in the same cycles.
 ----------------
 
 For each track-layer the collapse sends 2N/4 beats (6 for N = 12) in consecutive
-cycles that are not held by the stall. Beat ``c`` carries children ``4c`` to
-``4c + 3`` in lanes 0 to 3, each with its normalized weight and rank tag. Tile
-``j`` takes the children of ranks ``2j`` and ``2j + 1``, merges them and writes the
+cycles that are not held by the stall. Beat ``c`` carries the children of ranks
+``2c`` and ``2c + 1`` in lanes 0 and 1 and those of ranks ``N + 2c`` and
+``N + 2c + 1`` in lanes 2 and 3, each with its normalized weight and rank tag.
+The top connects the tiles of the west column (``tile_index`` 0 to N/2 - 1) to
+lanes 0 and 1 and those of the east column to lanes 2 and 3, as the tile's
+lanes 0 and 1. Tile ``j`` takes the children of ranks ``2j`` and ``2j + 1``,
+which come in beat ``j mod N/2`` on its two lanes, merges them and writes the
 result to its store at ``bcast_position``.
 
 3.4 Stall

@@ -251,8 +251,16 @@ permutation of 0 to 2N - 1.
 4.3 Re-broadcast
 ----------------
 
-The children are sent in index order, four per cycle, each with its normalized
-weight in place of the gather weight and its 5-bit rank tag.
+The children are sent in rank order by tile row, four per cycle, each with its
+normalized weight in place of the gather weight and its 5-bit rank tag. Beat
+``b`` (0 to N/2 - 1) carries the children of ranks ``2b`` and ``2b + 1`` in lanes 0
+and 1, for tile ``b`` of the west column, and those of ranks ``N + 2b`` and
+``N + 2b + 1`` in lanes 2 and 3, for tile ``N/2 + b`` of the east column. Each
+column's tiles thus listen to lanes of their own, and no broadcast wire joins
+the two columns. All ranks are formed before the first beat: the compares run
+while child 0 is aligned, the counts while child 1 is aligned, and the child
+of each rank is found beside the sum, so that the first beat leaves the
+collapse in the same cycle as with children sent in index order.
 
 5 Result arithmetic
 ===================
@@ -422,7 +430,7 @@ pipeline stages, and because ASAP7's scan flops have only an inverted output.
 The tile's outline is derived from its synthesized cell area with every register
 as its scan twin and the taps, at 68% utilization, and is 0.72 as wide as it is
 high, so that three tiles stand in each column beside a spine that holds the top
-region at 62% at N = 6. The tile netlist gives an outline of 78.3 x 108.8 um.
+region at 62% at N = 6. The tile netlist gives an outline of 77.4 x 107.5 um.
 
 Every tile port is registered at both ends, so a bus hop between the top and a tile
 is split at the tile's pin. The budgets are given in the following table. The part
