@@ -38,7 +38,7 @@ proc place_at {inst place halo} {
 # ----------------------------------------------------------------------------
 # Tile j goes to site j: the west column north to south, then the east
 # column, mirrored so that its pin edge faces the spine too. The pin edge
-# keeps 3 um clear for the 645 pins' vias; the other sides need only the
+# keeps 3 um clear for the 423 pins' vias; the other sides need only the
 # rows' own halo.
 set halo $::floorplan::halo
 set tile_halo [list $halo $halo 3.0 $halo]
