@@ -466,7 +466,10 @@ sign-off run S14 measured 1.12% on VDD and 1.20% on VSS (8.4 mV), at the
 input SRAMs' east column, with the tiles at 12.8 mW each from run S13. On
 layout P23d, with the same grid, sign-off run S17 measured 1.33% on VDD
 (9.3 mV) and 1.28% on VSS, at an SRAM clock buffer beside the north end of
-the input SRAMs' middle row, with the tiles at 12.8 mW each from run S15.
+the input SRAMs' middle row, with the tiles at 12.8 mW each from run S15. On
+layout P25, sign-off run S19 measured 1.16% on VDD (8.1 mV) and 1.14% on
+VSS, at hit buffers of the input SRAM block, with the tiles at 11.6 mW each
+from run S18.
 The flow's parasitics give M8 and M9 the extraction rules' resistances,
 which its own drop analysis needs.
 
@@ -569,7 +572,7 @@ reserve on M5 and M7, a setup repair before legalization, and the clock tree
 of commit 7bc466f. Its first global route ended 40 tracks over on 40 gcell
 edges, each with free tracks, and the top region was 63.8% full once placed.
 
-Run P21 is the layout of the present floorplan: the tile drawn at 0.72, the
+Run P21 was the layout of the floorplan drawn as now: the tile at 0.72, the
 region sized from the placed area of run P17, the crossing gap down to the
 north tiles' broadcast, rows in the middle channel and the result SRAMs
 clear of the tiles' pins (run record ``tile_shape_and_top_region.rst``). Its
@@ -580,12 +583,25 @@ crossing gap. The placed setup slack is +54.1 ps after the placement's repair
 full once placed. Detailed routing left no router violations, and the flow's
 final setup slack is +43.1 ps. The overflow is not zero.
 
-Run P23d is the layout of the present flow: P21's floorplan with the
-partial blockages over the broadcast bands of section 6 (run record
-``top_broadcast_bands.rst``). Its first global route ends 4 tracks over on 4
-gcell edges, each with free tracks, in the north and south bands, and 22
-after the repair on global routes against 56 in P21. The placed setup slack
-is +49.9 ps after the placement's repair (-66.3 ps before it, at the result
-unit's rounding register), and the floorplan check passes with the region
-60.4% full once placed. Detailed routing left no router violations, and the
-flow's final setup slack is +39.0 ps. The overflow is still not zero.
+Run P23d was the layout of the flow before the lanes by column: P21's
+floorplan with partial blockages of 70% over the broadcast bands in global
+placement (run record ``top_broadcast_bands.rst``). Its first global route
+ends 4 tracks over on 4 gcell edges, each with free tracks, in the north and
+south bands, and 22 after the repair on global routes against 56 in P21. The
+placed setup slack is +49.9 ps after the placement's repair (-66.3 ps before
+it, at the result unit's rounding register), and the floorplan check passes
+with the region 60.4% full once placed. Detailed routing left no router
+violations, and the flow's final setup slack is +39.0 ps. The overflow is
+still not zero.
+
+Run P25 is the layout of the present design: the tiles of each column take
+broadcast lanes of their own (section 5.2), on the tile of run T7, and the
+band blockages are gone (run record ``top_column_lanes.rst``). Its first
+global route ends 1 track over on one gcell edge, on M3 at the west stream
+channel's north end, and 9 tracks over on 8 edges after the repair on global
+routes. Over the placer's seeds 1 to 5 the first route ended 0 to 5 tracks
+over, median 1, against 4 to 27, median 7, for P23d. The placed setup slack
+is +33.6 ps after the placement's repair (-22.3 ps before it), and the
+floorplan check passes with the region 61.4% full once placed. Detailed
+routing left no router violations, and the flow's final setup slack is
++19.6 ps. The overflow is not zero by that one track.

@@ -259,8 +259,8 @@ and 1, for tile ``b`` of the west column, and those of ranks ``N + 2b`` and
 column's tiles thus listen to lanes of their own, and no broadcast wire joins
 the two columns. All ranks are formed before the first beat: the compares run
 while child 0 is aligned, the counts while child 1 is aligned, and the child
-of each rank is found beside the sum, so that the first beat leaves the
-collapse in the same cycle as with children sent in index order.
+of each rank is found beside the sum, so that ranking adds no cycle to the
+loop.
 
 5 Result arithmetic
 ===================

@@ -150,3 +150,31 @@ F6     97      ``p_q`` loaded in stalled cycles              stall path search, 
 F7     29      result rounding guard for shifts of 33 on     needs a weight sum of 4.0 (section 1)
 F7     111     ``access_word`` inverted                      inversion cancels when read (section 1)
 =====  ======  ============================================  ============================================
+
+3 Mutants of the two-lane RTL
+=============================
+
+The whole sign-off runs S18 (tile) and S19 (top) drew the mutants of the
+RTL with the broadcast by tile column. The tile caught 26 of 30 and 19 of
+20, with the survivors of F6 (1, 20, 25 and 29 in this draw, and 97 among
+the controls), which the checks of section 2 cover. The top caught 29 of 30
+and 19 of 20, and two mutants survived, as the following lines of its report
+show.
+
+::
+
+   survivor 29 (all): rtl/gsf_result_calc_round.sv:20: bit 5 of 'shift - 6'd1' stuck at 0
+   survivor 92 (control): rtl/gsf_collapse.sv:439: u_collapse.advance stuck at 1 in
+     'advance && sum_valid_q', in the logic of u_collapse.slot_q
+
+Mutant 29 is F7's rounding guard. Mutant 92 loads the child-of-rank table
+``slot_q`` in held cycles too. While held, the counts that feed it do not
+change, so a second load writes the same values, unless a track-layer's
+reads are still going on when the next one reaches its sum stage. With N
+tiles a track-layer is read in N/2 cycles after its sum stage, and the next
+track-layer reaches that stage 6 cycles or more later, so the reads overlap
+it only at N = 12. At the design's N = 6 the mutant therefore changes no
+output. The mutant was put by hand into a copy of the RTL and run through
+the collapse unit bench: it failed the three runs at N = 12 with hold (76,
+129 and 150 errors) and passed those at N = 6, 8 and 10 and at N = 12
+without hold, as the argument says.

@@ -63,3 +63,10 @@ removed. The proof says nothing of the values read past an array's last entry.
 On the final netlist of layout P23d (commit cf55589), ``make top.equiv``
 again proved the netlist equal to the RTL (exit 0, about 25 s), with the same
 job.
+
+On the final netlists of layouts T7 and P25, with the broadcast lanes by tile
+column, ``make tile.equiv`` and ``make top.equiv`` proved both levels equal
+to the RTL (exit 0, about 20 s each), with the same jobs. In the collapse
+the child-of-rank table is read with a rank formed from the beat counter,
+which passes the table's last entry while the read stage is idle, so the
+values read past it are among those that the top's proof leaves free.

@@ -195,3 +195,42 @@ and stall paths keep at least 14.6 ps of hold at FF. The clock check
 measured the ``core_clk`` insertion delay at 378.0 ps at SS and 224.6 ps at
 FF, against 650 ps, and the skew at 53.7 ps at SS and 29.0 ps at FF,
 against 120 ps.
+
+=================================
+Run C6: Own Checks on P25
+=================================
+
+The same checks were run on the tile layout of run T7 and the top layout of
+run P25, with the broadcast lanes by tile column, and each passed:
+
+::
+
+   SCAN SHIFT PASS in 2 s        (gsf_tile)
+   SCAN SHIFT PASS in 7 s        (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup       6.67 ps  u_collapse.bcast_child[329] -> g_tile[3].u_tile/bcast_child_q[117]
+   gather       setup      35.74 ps  g_tile[0].u_tile/gather_data[6] -> u_collapse.gather_q_data[6]
+   stall_in     setup      75.03 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[3]
+   stall_tile   setup     154.05 ps  g_tile[4].u_tile/stall_in_q[0] -> g_tile[4].u_tile/gather_data[49]
+   overall      setup       6.67 ps  the broadcast path above
+   overall      hold       19.85 ps  s_seed_tvalid -> u_seed_in.beat_valid_q   (fast, func)
+   overall      hold        7.51 ps  u_result_calc.operand_a_q[1][12] -> operand_a_q[1][13] (SI, fast, shift)
+
+The broadcast's setup margin fell from 82.1 ps to 6.7 ps, because each lane
+now runs from the collapse along a whole tile column, to the north tile of
+the east column in the worst case. The seed stream's hold at FF rose from
+0.06 ps to 19.9 ps. The clock check measured the ``core_clk`` insertion delay
+at 374.8 ps at SS and 218.6 ps at FF, against 650 ps, and the skew at
+66.2 ps at SS and 35.9 ps at FF, against 120 ps.

@@ -13,8 +13,8 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P23d) and
-layout_tile.png (run T6) are written by scripts/layout_picture.tcl from the
+stage did not report the figure. The pictures layout_top.png (run P25) and
+layout_tile.png (run T7) are written by scripts/layout_picture.tcl from the
 final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -115,6 +115,12 @@ P24c   P23d, tile broadcast pins    grt        +33.4   0        +5.8   0        
        spread (abstract only)
 P24d   P23d, layer table in a       place      \-      \-       \-     \-        \-    \-       top_crossing_capacity.rst
        placement region (stopped)
+T7     tile, two broadcast lanes,   final      +23.6   0        +10.6  3         0     5,746    top_column_lanes.rst
+       routing ECO
+P25a   top on T7, lanes by column,  grt        +28.2   0        +5.8   1         \-    \-       top_column_lanes.rst
+       band blockages kept
+P25    top on T7, lanes by column,  final      +19.6   0        +7.5   1         0     \-       top_column_lanes.rst
+       no band blockages
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -156,8 +162,10 @@ S15    tile      ff52b8b   SIGNOFF PASS, 26 passed (layout T6, bench of    signo
 S16    top       ff52b8b   SIGNOFF PASS, 29 passed (layout P21, bench of   signoff_top.rst
                            F6 and F7)
 S17    top       cf55589   SIGNOFF PASS, 29 passed (layout P23d)           signoff_top.rst
+S18    tile      fb28fd8   SIGNOFF PASS, 26 passed (layout T7)             signoff_tile.rst
+S19    top       bab74da   SIGNOFF PASS, 29 passed (layout P25)            signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C5), and
+The project's own checks are recorded in own_checks.rst (runs C1 to C6), and
 the runs that made the top's own equivalence proof pass in
 equivalence_top.rst (runs E1 to E7).

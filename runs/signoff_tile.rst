@@ -182,3 +182,49 @@ bit 6 of ``chi_scaled_q`` (25), bit 18 of ``b_quotient_q`` (29) and the load
 of ``p_q`` in stalled cycles (97). Each is shown to change no output by
 ``tests/mutant_survivors.py``, which CI runs. The ``b_round_q`` mutant is now
 caught by the stalls run.
+
+=================================================
+Run S18: Tile Sign-off with Two Broadcast Lanes
+=================================================
+
+Run S18 was the whole run on layout T7, the tile with its column's two
+broadcast lanes and the routing ECO (record ``top_column_lanes.rst``), at
+commit fb28fd8, at 8 cores in 14 minutes, with its figures recorded. It
+passed every check:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        30 of 30 items passed, 107 s
+         setup/func/SS 0.028255 ns (at least 0), u_merge.u_m1.y[3] to u_merge.u_m1.g_piece[0].g_low.piece_product[23]
+         hold/func/FF 0.010371 ns (at least 0), u_child.u_o2.g_piece[2].g_top.piece_product[1] to ...piece_product[2] (SI)
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.19929 % (at most 0.5), 1.39 mV
+         drop/VSS 0.22086 % (at most 0.5), 1.55 mV
+   PASS  gatesim      24 of 24 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 622 s
+         all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+         control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS gsf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures are compared with those of S15 in the following table.
+
+=================================  ===================  ===================
+Figure                             S15 (T6)             S18 (T7)
+=================================  ===================  ===================
+Setup slack, func SS               +25.5 ps             +28.3 ps
+Hold slack, func FF                +10.1 ps             +10.4 ps
+Static drop                        0.314%               0.221%
+Power in the workload              12.8 mW              11.6 mW
+Synthesized cells                  33,503               32,600
+Outline                            78.300 x 108.810 um  77.382 x 107.460 um
+=================================  ===================  ===================
+
+The survivors of S18 are the rounding guards (numbers 1 and 21 in this
+draw), bit 6 of ``chi_scaled_q`` (26), bit 18 of ``b_quotient_q`` (30), and
+the loads of ``merge_last`` and ``p_q`` in stalled cycles (90 and 98), which
+``tests/mutant_survivors.py`` shows to change no output. A provisional run
+of the same configuration on the same layout before its routing ECO stage
+had been rewritten, outside the checkout and so without the locked limits,
+numbered its mutants otherwise, and its only control survivor was the load
+of ``p_q``.

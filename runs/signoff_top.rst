@@ -334,3 +334,52 @@ The worst hold is now the seed stream's input budget at FF, 1.6 ps, where it
 was the hit stream's at 4.8 ps. The mutants' survivors are those of S16. The
 project's own flat timing on P23d (run C5) gave +16.9 ps of setup at SS and
 +0.06 ps of hold at FF, on the same seed input path.
+
+================================================
+Run S19: Top Sign-off with Lanes by Tile Column
+================================================
+
+Run S19 was the whole run on layout P25, on the tile of run S18, at commit
+bab74da, at 8 cores in 26 minutes, with its figures recorded. It passed every
+check:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+         setup/func/SS 0.026746 ns (at least 0), u_collapse.bcast_child[329] to g_tile[3].u_tile/bcast_child[117]
+         hold/func/FF 0.007188 ns (at least 0), u_scheduler.frame_data_q[37] to u_scheduler.frame_data_q[36] (SI)
+   PASS  ir           2 of 2 items passed
+         drop/VDD 1.1594 % (at most 2.5), 8.12 mV at u_hit_in.g_buffer[0].u_buffer.u_macro (115.454, 324.192)
+         drop/VSS 1.1407 % (at most 2.5), 7.99 mV at u_hit_in.g_buffer[2].u_buffer.u_macro (92.47, 246.336)
+   PASS  clocks
+         port_skew/func/SS/core_clk 0.020477 ns (at most 0.03545); 0 of 340 port registers over
+   PASS  mutants      2 of 2 items passed
+         all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+         control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   PASS  levels
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the run are compared with those of S17 in the following table.
+
+=================================  ===================  ===================
+Figure                             S17 (P23d)           S19 (P25)
+=================================  ===================  ===================
+Setup slack, func SS               +41.3 ps             +26.7 ps
+Hold slack, func FF                +1.6 ps              +7.2 ps
+Port register skew                 18.4 ps              20.5 ps
+Power in the workload              162.8 mW             154.7 mW
+Static drop, VDD and VSS           1.33% and 1.28%      1.16% and 1.14%
+Mutants caught                     93.3% and 95%        96.7% and 95%
+Router violations, DRC             0 and 0              0 and 0
+Placed cells, top region           50,707               52,662
+Placed cells, all levels           295,105              266,454
+=================================  ===================  ===================
+
+The worst setup path is now the broadcast from the collapse to the north
+tile of the east column, which the lanes of that column reach along the
+whole column. The worst hold at FF moved from the seed stream's input budget
+to a scan path of the scheduler. The two survivors are mutant 29, the
+result rounding guard of S17, and mutant 92, the child-of-rank table loaded
+in held cycles, which changes no output at N = 6 (record
+``bench_mutants.rst``, section 3).

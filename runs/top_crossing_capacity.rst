@@ -23,14 +23,14 @@ tiles' broadcast band (y 271.077 to 292.077 um, 36 gcell rows), by layer and
 by the kind of net. The following table gives the tracks that cross three
 of the cuts.
 
-========  ==============  ==============  ==============  =====
-Cut x     Broadcast       Other nets      Clock nets      Total
-(um)      M2 / M4 / M6    M2 / M4 / M6    M4 / M6
-========  ==============  ==============  ==============  =====
-94.05     106 / 157 / 118 102 / 92 / 40   15 / 6          636
-109.44    112 / 138 / 105 120 / 63 / 51   10 / 5          604
-131.67    121 / 174 / 122 97 / 55 / 31    11 / 6          617
-========  ==============  ==============  ==============  =====
+========  ================  ================  ==========  =====
+Cut x     Broadcast         Other nets        Clock nets  Total
+(um)      M2 / M4 / M6      M2 / M4 / M6      M4 / M6
+========  ================  ================  ==========  =====
+94.05     106 / 157 / 118   102 / 92 / 40     15 / 6      636
+109.44    112 / 138 / 105   120 / 63 / 51     10 / 5      604
+131.67    121 / 174 / 122   97 / 55 / 31      11 / 6      617
+========  ================  ================  ==========  =====
 
 Of the other nets, those that reach the register bus's layer table took 30
 to 90 tracks of each cut in the spine's middle. The table (80 registers of

@@ -11,56 +11,59 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off.** Both levels passed the whole sign-off: the tile in run
-S15 (SIGNOFF PASS, 26 passed, commit ff52b8b, layout T6) and the top in run S17
-(SIGNOFF PASS, 29 passed, commit cf55589, layout P23d). The tile is unchanged
-since S15; the top's layout changed only in its placement settings (record
-`runs/top_broadcast_bands.rst`). The table below compares the targets of the
-specification with the figures measured, and names the run that gave each
-figure. Runs are recorded in `runs/`. `signoff/pending` lists one open item, a
-target of the layout plan that is missed: the top's first global route ends 4
-tracks over the router's adjusted capacity on 4 gcell edges, each with free
-tracks (run P23d), although detailed routing is clean. Each tile row's 450
-broadcast nets cross the spine in a band that the top's height holds to at most
-24.3 um, where they fill M4 and M6; holding the spine's cells there near half
-density during placement lowered the overflow from 12 tracks (P21) to 4, and its
-median over five placer seeds from 12 to 6, but no trial or seed reached zero
-(records `runs/top_broadcast_trees.rst` and `runs/top_broadcast_bands.rst`).
-Placed setup slack is read after the placement's own setup repair at both
-levels, and the slack before that repair is given beside it. The project's own equivalence proof now passes at both levels
-(`make tile.equiv top.equiv`). At the top it takes the reference's unknown
-values as don't-care, which come from three array reads whose index can pass the
-array's last entry (in the collapse, only while its read stage is idle), so the
-proof says nothing of those reads.
+**Status: signed off.** Both levels passed the whole sign-off on the design
+with the broadcast lanes by tile column: the tile in run S18 (SIGNOFF PASS, 26
+passed, layout T7) and the top in run S19 (SIGNOFF PASS, 29 passed, layout
+P25), at commits fb28fd8 (tile) and bab74da (top). The table below compares
+the targets of the specification with the figures measured, and names the run
+that gave each figure. Runs are recorded in `runs/`. `signoff/pending` lists
+one open item, a target of the layout plan that is missed: the top's first
+global route ends 1 track over the router's adjusted capacity on one gcell
+edge, which has free tracks, on M3 where the west stream channel meets the
+spine (run P25), although detailed routing is clean. The overflow had come
+from each tile row's 450 broadcast nets, which crossed the spine next to the
+tiles; since each tile column now takes broadcast lanes of its own, no
+broadcast net crosses the spine, and the median overflow over five placer
+seeds fell from 7 to 1 (records `runs/top_crossing_capacity.rst` and
+`runs/top_column_lanes.rst`). Placed setup slack is read after the placement's
+own setup repair at both levels, and the slack before that repair is given
+beside it. The project's own equivalence proof passes at both levels (`make
+tile.equiv top.equiv`). At the top it takes the reference's unknown values as
+don't-care, which come from array reads whose index can pass the array's last
+entry (in the collapse, only while its read stage is idle), so the proof says
+nothing of those reads.
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
-message. One such change followed: commit 1da1d5b arms the RTL assertions
-only after four cycles of reset, because a gate simulation from a random
-start fired one before the reset had reached the tile (run S12). It changes
-no synthesized logic.
+message. Two such changes followed. Commit 1da1d5b arms the RTL assertions
+only after four cycles of reset, because a gate simulation from a random start
+fired one before the reset had reached the tile (run S12). It changes no
+synthesized logic. Commit b6750fb sends the re-broadcast in rank order by tile
+row and gives each tile column two lanes of its own, because the top's first
+global route overflowed where every tile row's broadcast nets crossed the
+spine (runs P21 to P24).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +25.5 ps; top setup +41.3 ps (tile by its views), +16.9 ps in flat timing | tile: sign-off run S15 (commit ff52b8b, layout T6); top: sign-off run S17 (commit cf55589, layout P23d) and own flat timing C5 on P23d |
-| Hold | met at SS and FF, all modes | tile +10.1 ps; top +1.6 ps; +0.06 ps at FF in flat timing | S15; S17; C5 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S17 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S17 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +26.7 ps (tile by its views), +6.7 ps in flat timing | tile: sign-off run S18 (layout T7); top: sign-off run S19 (layout P25), at commits fb28fd8 (tile) and bab74da (top), and own flat timing C6 on P25 |
+| Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.2 ps; +7.5 ps at FF in flat timing | S18; S19; C6 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S19 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S19 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 378 ps at SS, 225 ps at FF | own clock check C5 on P23d |
-| Skew | at most 120 ps | 54 ps at SS, 29 ps at FF | own clock check C5 on P23d |
-| SLVT share | at most 35% of cells | tile 18.6%, top 23.0% | floorplan check on T6 and P23d |
-| Utilization | tiles 68%, top region 62% | tile 68.0% at the floorplan, 69.4% placed (75.2% routed); top region 62.0% at the floorplan, 60.4% placed | floorplan script and check on T6 and P23d; tile S15 |
-| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +18.1 ps after the placement's setup repair (-10.3 ps before it); top +49.9 ps after it (-66.3 ps before it) | flow reports of T6 and P23d |
-| Global route | no overflow at the top | top 4 tracks over the adjusted capacity, every edge with free tracks (missed; 12 in P21); tile 19 over | flow logs of P23d and T6 |
-| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P23d |
-| Outline | rectangular, 1.6:1 | 217.73 x 348.30 um, 1.600 | floorplan check on P23d |
-| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T6 and P23d |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.314%, top 1.33% with each tile loaded by its own run's power | S15; S17 |
-| Cells | about 320,000 placed | 295,105 (6 x 40,733 + 50,707) | S15; S17 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +82.1 ps, gather +151.2 ps, stall +129.0 ps at SS; worst hold on these paths +14.6 ps at FF; all modes and corners pass | own flat timing C5 on P23d |
+| Insertion delay | at most 650 ps | 375 ps at SS, 219 ps at FF | own clock check C6 on P25 |
+| Skew | at most 120 ps | 66 ps at SS, 36 ps at FF | own clock check C6 on P25 |
+| SLVT share | at most 35% of cells | tile 26.4%, top 21.3% | floorplan check on T7 and P25 |
+| Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.4% placed | floorplan script and check on T7 and P25; tile S18 |
+| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +33.6 ps after it (-22.3 ps before it) | flow reports of T7 and P25 |
+| Global route | no overflow at the top | top 1 track over the adjusted capacity on one edge with free tracks (missed; 4 in P23d, median 1 over five placer seeds against 7); tile 3 over | flow logs of P25 and T7 |
+| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P25 |
+| Outline | rectangular, 1.6:1 | 216.32 x 346.14 um, 1.600 | floorplan check on P25 |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P25 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.16% with each tile loaded by its own run's power | S18; S19 |
+| Cells | about 320,000 placed | 266,454 (6 x 35,632 + 52,662); N = 6 was chosen at the first synthesis | S18; S19 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +6.7 ps, gather +35.7 ps, stall +75.0 ps at SS; worst hold on these paths +18.9 ps at FF; all modes and corners pass | own flat timing C6 on P25 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S15 (commit ff52b8b) and S17 (commit cf55589) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S18 (commit fb28fd8) and S19 (commit bab74da) |
 
 ## Contents
 
