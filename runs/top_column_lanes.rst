@@ -149,3 +149,9 @@ flat timing at +6.7 ps of setup on the broadcast to tile 3 and +7.5 ps of
 hold at FF, and both levels' final netlists were proved equal to the RTL.
 The broadcast's setup margin in flat timing fell from 82.1 ps in P23d,
 because each lane now runs from the collapse along a whole tile column.
+
+``make ci`` ran in a fresh clone of commit 715b021 with an empty build
+folder and an empty HOME, through ``.ci/run``: 12 steps passed and none
+failed, in 21 minutes. Its final DEFs of both levels are identical to those
+that S18 and S19 signed off, and its first global route of the top ends the
+same track over.
