@@ -48,7 +48,7 @@ Collapse unit bench, N = 6, 8, 10, 12     8 of 8 BENCH PASS, bit-exact with the
                                           model, latency unchanged
 Tile unit bench                           10 of 10 BENCH PASS
 Top testbench, 12 runs                    12 passed, 23.507 M tracks/s
-Model tests                               not affected, the model has no
+Model tests                               27 passed in CI; the model has no
                                           beat order
 ========================================  ===================================
 
@@ -119,7 +119,7 @@ P25a's seeds ran on T7 before the ECO stage. On that tile, P25's seeds gave
 tile's timing views, changed the top's placement and its route.
 
 The horizontal demand that had overflowed is gone: the first route of P25
-uses 19.0% of M2, 31.5% of M4 and 29.8% of M6, against 27.2%, 39.2% and
+uses 19.1% of M2, 31.0% of M4 and 28.6% of M6, against 27.2%, 39.2% and
 36.9% in P23d, and its total wirelength is 715,080 um against 794,902 um.
 What is left lies on M3, vertically, at one to five gcell edges of the
 strips, mostly where a stream channel meets the spine: at the west
