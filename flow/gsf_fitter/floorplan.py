@@ -438,6 +438,12 @@ def derive(options):
     first_y = (die_height - (rows - 1) * BUMP_STEP) / 2
     offsets = dict(GRID_OFFSET)
     offsets["M9"] = round((first_x - pitch / 4 - core[0]) % pitch, 3)
+    # M7 straps stand in pairs centred on the spine's middle line, so that the
+    # two strips beside the SRAM block match, each with one pair by the SRAM
+    # halo, and no pair lies over a tile's pin edge.
+    m7_width, m7_spacing, m7_pitch = GRID["M7"]
+    m7_pair_centre = (spine_west + spine_east) / 2
+    offsets["M7"] = round((m7_pair_centre - (m7_width + m7_spacing) / 2 - core[0]) % m7_pitch, 3)
     straps = {"VDD": core[0] + offsets["M9"], "VSS": core[0] + offsets["M9"] + width + spacing}
     bumps = {"VDD": [], "VSS": []}
     for i in range(columns):
