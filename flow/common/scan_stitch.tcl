@@ -119,13 +119,23 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       set westward [expr {!$westward}]
     }
 
-    # No chain may end on a synchronizer's first stage
-    set last [lindex $order end]
-    foreach pattern $not_last {
-      if {[string match $pattern [lindex $last 0]]} {
-        set order [linsert [lrange $order 0 end-1] 0 $last]
-        break
+    # No chain may end on a synchronizer's first stage. Each such flop at the
+    # end goes to the front until another flop ends the chain, since the
+    # first stages of a two-bit synchronizer can stand side by side there.
+    for {set moved 0} {$moved < [llength $order]} {incr moved} {
+      set last [lindex $order end]
+      set barred 0
+      foreach pattern $not_last {
+        if {[string match $pattern [lindex $last 0]]} {
+          set barred 1
+          break
+        }
       }
+      if {!$barred} break
+      set order [linsert [lrange $order 0 end-1] 0 $last]
+    }
+    if {$moved == [llength $order]} {
+      error "scan chain $chain has only flops that may not end it"
     }
 
     # Head: the blocks' chains that drive the scan output now, else the scan input
