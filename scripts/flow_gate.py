@@ -24,6 +24,26 @@ ITEMS = [
     ("cap",     "6_report.json",  "finish__timing__drv__max_cap",          lambda v: v == 0, "pins over the capacitance limit"),
 ]
 
+# The layout plan asks for no overflow at the top's first global route. The
+# flow's metrics keep only the route after the repairs, so the figure is read
+# from the stage's log: the total of the first congestion report.
+LOG_ITEMS = {
+    "gsf_fitter": [
+        ("overflow", "5_1_grt.log", lambda v: v == 0, "tracks over the adjusted capacity at the first global route"),
+    ],
+}
+
+
+def first_route_overflow(path):
+    lines = path.read_text().splitlines()
+    for index, line in enumerate(lines):
+        if "Final congestion report" in line:
+            for row in lines[index + 1:]:
+                if row.startswith("Total"):
+                    return int(row.split()[-1])
+            break
+    raise ValueError("no total row after the first congestion report")
+
 
 def pending_keys(path):
     keys = []
@@ -67,7 +87,25 @@ def main():
             print(f"FAIL  {label}  {what} {value}")
             failed += 1
 
-    print(f"{len(ITEMS) - failed} passed, {failed} failed")
+    log_items = LOG_ITEMS.get(args.level, [])
+    for name, source, good, what in log_items:
+        path = logs / source
+        label = f"{args.level}.flow.{name}"
+        try:
+            value = first_route_overflow(path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  {label}  cannot read the first route's overflow from {path}: {error}")
+            failed += 1
+            continue
+        if good(value):
+            print(f"PASS  {label}  {what} {value}")
+        elif any(fnmatch.fnmatch(label, key) for key in listed):
+            print(f"OPEN  {label}  {what} {value} (listed in signoff/pending)")
+        else:
+            print(f"FAIL  {label}  {what} {value}")
+            failed += 1
+
+    print(f"{len(ITEMS) + len(log_items) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
