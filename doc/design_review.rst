@@ -61,16 +61,17 @@ R9    Nothing makes the fitter idle under a       Medium    Run bit, clear after
       the cleared tables fit with zero variance.            idle ends with ERROR and is counted.
 R10   The nearest-size rule could choose an odd   Medium    N is chosen among 6, 8, 10 and 12.          First synthesis, recorded in runs/.
       N, which two tile columns cannot hold.
-R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        Top placement P25: region 61.9% at
-      because repeater and double-buffer flops              count, the outline derived from measured    the floorplan, 61.4% placed, by the
+R11   The top region was about 90% full,          High      No repeater stage, estimates by flop        Top placement P26: region 61.9% at
+      because repeater and double-buffer flops              count, the outline derived from measured    the floorplan, 61.5% placed, by the
       were not counted.                                     areas; each tile column on broadcast        floorplan check; first global route
-                                                            lanes of its own, so that no broadcast      1 track over (missed), 4 in P23d and
-                                                            net crosses the spine.                      12 in P21, 0 to 79 in the trials P22a
-                                                                                                        to P25.
+                                                            lanes of its own, so that no broadcast      with no overflow (median 0 over five
+                                                            net crosses the spine; M7 straps off the    placer seeds), 1 track in P25, 4 in
+                                                            tiles' pin edges.                           P23d, 0 to 79 in the trials P22a to
+                                                                                                        P26a.
 R12   A 2% and 1% drop split fails at the input   Medium    Split 2.5% top and 0.5% tile, M7 straps     Sign-off drop analysis: tile 0.314%
       SRAM block, and the spine had no path from            over the spine, sources over the SRAM       in runs S13 and S15, 0.221% in S18,
       its straps to the M8 and M9 mesh.                     block, tile M5 straps at 2.7 um.            top 1.20% in runs S14 and S16, 1.33%
-                                                                                                        in S17, 1.16% in S19.
+                                                                                                        in S17, 1.16% in S19, 1.15% in S22.
 ====  ==========================================  ========  ==========================================  =======================================
 
 The second review's cases are listed in the following table.

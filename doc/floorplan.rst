@@ -29,8 +29,9 @@ The layout scripts take every position from ``flow/gsf_fitter/floorplan.py``,
 which derives them from the tile outline that the tile flow writes, from the
 tile count and from the top region's cell area. A new tile outline or a new
 cell area therefore moves the whole top. The figures below are those of the
-tile as now drawn, 77.382 um wide and 107.460 um high, at N = 6. The layout of
-run P25 was made on this floorplan.
+tile as now drawn, 77.382 um wide and 107.460 um high, at N = 6. The layouts of
+runs P25 and P26 were made on this floorplan; P26 differs only in the M7
+offset (section 7.1).
 
 2 Outline
 =========
@@ -390,10 +391,14 @@ Grid around macros          2 um                 followpins stop short of the ma
 ASAP7's M1 and M2 rails feed the rows. M5 and M6 straps cover the spine, the
 channels and the SRAMs, and stop at the tiles, whose own grid ends in M6
 supply pins. M7 straps run over the spine and the tiles alike and land on
-those pins. M8 and M9 carry only power, and the M9 straps are the top's
-supply pins. Offsets run from the core's lower left corner to the centre of
-the first VDD strap, and each VSS strap follows its VDD strap at the width
-plus the spacing. The straps are listed in the following table.
+those pins. Their pairs are centred on the spine's middle line, so that each
+strip beside the SRAM block has one pair by the SRAM halo and no pair covers
+a tile's pin edge, where the broadcast trunks and the tiles' M6 pins need
+M7's vertical tracks (run record ``top_m7_straps.rst``). M8 and M9 carry
+only power, and the M9 straps are the top's supply pins. Offsets run from
+the core's lower left corner to the centre of the first VDD strap, and each
+VSS strap follows its VDD strap at the width plus the spacing. The straps
+are listed in the following table.
 
 =====  ====  ==========  ============  ==========  ===========  ================
 Layer  Dir   Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Extent
@@ -402,12 +407,13 @@ M1     H     0.018                     0.54        rails        rows
 M2     H     0.018                     0.54        rails        rows
 M5     V     0.120       0.072         5.40        0.300        off the tiles
 M6     H     0.288       0.096         5.40        0.513        off the tiles
-M7     V     0.544       0.128         10.80       1.000        whole core
+M7     V     0.544       0.128         10.80       9.546        whole core
 M8     H     1.600       2.400         8.00        2.000        whole core
 M9     V     1.600       2.400         8.00        5.082        whole core, pins
 =====  ====  ==========  ============  ==========  ===========  ================
 
-The M9 offset follows from the bumps (section 7.3).
+The M7 offset follows from the spine's middle line, and the M9 offset from
+the bumps (section 7.3).
 
 7.2 Vias
 --------
@@ -469,7 +475,9 @@ layout P23d, with the same grid, sign-off run S17 measured 1.33% on VDD
 the input SRAMs' middle row, with the tiles at 12.8 mW each from run S15. On
 layout P25, sign-off run S19 measured 1.16% on VDD (8.1 mV) and 1.14% on
 VSS, at hit buffers of the input SRAM block, with the tiles at 11.6 mW each
-from run S18.
+from run S18. On layout P26, with the M7 pairs centred on the spine, sign-off
+run S22 measured 1.15% on VDD (8.0 mV) and 1.11% on VSS, at clock buffers of
+the spine, with the tiles at 11.6 mW each from run S21.
 The flow's parasitics give M8 and M9 the extraction rules' resistances,
 which its own drop analysis needs.
 
@@ -594,14 +602,24 @@ with the region 60.4% full once placed. Detailed routing left no router
 violations, and the flow's final setup slack is +39.0 ps. The overflow is
 still not zero.
 
-Run P25 is the layout of the present design: the tiles of each column take
-broadcast lanes of their own (section 5.2), on the tile of run T7, and the
-band blockages are gone (run record ``top_column_lanes.rst``). Its first
-global route ends 1 track over on one gcell edge, on M3 at the west stream
-channel's north end, and 9 tracks over on 8 edges after the repair on global
-routes. Over the placer's seeds 1 to 5 the first route ended 0 to 5 tracks
+Run P25 was the layout with the tiles of each column on broadcast lanes of
+their own (section 5.2), on the tile of run T7, and the band blockages gone
+(run record ``top_column_lanes.rst``). Its first global route ended 1 track
+over on one gcell edge, on M3 at the west stream channel's north end, and 9
+tracks over on 8 edges after the repair on global routes. Over the placer's seeds 1 to 5 the first route ended 0 to 5 tracks
 over, median 1, against 4 to 27, median 7, for P23d. The placed setup slack
 is +33.6 ps after the placement's repair (-22.3 ps before it), and the
 floorplan check passes with the region 61.4% full once placed. Detailed
-routing left no router violations, and the flow's final setup slack is
-+19.6 ps. The overflow is not zero by that one track.
+routing left no router violations, and the flow's final setup slack was
++19.6 ps. The overflow was not zero by that one track.
+
+Run P26 is the layout of the present design: P25 with the M7 strap pairs
+centred on the spine's middle line (section 7.1), which opens M7 at the west
+tiles' pin edge, and with the scan stitch mended so that no chain ends on a
+synchronizer's first stage (run record ``top_m7_straps.rst``). Its first
+global route ends with no overflow, and 11 tracks over on 9 edges, each
+with free tracks, after the repair on global routes. Over the placer's seeds
+1 to 5 the first route of the same floorplan ended 0, 0, 2, 0 and 0 tracks
+over, median 0. The floorplan check passes with the region 61.5% full once
+placed. Detailed routing left no router violations, and the flow's final
+setup slack is +27.1 ps.

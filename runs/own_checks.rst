@@ -234,3 +234,42 @@ the east column in the worst case. The seed stream's hold at FF rose from
 0.06 ps to 19.9 ps. The clock check measured the ``core_clk`` insertion delay
 at 374.8 ps at SS and 218.6 ps at FF, against 650 ps, and the skew at
 66.2 ps at SS and 35.9 ps at FF, against 120 ps.
+
+=================================
+Run C7: Own Checks on P26
+=================================
+
+The same checks were run on the tile layout of run T7 and the top layout of
+run P26, with the M7 strap pairs centred on the spine, and each passed:
+
+::
+
+   SCAN SHIFT PASS in 1 s        (gsf_tile)
+   SCAN SHIFT PASS in 6 s        (gsf_fitter, tiles linked)
+   XCHECK PASS in 0 s            (four-state run, no control output unknown)
+   FLAT TIMING func slow PASS
+   FLAT TIMING func fast PASS
+   FLAT TIMING shift slow PASS
+   FLAT TIMING shift fast PASS
+   CLOCK INSERTION func slow PASS
+   CLOCK INSERTION func fast PASS
+
+Flat timing gave the following worst paths at the slow corner in mode
+``func``, and the worst hold at the fast corner:
+
+::
+
+   broadcast    setup      14.62 ps  u_scheduler.frame_data_q[24] -> g_tile[2].u_tile/frame_data_q[24]
+   gather       setup     128.57 ps  g_tile[0].u_tile/gather_valid -> clockgate$_913/ENA
+   stall_in     setup      78.85 ps  u_stall.stall_q -> g_tile[0].u_tile/stall_in_q[3]
+   stall_tile   setup     154.05 ps  g_tile[2].u_tile/stall_in_q[0] -> g_tile[2].u_tile/gather_data[49]
+   overall      setup       7.27 ps  g_tile[1].u_tile/u_child.e2_product_q[32] -> u_child.xr_q[52]
+   overall      hold        7.15 ps  u_scheduler.frame_data_q[29] -> frame_data_q[28] (SI, fast, func and shift)
+
+The report lists only the worst path of each section, so the broadcast
+lanes' own margin is at least the 14.6 ps of the frame bus, against 6.7 ps
+in C6. The worst setup path now lies inside tile 1, where flat timing
+derates the tile's cells by 5%; the tile's own sign-off gives it +28.3 ps.
+The clock check measured the ``core_clk`` insertion delay at 355.7 ps at SS
+and 212.3 ps at FF, against 650 ps, and the skew at 47.8 ps at SS and
+28.0 ps at FF, against 120 ps.

@@ -13,7 +13,7 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P25) and
+stage did not report the figure. The pictures layout_top.png (run P26) and
 layout_tile.png (run T7) are written by scripts/layout_picture.tcl from the
 final DEF of each level.
 
@@ -121,6 +121,10 @@ P25a   top on T7, lanes by column,  grt        +28.2   0        +5.8   1        
        band blockages kept
 P25    top on T7, lanes by column,  final      +19.6   0        +7.5   1         0     \-       top_column_lanes.rst
        no band blockages
+P26a   P25, hold delay cells freed  grt        \-      \-       \-     2         \-    \-       top_m7_straps.rst
+P26b   P25, M7 pairs centred on     final      +20.7   0        +7.1   0         0     \-       top_m7_straps.rst
+       the spine (scan check failed)
+P26    P26b, scan stitch mended     final      +27.1   0        +7.1   0         0     \-       top_m7_straps.rst
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -164,8 +168,12 @@ S16    top       ff52b8b   SIGNOFF PASS, 29 passed (layout P21, bench of   signo
 S17    top       cf55589   SIGNOFF PASS, 29 passed (layout P23d)           signoff_top.rst
 S18    tile      fb28fd8   SIGNOFF PASS, 26 passed (layout T7)             signoff_tile.rst
 S19    top       bab74da   SIGNOFF PASS, 29 passed (layout P25)            signoff_top.rst
+S20    top       8ba25f4   28 passed; failed levels: the tile's GDS was    signoff_top.rst
+                           written again (layout P26)
+S21    tile      8ba25f4   SIGNOFF PASS, 26 passed (layout T7 rebuilt)     signoff_tile.rst
+S22    top       8ba25f4   SIGNOFF PASS, 29 passed (layout P26)            signoff_top.rst
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C6), and
+The project's own checks are recorded in own_checks.rst (runs C1 to C7), and
 the runs that made the top's own equivalence proof pass in
 equivalence_top.rst (runs E1 to E7).

@@ -4,19 +4,19 @@ gsf_fitter,bench_cycles,4898
 gsf_fitter,bench_mtracks_per_s,23.5073
 gsf_fitter,bench_offered_mtracks_per_s,21.3703
 gsf_fitter,bench_stall_share,0.5327
-gsf_fitter,cell_area_um2,8296.97
+gsf_fitter,cell_area_um2,8672.18
 gsf_fitter,core_area_um2,73668.1
 gsf_fitter,die_area_um2,74878.4
 gsf_fitter,excepted_endpoints,292
 gsf_fitter,exceptions,12
-gsf_fitter,hold_slack_ns,0.007188
+gsf_fitter,hold_slack_ns,0.006983
 gsf_fitter,max_delays_ns,2.709
 gsf_fitter,period_ns,0.709
-gsf_fitter,power_mw,154.705
-gsf_fitter,setup_slack_ns,0.026746
+gsf_fitter,power_mw,154.737
+gsf_fitter,setup_slack_ns,0.028864
 gsf_fitter,synth_cells,39034
 gsf_fitter,timed_endpoints,44898
-gsf_fitter,wire_length_um,600074
+gsf_fitter,wire_length_um,607279
 gsf_tile,bench_arrival_mtracks_per_s,21.5369
 gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073

@@ -228,3 +228,33 @@ of the same configuration on the same layout before its routing ECO stage
 had been rewritten, outside the checkout and so without the locked limits,
 numbered its mutants otherwise, and its only control survivor was the load
 of ``p_q``.
+
+=================================================
+Run S21: Tile Sign-off on T7 Rebuilt
+=================================================
+
+The scan stitch change of commit 8ba25f4 is an input of the tile's
+placement, so the tile's flow ran again from placement. Its final DEF and
+netlist came out byte-identical to those of T7 (SHA-256 5289863f... and
+545e57dc...), but the GDS was written again, and the top's check of the
+levels then found no tile run that had judged that GDS (top run S20, record
+``signoff_top.rst``). Run S21 was the whole run on the rebuilt T7 at commit
+8ba25f4, at 8 cores in 10 minutes, with its figures recorded. It passed
+every check, with the figures of S18: setup +28.3 ps at SS, hold +10.4 ps at
+FF, drop 0.221% (1.55 mV), 11.58 mW in the workload.
+
+::
+
+   PASS  slack        30 of 30 items passed, 152 s
+   PASS  ir           2 of 2 items passed, 543 s
+   PASS  mutants      2 of 2 items passed, 574 s
+         all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+         control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS gsf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its draw numbered the survivors 1, 20, 25, 29, 90 and 98, one lower than
+S18's 21, 26 and 30 from the second on; the report describes them as the
+same kinds that S18's record lists: the rounding guards of ``u_merge.u_uk`` and ``u_child.u_t``,
+bit 6 of ``chi_scaled_q``, bit 18 of ``b_quotient_q``, and the loads of
+``merge_last`` and ``p_q`` in stalled cycles, which
+``tests/mutant_survivors.py`` shows to change no output.

@@ -383,3 +383,65 @@ to a scan path of the scheduler. The two survivors are mutant 29, the
 result rounding guard of S17, and mutant 92, the child-of-rank table loaded
 in held cycles, which changes no output at N = 6 (record
 ``bench_mutants.rst``, section 3).
+
+=================================================
+Runs S20 and S22: Top Sign-off on P26
+=================================================
+
+Run S20 was the whole run on layout P26 at commit 8ba25f4, at 8 cores in
+26 minutes. It passed 28 checks and failed one:
+
+::
+
+   FAIL  levels       0 of 1 items passed
+         fail gsf_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL gsf_fitter (not signed off): 28 passed; failed: levels
+
+The scan stitch change had made the tile's flow run again; its DEF and
+netlist were byte-identical to T7's, but its GDS was written anew. Without a
+judged tile run S20 also counted the tiles at no power of their own
+(85.2 mW in all). The tile's run S21 (record ``signoff_tile.rst``) judged
+the new GDS, and run S22 repeated the top's whole run on P26, at commit
+8ba25f4, at 8 cores in 26 minutes, with its figures recorded. It passed
+every check:
+
+::
+
+   PASS  slack        42 of 42 items passed
+         setup/func/SS 0.028864 ns (at least 0), s_hit_tdata[61] to u_hit_in.beat_data_q[61]
+         hold/func/FF 0.006983 ns (at least 0), u_scheduler.frame_data_q[29] to u_scheduler.frame_data_q[28] (SI)
+   PASS  ir           2 of 2 items passed
+         drop/VDD 1.146 % (at most 2.5), 8.02 mV at clkbuf_2_0__f_core_clk (97.146, 122.85)
+         drop/VSS 1.1121 % (at most 2.5), 7.79 mV at clkbuf_leaf_76_core_clk (85.644, 219.78)
+   PASS  clocks
+         port_skew/func/SS/core_clk 0.015317 ns (at most 0.03545); 0 of 339 port registers over
+   PASS  mutants      2 of 2 items passed
+         all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+         control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   PASS  levels
+         gsf_tile build/signoff/gsf_tile/report.json says PASS
+   PASS  power        total 154.7 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the run are compared with those of S19 in the following table.
+
+=================================  ===================  ===================
+Figure                             S19 (P25)            S22 (P26)
+=================================  ===================  ===================
+Setup slack, func SS               +26.7 ps             +28.9 ps
+Hold slack, func FF                +7.2 ps              +7.0 ps
+Port register skew                 20.5 ps              15.3 ps
+Power in the workload              154.7 mW             154.7 mW
+Static drop, VDD and VSS           1.16% and 1.14%      1.15% and 1.11%
+Mutants caught                     96.7% and 95%        96.7% and 95%
+Router violations, DRC             0 and 0              0 and 0
+Top cell area (sign-off)           8,297 um2            8,672 um2
+=================================  ===================  ===================
+
+The worst setup path is now the hit stream's input budget; the broadcast to
+the east column's north tile, S19's worst, has more than the 28.9 ps. The
+survivors are those of S19: mutant 29, the result rounding guard, and mutant
+92, the child-of-rank table loaded in held cycles (record
+``bench_mutants.rst``, section 3). The top's cell area rose by 375 um2 with
+the new placement and its repair; the flow's repair on the routed layout
+kept +27.2 ps of setup.
