@@ -47,9 +47,9 @@ The M7 straps of the top grid stood in pairs every 10.8 um from the core's
 west edge. One pair lay at x 77.408 to 78.624 um, over the west tiles' pin
 edge, where the tiles' M6 pins and the broadcast trunks are; on the east
 side the pin edge (x 137.862 um) fell between the pairs at 131.408 and
-142.208 um. At the pin edge of the west column M7 was therefore closed, and
-every place that overflowed in P25 and in the trials below lay within 5 um of
-a tile pin edge, most of them on the west.
+142.208 um. At the pin edge of the west column M7 was therefore closed. The edge
+that overflowed in P25, and the six that overflowed in trial P26a below, lay
+within 3.5 um of a tile pin edge, all but one of them on the west.
 
 3 Trials
 ========
@@ -166,3 +166,9 @@ overflow at its first global route, read from the total of the stage log's
 first congestion report. On P26 it passes (0 tracks); on the log of P26's
 seed 3 (2 tracks) it failed, and with no log it fails as unable to read the
 figure.
+
+``make ci`` ran in a fresh clone of commit 8c2ab53 with an empty build
+folder and an empty HOME, through ``.ci/run``: 12 steps passed and none
+failed, in 20 minutes, the top's flow gate with its new overflow item among
+them (0 tracks). Its final DEFs of both levels are identical to those that
+S21 and S22 signed off.
