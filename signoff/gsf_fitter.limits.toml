@@ -73,3 +73,8 @@ output_ns = [0.0, 0.900]
 [[goal]]
 figure = "bench_mtracks_per_s"
 min    = 23.5
+
+# Outline at RTL freeze: tiles at 68%, top region at 62%, 1.6:1 (216.32 x 346.14 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 74900

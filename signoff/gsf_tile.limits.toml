@@ -22,3 +22,8 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.021]
+
+# Outline at RTL freeze: 68% utilization (77.38 x 107.46 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 8320
