@@ -126,6 +126,24 @@ def check(block, settings, limits, report):
             misplaced.append(f"{bterm.getName()} without a rule")
     report("pin sides", not misplaced, f"{len(misplaced)} off their side {' '.join(misplaced[:5])}")
 
+    # Pin shapes inside the outline, each on its own edge
+    shapes, outside = 0, []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side = side_of(block, bterm)
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                shapes += 1
+                inside = (box.xMin() >= die.xMin() and box.xMax() <= die.xMax()
+                          and box.yMin() >= die.yMin() and box.yMax() <= die.yMax())
+                edge = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                        "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}[side]
+                if not (inside and edge):
+                    outside.append(f"{bterm.getName()} ({box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()})")
+    report("pin shapes", shapes > 0 and not outside,
+           f"{shapes} shapes, {len(outside)} outside the outline or off their edge {' '.join(outside[:3])}")
+
     for name in settings.get("CENTRED_PINS", "").split():
         bterm = block.findBTerm(name)
         if bterm is None:
