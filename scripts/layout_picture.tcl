@@ -20,5 +20,9 @@ if {[info exists ::env(PICTURE_HIDE)]} {
   }
 }
 
+# The viewer draws each port as a marker outside the die, and a dense pin band
+# then reads as a wire past the edge, so port shapes are left out.
+lappend options -display_option [list "Shape Types/Pins" false]
+
 set resolution [expr {[info exists ::env(PICTURE_UM_PER_PIXEL)] ? $::env(PICTURE_UM_PER_PIXEL) : 0.4}]
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
