@@ -50,6 +50,12 @@ for line in "${settings[@]:6}"; do
   runs+=("${line#RUN }")
 done
 
+# The index checks are bound inside the design. The sign-off bench must stay
+# at the ports, so they are added here and not in the design description.
+if [ "$top" = gsf_fitter_tb ]; then
+  files+=(tb/gsf_index_checks.sv)
+fi
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
