@@ -268,8 +268,11 @@ Flat timing gave the following worst paths at the slow corner in mode
 
 The report lists only the worst path of each section, so the broadcast
 lanes' own margin is at least the 14.6 ps of the frame bus, against 6.7 ps
-in C6. The worst setup path now lies inside tile 1, where flat timing
-derates the tile's cells by 5%; the tile's own sign-off gives it +28.3 ps.
+in C6. The worst setup path now lies inside tile 1. The tile's own sign-off
+gives its worst path +28.3 ps and this one +46.1 ps; the difference is not
+the derate, as first written here, but the router's timer counting gates
+whose inputs switch together, which is laid out in record
+``flat_timing_tile_path.rst``.
 The clock check measured the ``core_clk`` insertion delay at 355.7 ps at SS
 and 212.3 ps at FF, against 650 ps, and the skew at 47.8 ps at SS and
 28.0 ps at FF, against 120 ps.
