@@ -93,9 +93,10 @@ S3    A core reset alone after an odd number of   High      Four-phase handshake
 S4    The asynchronous reset assertion reaches    Medium    The synchronizer is followed by two plain   Structure of ``gsf_reset_sync``; the
       ports and synchronous resets untimed.                 registers, whose output gates the ports     ports are timed from registers in
                                                             and resets the logic.                       every mode (sign-off timing).
-S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top, with 12.4 mW
-      the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  a tile from run S1 (not yet run).
-                                                            configuration keeps that default.
+S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top in runs S2
+      the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  to S22, each tile loaded with its own
+                                                            configuration keeps that default.           run's power (11.6 mW from S21 in S22,
+                                                                                                        drop 1.15%).
 S6    The register port can accept and lose a     Medium    ``ahb_hreadyout`` is low while the fab      ``test=fab_reset``.
       write during a fab reset.                             reset is asserted. An access on the bus
                                                             when it ends gets the ERROR response.
@@ -117,4 +118,44 @@ W1    The gather weight carries ``1/sqrt(S)``     Medium    None yet. A 5-bit ex
       child, and 5 of 3,000 simulated tracks                collapse with it. The underflow rule keeps
       underflowed once and missed the double-               the track alive and flags it.
       precision tolerances by 38 to 228 LSB.
+====  ==========================================  ========  ==========================================  =======================================
+
+4 Findings on the implementation
+================================
+
+A reading of the landed design against its records found the following
+cases, each entered with its cover.
+
+====  ==========================================  ========  ==========================================  =======================================
+ID    Failing case                                Severity  Fix or reason for none                      Cover
+====  ==========================================  ========  ==========================================  =======================================
+I1    The integration notes gave twelve tiles,    Low       Documents brought to the design as built    Documents compared with the figures of
+      the floorplan's drop section the estimate             (six tiles, 266,329 cells), each figure     the closure runs S23, S24 and C8.
+      of the twelve-tile outline, and row S5                naming its run.
+      "not yet run" after runs S17 to S22.
+I2    Sign-off reports ``antenna`` as not         Medium    None possible in this kit. ASAP7 has no     Sign-off ``antenna`` in S23 and S24
+      applicable at both levels, and no document            antenna rules: its technology and cell      (not applicable, "the kit has no
+      said why.                                             LEFs carry no antenna values, and its       antenna rules"); the router's antenna
+                                                            design rule manual and DRC deck have        check on both final layouts (0 net and
+                                                            none. The sign-off command is right, so     0 pin violations, which without rules
+                                                            no pending row stands.                      checks nothing).
+I3    Flat timing gives +7.3 ps on a path inside  Medium    None. The difference is pessimism of the    Run F1, the path timed both ways.
+      tile 1, which the tile's own run gives                router's timer in the flat session (gates
+      +46.1 ps.                                             whose inputs switch together), which
+                                                            sign-off's timer does not model. The flat
+                                                            check keeps it.
+I4    The top's equivalence proof takes values    Medium    Bench assertions that each such index is    Every bench test with the assertions
+      read past an array's last entry as                    in range whenever its value is stored:      (12 passed, in CI's bench step); each
+      don't-care, which no test backed.                     ``slot_q``, ``bank_weight``,                assertion seen to fail on a planted
+                                                            ``bank_data``, ``component_q`` and          fault (record ``equivalence_top.rst``,
+                                                            ``layer_register``.                         section 4).
+I5    The layout picture drew the west stream     Low       Every port shape lies inside the outline    Floorplan check item ``pin shapes``
+      and east result pins as bands past the                on its own edge, in the final DEF and the   (CI), seen to fail on a pin moved
+      die edge.                                             LEF abstract of both levels. The bands      20 nm out of the die; pictures redrawn.
+                                                            were the viewer's port markers, which the
+                                                            pictures now leave out.
+I6    The README said that no item is open,       Medium    Section "Open items and estimates" of the   README, from the closure runs.
+      while weaknesses, survivors, the proof's              README lists each with its figure and run.
+      scope, the seed sensitivity, the size and
+      the estimates stood.
 ====  ==========================================  ========  ==========================================  =======================================

@@ -444,42 +444,28 @@ column, so that every pad covers two straps of each net. Each bump feeds the
 grid at four points along each of those straps, 4 um apart. The die has 11
 columns and 17 rows of bumps, 94 of VDD and 93 of VSS.
 
-7.4 Drop estimate
------------------
+7.4 Static drop
+---------------
 
-The drop was estimated before the present outline, for twelve tiles of
-108.108 x 73.170 um in a die of 283.878 x 454.140 um, on the placed grid. The
-kit's resistances a square and a cut were used, with M8 and M9 taken as M7
-(0.401 ohm a square). The tiles' power was put on their M6 pins, the SRAMs'
-on theirs, and the top's logic spread over the spine's tap cells, and every
-figure is an estimate. The limit is 2.5% (17.5 mV of 0.7 V) in the top's
-grid. The results are given in the following table.
+The limit is 2.5% (17.5 mV of 0.7 V) in the top's grid and 0.5% inside a
+tile. Sign-off measures the drop on the routed layout at the workload's
+power, the top with the bumps of section 7.3 as sources and each tile
+loaded with the power of its own sign-off run. The SRAMs' power comes from their
+typical-only views, so the top's figures are estimates in that part. The
+drop of the present layouts is given in the following table.
 
-=========  ===========  =======  =======  ===========  ===========
-Tile       Top logic    SRAMs    Total    VDD drop     VSS drop
-=========  ===========  =======  =======  ===========  ===========
-15 mW      60 mW        21.5 mW  261 mW   8.8 mV       7.8 mV
-50 mW      60 mW        21.5 mW  682 mW   8.9 mV       7.9 mV
-100 mW     60 mW        21.5 mW  1.28 W   14.4 mV      13.7 mV
-=========  ===========  =======  =======  ===========  ===========
+=========  ==============  =========  ==========  ==========  ==========
+Level      Layout          Sign-off   Power       VDD drop    VSS drop
+=========  ==============  =========  ==========  ==========  ==========
+tile       T7              S21        11.58 mW    0.199%      0.221%
+top        P26             S22        154.7 mW    1.146%      1.112%
+=========  ==============  =========  ==========  ==========  ==========
 
-Up to 50 mW a tile the worst point is in the spine, where the top's logic
-was lumped on the taps. A vectorless power estimate of the placed tile, at
-the typical corner and 10% input activity, gave 96 mW. Sign-off run S2
-measured 8.9 mV (1.27%) of static drop on the layout of run P5, with each
-tile loaded by its own run's power. On the present floorplan (layout P21),
-sign-off run S14 measured 1.12% on VDD and 1.20% on VSS (8.4 mV), at the
-input SRAMs' east column, with the tiles at 12.8 mW each from run S13. On
-layout P23d, with the same grid, sign-off run S17 measured 1.33% on VDD
-(9.3 mV) and 1.28% on VSS, at an SRAM clock buffer beside the north end of
-the input SRAMs' middle row, with the tiles at 12.8 mW each from run S15. On
-layout P25, sign-off run S19 measured 1.16% on VDD (8.1 mV) and 1.14% on
-VSS, at hit buffers of the input SRAM block, with the tiles at 11.6 mW each
-from run S18. On layout P26, with the M7 pairs centred on the spine, sign-off
-run S22 measured 1.15% on VDD (8.0 mV) and 1.11% on VSS, at clock buffers of
-the spine, with the tiles at 11.6 mW each from run S21.
-The flow's parasitics give M8 and M9 the extraction rules' resistances,
-which its own drop analysis needs.
+At the top the worst point lies at clock buffers of the spine, with the
+tiles at 11.6 mW each from run S21. The drop of earlier layouts (1.12% to
+1.33% on layouts P21 to P25, runs S14 to S19) is kept in the run log. The
+flow's parasitics give M8 and M9 the extraction rules' resistances, which
+its own drop analysis needs.
 
 8 Scripts and generated files
 =============================

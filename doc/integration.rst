@@ -9,7 +9,7 @@ Hornbeam-GSF Integration Notes
 1 Block
 =======
 
-``gsf_fitter`` is a hard macro with twelve hardened ``gsf_tile`` instances and 13
+``gsf_fitter`` is a hard macro with six hardened ``gsf_tile`` instances and 13
 SRAM macros inside. The chip carries four fitters, one per sector quadrant. Each
 fitter takes seeds and hit packets from the west, sends results to the east, and is
 configured over an AHB-Lite slave at its south edge. The ports, registers and

@@ -206,7 +206,7 @@ sends no child. All tiles send in the same cycles.
 3.3 Re-broadcast
 ----------------
 
-For each track-layer the collapse sends 2N/4 beats (6 for N = 12) in consecutive
+For each track-layer the collapse sends 2N/4 beats (3 for N = 6, as built) in consecutive
 cycles that are not held by the stall. Beat ``c`` carries the children of ranks
 ``2c`` and ``2c + 1`` in lanes 0 and 1 and those of ranks ``N + 2c`` and
 ``N + 2c + 1`` in lanes 2 and 3, each with its normalized weight and rank tag.

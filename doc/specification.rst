@@ -23,7 +23,8 @@ The fitter is built as two levels. The component tile ``gsf_tile`` holds one
 component position for twelve interleaved tracks and is hardened once and placed N
 times. The top ``gsf_fitter`` holds the stream interfaces, the scheduler, the
 collapse, the result unit, the register bus and 13 SRAM macros. N is the sizing
-parameter ``N_TILES``, planned at 12 and accepted at 6, 8, 10 and 12.
+parameter ``N_TILES``, planned at 12 and accepted at 6, 8, 10 and 12. The fitter is
+built with N = 6 (section 12).
 
 The fitter runs at 1.41 GHz (709 ps) on ``core_clk``. The register bus runs on
 ``fab_clk`` at 500 MHz, asynchronous to ``core_clk``. One track-layer is issued every
@@ -418,9 +419,10 @@ trial that missed the clock, and to 68,500 at N = 12 in one that met it. A place
 tile of the first netlist held 36,500 cells with its taps, 9% more than its
 netlist.
 
-The number of tiles is therefore set to N = 6, which gives about 300,000 placed
-cells (six tiles of about 41,000 and a top of about 55,000), against 390,000 at
-N = 8. Throughput does not depend on N. The tile and the collapse are larger than
+The number of tiles is therefore set to N = 6, which was estimated at about
+300,000 placed cells (six tiles of about 41,000 and a top of about 55,000),
+against 390,000 at N = 8. As built (layouts T7 and P26) the fitter holds
+266,329 placed cells, six tiles of 35,632 and a top of 52,537. Throughput does not depend on N. The tile and the collapse are larger than
 their estimates, mainly because an 18-bit multiply at the slow corner needs two
 pipeline stages, and because ASAP7's scan flops have only an inverted output.
 

@@ -16,8 +16,9 @@ design at commit 8ba25f4: the tile in run S21 (SIGNOFF PASS, 26 passed, layout
 T7, whose DEF and netlist are those that run S18 signed off at commit fb28fd8)
 and the top in run S22 (SIGNOFF PASS, 29 passed, layout P26). The table below
 compares the targets of the specification with the figures measured, and
-names the run that gave each figure. Runs are recorded in `runs/`. No item is
-open: `signoff/pending` is gone. The top's first global route now ends with
+names the run that gave each figure. Runs are recorded in `runs/`. No check
+of sign-off is open, so `signoff/pending` is empty; what else stays open is
+listed under "Open items and estimates". The top's first global route now ends with
 no overflow (run P26; median 0 over five placer seeds), since the M7 strap
 pairs stand centred on the spine and none covers the west tiles' pin edge
 (record `runs/top_m7_straps.rst`); before, each tile row's broadcast nets
@@ -62,6 +63,27 @@ spine (runs P21 to P24).
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +14.6 ps, gather +128.6 ps, stall +78.9 ps at SS; worst hold on these paths +17.8 ps at FF; all modes and corners pass | own flat timing C7 on P26 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S21 and S22 (commit 8ba25f4) |
+
+## Open items and estimates
+
+The following items stay open. None fails a check of sign-off.
+
+| Item | Figure | Source |
+|---|---|---|
+| Gather weight underflow (weakness W1) | 5 of 3,000 model tracks miss the double-precision tolerance by 38 to 228 LSB after every child underflowed; the track is kept and flagged | model test, `doc/design_review.rst` row W1 |
+| Surviving mutants | top: mutant 29 (result rounding guard, needs a weight sum of 4.0) and 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: rounding guards and stalled loads that `tests/mutant_survivors.py` shows to change no output | sign-off runs S21 and S22, `runs/bench_mutants.rst` |
+| Scope of the top's equivalence proof | values read past an array's last entry are don't-care in the proof; bench assertions show the indexes in range whenever a value is stored, in the bench's twelve tests only | `runs/equivalence_top.rst`, sections 3 and 4 |
+| First global route against the placer seed | 0 tracks over at the flow's seed; 0, 0, 2, 0 and 0 over seeds 1 to 5 (2 at the west pin edge for seed 3) | layout P26, `runs/top_m7_straps.rst` |
+| Size at N = 6 | 266,329 placed cells against the plan's "about 320,000" | layouts T7 and P26 |
+| Antennas | not checked: the ASAP7 kit has no antenna rules (no values in its LEFs, none in its design rule manual or DRC deck); sign-off reports the check as not applicable, and the router's own check finds 0 violations without rules | sign-off runs S21 and S22, finding I2 |
+| Flat timing pessimism | the flat check gives +7.3 ps inside tile 1, where sign-off's timer gives +46.1 ps on the same path; the router's timer counts inputs that switch together, and the check keeps that | run F1, `runs/flat_timing_tile_path.rst` |
+
+The SRAMs have typical-only Liberty views, so every figure that depends on
+them is an estimate: the timing of SRAM paths at SS and FF, the top's power
+(154.7 mW in S22, of which the SRAMs' part) and the top's static drop. The
+top times each tile through the tile's own Liberty views and LEF abstract,
+so the top's sign-off figures inside a tile rest on those views; flat timing
+(own check) times the tiles' netlists with their parasitics instead.
 
 ## Contents
 
