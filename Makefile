@@ -208,9 +208,24 @@ view-%:
 # Sign-off
 # ----------------------------------------------------------------------------
 # One whole run at a time: the tile first, since the top's levels check
-# reads the tile's run.
-.PHONY: signoff
+# reads the tile's run. Every part runs, and the target fails at the end if
+# any part failed. The figures of each run go into runs/signoff.csv.
+SIGNOFF_ARGS := -j 8 --record
+
+.PHONY: signoff release
 signoff: views
-	$(SIGNOFF) run signoff/gsf_tile.toml -j 8
-	$(SIGNOFF) run signoff/gsf_fitter.toml -j 8
-	$(MAKE) --no-print-directory check-own
+	@failed=""; \
+	$(SIGNOFF) run signoff/gsf_tile.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_tile"; \
+	$(SIGNOFF) run signoff/gsf_fitter.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_fitter"; \
+	$(MAKE) --no-print-directory check-own || failed="$$failed check-own"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+# The release bars after a whole sign-off, each in a folder of its own
+release: signoff
+	@failed=""; \
+	for level in gsf_tile gsf_fitter; do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j 8 --out $(BUILD)/signoff/release_$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
+	echo "release passed"
