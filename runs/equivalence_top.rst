@@ -155,7 +155,10 @@ The file is therefore listed in the testbench's file list for the simulator
 (``tb/gsf_fitter_tb.f``) and not in the design description. The bench script
 adds it to its own Verilator build of the top's bench, so CI's bench step
 (``make ci-bench``) runs every test with the checks, while sign-off's bench
-stays at the ports and runs without them.
+stays at the ports and runs without them. With the bench script's own
+build and the description unchanged, the third fault below
+(``out_index_q`` loading ``mul_index_q + 1``) failed all twelve tests on
+``bank_data_index``, and the unchanged RTL passed all twelve.
 
 Each check was made to fail on a copy of the RTL with one planted fault, as
 listed in the following table. Each copy was run with the bench script, with
