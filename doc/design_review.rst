@@ -139,7 +139,7 @@ I2    Sign-off reports ``antenna`` as not         Medium    None possible in thi
                                                             design rule manual and DRC deck have        check on both final layouts (0 net and
                                                             none. The sign-off command is right, so     0 pin violations, which without rules
                                                             no pending row stands.                      checks nothing).
-I3    Flat timing gives +7.3 ps on a path inside  Medium    None. The difference is pessimism of the    Run F1, the path timed both ways.
+I3    Flat timing gives +7.3 ps on a path inside  Medium    None. The difference is pessimism of the    Run A1, the path timed both ways.
       tile 1, which the tile's own run gives                router's timer in the flat session (gates
       +46.1 ps.                                             whose inputs switch together), which
                                                             sign-off's timer does not model. The flat

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================================
-Run F1: Tile Path in Flat and Single-Level Timing
+Run A1: Tile Path in Flat and Single-Level Timing
 ==================================================
 
 1 Cause
