@@ -218,6 +218,7 @@ signoff: views
 	$(SIGNOFF) run signoff/gsf_tile.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_tile"; \
 	$(SIGNOFF) run signoff/gsf_fitter.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_fitter"; \
 	$(MAKE) --no-print-directory check-own || failed="$$failed check-own"; \
+	$(MAKE) --no-print-directory check || failed="$$failed check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

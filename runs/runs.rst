@@ -47,7 +47,7 @@ P12    P11, region reserve on M6    grt        \-      \-       \-     1,209    
 P13    P11, 15% reserve on M6       grt        \-      \-       \-     91        \-    \-       top_overflow_trials.rst
 P14    top on tile T4 (spread       place      -9.7    -18.5    \-     1,999     \-    \-       top_overflow_trials.rst
        broadcast pins)
-T4     tile, broadcast pins spread  final      +23.1   0        +10.7   \-        0     \-       top_overflow_trials.rst
+T4     tile, broadcast pins spread  final      +23.1   0        +10.7  \-        0     \-       top_overflow_trials.rst
 P15a   top, crossing gap            place      -92.7   -697.5   \-     77        \-    \-       top_overflow_trials.rst
 P15b   P15a, repair at placement    place      +32.0   0        \-     70        \-    \-       top_overflow_trials.rst
 P15c   P15b, scheduler fenced       place      +24.6   \-       \-     12,078    \-    \-       top_overflow_trials.rst
@@ -123,7 +123,8 @@ P25    top on T7, lanes by column,  final      +19.6   0        +7.5   1        
        no band blockages
 P26a   P25, hold delay cells freed  grt        \-      \-       \-     2         \-    \-       top_m7_straps.rst
 P26b   P25, M7 pairs centred on     final      +20.7   0        +7.1   0         0     \-       top_m7_straps.rst
-       the spine (scan check failed)
+       the spine (scan check
+       failed)
 P26    P26b, scan stitch mended     final      +27.1   0        +7.1   0         0     \-       top_m7_straps.rst
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
@@ -172,8 +173,14 @@ S20    top       8ba25f4   28 passed; failed levels: the tile's GDS was    signo
                            written again (layout P26)
 S21    tile      8ba25f4   SIGNOFF PASS, 26 passed (layout T7 rebuilt)     signoff_tile.rst
 S22    top       8ba25f4   SIGNOFF PASS, 29 passed (layout P26)            signoff_top.rst
+S23    tile      12f582e   SIGNOFF PASS, 27 passed, with the die-area      signoff_closure.rst
+                           goal (make signoff in a clean clone)
+S24    top       12f582e   SIGNOFF PASS, 29 passed (the same make          signoff_closure.rst
+                           signoff)
 =====  ========  ========  ==============================================  ===================
 
-The project's own checks are recorded in own_checks.rst (runs C1 to C7), and
-the runs that made the top's own equivalence proof pass in
-equivalence_top.rst (runs E1 to E7).
+The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
+signoff_closure.rst (run C8, the own checks of the same make signoff), the
+runs that made the top's own equivalence proof pass in equivalence_top.rst
+(runs E1 to E7), and the timing of one tile path in flat and single-level
+sessions in flat_timing_tile_path.rst (run A1).

@@ -11,26 +11,22 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off.** Both levels passed the whole sign-off on the present
-design at commit 8ba25f4: the tile in run S21 (SIGNOFF PASS, 26 passed, layout
-T7, whose DEF and netlist are those that run S18 signed off at commit fb28fd8)
-and the top in run S22 (SIGNOFF PASS, 29 passed, layout P26). The table below
+**Status: signed off.** One `make signoff` in a clean clone of commit
+12f582e rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS at both:
+the tile in run S23 (27 passed, layout T7) and the top in run S24 (29 passed,
+layout P26), and every own check passed (run C8; record
+`runs/signoff_closure.rst`). The die-area goals of the specification pass at
+both levels (tile 8,315.5 um2 of at most 8,320, top 74,878 um2 of at most
+74,900). No check of sign-off is open, so `signoff/pending` is empty; what
+else stays open is listed under "Open items and estimates". The table below
 compares the targets of the specification with the figures measured, and
-names the run that gave each figure. Runs are recorded in `runs/`. No check
-of sign-off is open, so `signoff/pending` is empty; what else stays open is
-listed under "Open items and estimates". The top's first global route now ends with
-no overflow (run P26; median 0 over five placer seeds), since the M7 strap
-pairs stand centred on the spine and none covers the west tiles' pin edge
-(record `runs/top_m7_straps.rst`); before, each tile row's broadcast nets
-crossed the spine, and then one track was left where the west stream channel
-meets the spine (records `runs/top_crossing_capacity.rst`,
-`runs/top_column_lanes.rst`). Placed setup slack is read after the
-placement's own setup repair at both levels, and the slack before that
-repair is given beside it. The project's own equivalence proof passes at
-both levels (`make tile.equiv top.equiv`). At the top it takes the
-reference's unknown values as don't-care, which come from array reads whose
-index can pass the array's last entry (in the collapse, only while its read
-stage is idle), so the proof says nothing of those reads.
+names the run that gave each figure. Runs are recorded in `runs/`. Placed
+setup slack is read after the placement's own setup repair at both levels,
+and the slack before that repair is given beside it. The project's own
+equivalence proof passes at both levels (`make tile.equiv top.equiv`); at
+the top it takes values read past an array's last entry as don't-care, and
+bench assertions show those indexes in range whenever a value is stored
+(`runs/equivalence_top.rst`, section 4).
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
@@ -44,25 +40,25 @@ spine (runs P21 to P24).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +28.9 ps (tile by its views), +7.3 ps in flat timing (inside tile 1, whose own run gives +28.3 ps) | tile: sign-off run S21 (layout T7); top: sign-off run S22 (layout P26), both at commit 8ba25f4, and own flat timing C7 on P26 |
-| Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.0 ps; +7.2 ps at FF in flat timing | S21; S22; C7 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload`, sign-off run S22 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S22 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +28.9 ps (tile by its views), +7.3 ps in flat timing on a path inside tile 1 that sign-off's timer gives +46.1 ps (run A1) | tile: sign-off run S23; top: S24 (both at commit 12f582e); own flat timing C8 |
+| Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.0 ps; +7.2 ps at FF in flat timing | S23; S24; C8 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S24 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S24 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 356 ps at SS, 212 ps at FF | own clock check C7 on P26 |
-| Skew | at most 120 ps | 48 ps at SS, 28 ps at FF | own clock check C7 on P26 |
+| Insertion delay | at most 650 ps | 356 ps at SS, 212 ps at FF | own clock check C8 |
+| Skew | at most 120 ps | 48 ps at SS, 28 ps at FF | own clock check C8 |
 | SLVT share | at most 35% of cells | tile 26.4%, top 23.7% | floorplan check on T7 and P26 |
 | Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.5% placed | floorplan script and check on T7 and P26; tile S18 |
 | Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +49.4 ps after it (-14.5 ps before it) | flow reports of T7 and P26 |
 | Global route | no overflow at the top | top 0 at the first global route (0, 0, 2, 0 and 0 over placer seeds 1 to 5; 1 in P25); tile 3 over | flow logs of P26 and T7 |
 | Channels between tiles | at most 12 um | 11.96 um | floorplan check on P26 |
-| Outline | rectangular, 1.6:1 | 216.32 x 346.14 um, 1.600 | floorplan check on P26 |
+| Outline | rectangular, 1.6:1; die area at most 74,900 um2 (top), 8,320 um2 (tile) | 216.32 x 346.14 um, 1.600; 74,878 um2 and 8,315.5 um2 | floorplan check on P26; goals in S23 and S24 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P26 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.15% with each tile loaded by its own run's power | S21; S22 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.15% with each tile loaded by its own run's power (estimate in the SRAMs' part) | S23; S24 |
 | Cells | about 320,000 placed | 266,329 (6 x 35,632 + 52,537); N = 6 was chosen at the first synthesis | T7; floorplan check on P26 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +14.6 ps, gather +128.6 ps, stall +78.9 ps at SS; worst hold on these paths +17.8 ps at FF; all modes and corners pass | own flat timing C7 on P26 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +14.6 ps, gather +128.6 ps, stall +78.9 ps at SS; worst hold on these paths +17.8 ps at FF; all modes and corners pass | own flat timing C8 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | S21 and S22 (commit 8ba25f4) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (one `make signoff` at commit 12f582e) |
 
 ## Open items and estimates
 
@@ -71,19 +67,33 @@ The following items stay open. None fails a check of sign-off.
 | Item | Figure | Source |
 |---|---|---|
 | Gather weight underflow (weakness W1) | 5 of 3,000 model tracks miss the double-precision tolerance by 38 to 228 LSB after every child underflowed; the track is kept and flagged | model test, `doc/design_review.rst` row W1 |
-| Surviving mutants | top: mutant 29 (result rounding guard, needs a weight sum of 4.0) and 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: rounding guards and stalled loads that `tests/mutant_survivors.py` shows to change no output | sign-off runs S21 and S22, `runs/bench_mutants.rst` |
+| Surviving mutants | top: mutant 29 (result rounding guard, needs a weight sum of 4.0) and 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: rounding guards and stalled loads that `tests/mutant_survivors.py` shows to change no output | sign-off runs S23 and S24, `runs/bench_mutants.rst` |
 | Scope of the top's equivalence proof | values read past an array's last entry are don't-care in the proof; bench assertions show the indexes in range whenever a value is stored, in the bench's twelve tests only | `runs/equivalence_top.rst`, sections 3 and 4 |
 | First global route against the placer seed | 0 tracks over at the flow's seed; 0, 0, 2, 0 and 0 over seeds 1 to 5 (2 at the west pin edge for seed 3) | layout P26, `runs/top_m7_straps.rst` |
 | Size at N = 6 | 266,329 placed cells against the plan's "about 320,000" | layouts T7 and P26 |
-| Antennas | not checked: the ASAP7 kit has no antenna rules (no values in its LEFs, none in its design rule manual or DRC deck); sign-off reports the check as not applicable, and the router's own check finds 0 violations without rules | sign-off runs S21 and S22, finding I2 |
+| Antennas | not checked: the ASAP7 kit has no antenna rules (no values in its LEFs, none in its design rule manual or DRC deck); sign-off reports the check as not applicable, and the router's own check finds 0 violations without rules | sign-off runs S23 and S24, `runs/signoff_closure.rst` section 5 |
 | Flat timing pessimism | the flat check gives +7.3 ps inside tile 1, where sign-off's timer gives +46.1 ps on the same path; the router's timer counts inputs that switch together, and the check keeps that | run A1, `runs/flat_timing_tile_path.rst` |
+| Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
+| SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
-(154.7 mW in S22, of which the SRAMs' part) and the top's static drop. The
+(154.7 mW in S24, of which the SRAMs are counted at the specification's
+fixed 21.5 mW) and the top's static drop. The
 top times each tile through the tile's own Liberty views and LEF abstract,
 so the top's sign-off figures inside a tile rest on those views; flat timing
 (own check) times the tiles' netlists with their parasitics instead.
+
+## Hand-off views
+
+`make views` builds, for the tile and the top, the GDS (the top's with the
+tiles merged in), the LEF abstract, Liberty timing models at SS and FF (each
+written in a session of its own from constraints without a driving cell or
+derate), the routed netlist, its SPEF and the constraints of each mode, under
+`build/LEVEL/views/`. None of them is committed. The integration notes
+(`doc/integration.rst`) list every view and give the outline, pin map,
+power, clocks, port budgets, resets, test and the comparison of the top's
+model with its own timing.
 
 ## Contents
 
@@ -119,5 +129,6 @@ change no output (`tests/mutant_survivors.py`), the testbench,
 `signoff run --only lock,design,bench` and the mutants at each level, the flow at full size through detailed routing at
 each level, `signoff run --early` on each placed level, the floorplan check and
 the equivalence proof of the last netlist. `make` builds every result and the
-hand-off views from committed files, and `make signoff` runs the whole sign-off of
-both levels and the project's own checks.
+hand-off views from committed files. `make signoff` runs the whole sign-off of
+both levels with `--record`, the project's own checks and the floorplan
+check, and `make release` adds `signoff run --release` at both levels.
