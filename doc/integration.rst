@@ -351,3 +351,29 @@ compared.
 The sign-off figures come from a run of sign-off's slack check alone on layout
 P26 at commit 66990f2, the layout that runs S24 and the release run judged
 whole.
+
+The comparison was made once on the layout named above, with a wrapper
+netlist and constraints written for it, and is not repeated by any make
+target.
+
+9 Known limits
+==============
+
+The open items of the README's section "Open items and estimates" hold for
+every view. The following limits bear on integration.
+
+- The SRAMs have typical-only Liberty views and no layout in the kit. The
+  timing of SRAM paths at SS and FF, the SRAMs' share of the power (counted
+  at the specification's fixed 21.5 mW) and the drop that rests on it are
+  estimates, and the chip must merge the SRAMs' own layouts into the GDS.
+- The top times each tile through the tile's Liberty views and LEF
+  abstract. The own flat timing, on the tiles' netlists with their
+  parasitics, gives +7.3 ps of setup inside tile 1, which is pessimism of
+  its timer (run record ``flat_timing_tile_path.rst``).
+- Antennas are not checked, because the ASAP7 kit has no antenna rules.
+- The top's model is less pessimistic than sign-off at the inputs, by up to
+  59.1 ps, and the chip must keep the margins of section 8.2.
+- The first global route of the top ends with no overflow at the flow's
+  placer seed, but with 2 tracks over at one of five seeds, so a change
+  that moves the placement can need routing work.
+
