@@ -177,10 +177,16 @@ S23    tile      12f582e   SIGNOFF PASS, 27 passed, with the die-area      signo
                            goal (make signoff in a clean clone)
 S24    top       12f582e   SIGNOFF PASS, 29 passed (the same make          signoff_closure.rst
                            signoff)
+S25    tile      d14f8e7   SIGNOFF PASS, 27 passed (make release in a      release_1_0.rst
+                           clean clone)
+S26    top       d14f8e7   SIGNOFF PASS, 29 passed (the same run)          release_1_0.rst
+S27    tile      d14f8e7   SIGNOFF PASS, 28 passed, release bars           release_1_0.rst
+S28    top       d14f8e7   SIGNOFF PASS, 30 passed, release bars           release_1_0.rst
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
-signoff_closure.rst (run C8, the own checks of the same make signoff), the
+signoff_closure.rst (run C8, the own checks of the same make signoff) and
+release_1_0.rst (run C9, those of the release run), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
 sessions in flat_timing_tile_path.rst (run A1).

@@ -11,14 +11,18 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Status: signed off.** One `make signoff` in a clean clone of commit
-12f582e rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS at both:
-the tile in run S23 (27 passed, layout T7) and the top in run S24 (29 passed,
-layout P26), and every own check passed (run C8; record
-`runs/signoff_closure.rst`). The die-area goals of the specification pass at
-both levels (tile 8,315.5 um2 of at most 8,320, top 74,878 um2 of at most
-74,900). No check of sign-off is open, so `signoff/pending` is empty; what
-else stays open is listed under "Open items and estimates". The table below
+**Release 1.0, commit d14f8e7: signed off.** `make release` in a clean
+clone of commit d14f8e7 rebuilt both levels from the RTL to GDS, gave SIGNOFF
+PASS in the whole sign-off of the tile (run S25, 27 passed, layout T7) and of
+the top (run S26, 29 passed, layout P26), passed every own check and the
+floorplan check (run C9), and passed the release bars at both levels (runs
+S27 and S28, 28 and 30 passed; record `runs/release_1_0.rst`). The same
+layouts had passed one `make signoff` at commit 12f582e (runs S23, S24 and
+C8, record `runs/signoff_closure.rst`), and both runs' figures are equal.
+The die-area goals of the specification pass at both levels (tile
+8,315.5 um2 of at most 8,320, top 74,878 um2 of at most 74,900). No check of
+sign-off is open, so `signoff/pending` is empty; what stays open is listed
+under "Open items and estimates". The table below
 compares the targets of the specification with the figures measured, and
 names the run that gave each figure. Runs are recorded in `runs/`. Placed
 setup slack is read after the placement's own setup repair at both levels,
@@ -40,7 +44,7 @@ spine (runs P21 to P24).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +28.9 ps (tile by its views), +7.3 ps in flat timing on a path inside tile 1 that sign-off's timer gives +46.1 ps (run A1) | tile: sign-off run S23; top: S24 (both at commit 12f582e); own flat timing C8 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +28.9 ps (tile by its views), +7.3 ps in flat timing on a path inside tile 1 that sign-off's timer gives +46.1 ps (run A1) | tile: sign-off runs S23 and S25; top: S24 and S26; own flat timing C8 and C9 |
 | Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.0 ps; +7.2 ps at FF in flat timing | S23; S24; C8 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S24 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S24 |
@@ -58,7 +62,7 @@ spine (runs P21 to P24).
 | Cells | about 320,000 placed | 266,329 (6 x 35,632 + 52,537); N = 6 was chosen at the first synthesis | T7; floorplan check on P26 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +14.6 ps, gather +128.6 ps, stall +78.9 ps at SS; worst hold on these paths +17.8 ps at FF; all modes and corners pass | own flat timing C8 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (one `make signoff` at commit 12f582e) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (commit 12f582e); S25 to S28 with the release bars (commit d14f8e7) |
 
 ## Open items and estimates
 
@@ -75,6 +79,7 @@ The following items stay open. None fails a check of sign-off.
 | Flat timing pessimism | the flat check gives +7.3 ps inside tile 1, where sign-off's timer gives +46.1 ps on the same path; the router's timer counts inputs that switch together, and the check keeps that | run A1, `runs/flat_timing_tile_path.rst` |
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
+| DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 123,400) are not judged | S23 to S28, `runs/release_1_0.rst` section 3 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
