@@ -74,3 +74,12 @@ The reports state the following limits, which hold for S23 to S28 alike.
   flat timing covers that (+7.27 ps setup, +7.15 ps hold in C9).
 - Power is taken from a run without cell delays, so glitch power is left
   out.
+
+4 Continuous integration
+========================
+
+``.ci/run`` ran in a fresh clone of commit 9c52d48 (the release commit with
+the integration notes' known limits and the tool notes added), with an empty
+build folder and no home folder set. Its ``make ci`` passed 12 of 12 steps,
+the bench with the index checks among them (12 tests passed), in 22 minutes
+(19:58 to 20:20 UTC).
