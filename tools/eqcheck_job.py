@@ -49,6 +49,8 @@ def main():
         reference += ["--lib", lib]
     for box in boxes:
         reference += ["--blackbox", box]
+    for define in os.environ.get("SYNTH_DEFINES", "").split():
+        reference += ["-D", define]
     subprocess.run(reference + rtl_files(os.environ["RTL_FILE_LIST"]), check=True)
 
     # An x that the RTL leaves open (a read past an array's end, say) may take

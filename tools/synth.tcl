@@ -65,6 +65,9 @@ foreach folder $include_dirs {
 foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
   lappend read_options -blackbox $box
 }
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  lappend read_options -define $define
+}
 read_rtl {*}$read_options {*}$rtl_files
 
 # ----------------------------------------------------------------------------
