@@ -15,28 +15,55 @@ SHELL       := /bin/bash
 PYTHON := python3
 STAGE  := $(PYTHON) $(ROOT)/flow/common/stage.py
 
-.PHONY: all tile top views check clean
+.PHONY: all tile top views views12 check check12 clean
 all: views
 
 tile:  tile.views
 top:   top.final
 views: tile.views top.views
+views12: tile12.views top12.views
 
 include $(ROOT)/scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-tile_design := gsf_tile
-top_design  := gsf_fitter
+# Release 1.0 is tile and top at six tiles. The twelve-component derivative
+# builds the same modules as levels of their own: its tile with a new outline
+# and pins, its top with twelve instances of that tile.
+LEVELS := tile top tile12 top12
+
+tile_design   := gsf_tile
+tile_module   := gsf_tile
+tile_outline  := $(BUILD)/tile_outline.txt
+tile_shape    := $(ROOT)/flow/gsf_tile/outline.py
+
+top_design    := gsf_fitter
+top_module    := gsf_fitter
+top_block     := tile
+top_tiles     := 6
+top_shape     := $(ROOT)/flow/gsf_fitter/floorplan.py
+
+tile12_design  := gsf_tile_n12
+tile12_module  := gsf_tile
+tile12_outline := $(BUILD)/gsf_tile_n12/outline.txt
+tile12_shape   := $(ROOT)/flow/gsf_tile/outline.py
+tile12_scripts := $(ROOT)/flow/gsf_tile
+
+top12_design  := gsf_fitter_n12
+top12_module  := gsf_fitter
+top12_block   := tile12
+top12_tiles   := 12
+top12_shape   := $(ROOT)/flow/gsf_fitter/floorplan.py
 
 STAGES := synth floorplan place cts grt route final views
 
-design  = $($(1)_design)
-results = $(BUILD)/$(call design,$(1))/results/asap7/$(call design,$(1))/base
-stamp   = $(BUILD)/$(call design,$(1))/stamps/$(2).sha
-config  = $(ROOT)/flow/$(call design,$(1))/config.mk
-rtl_list = $(or $(RTL_FILE_LIST_$(1)),$(ROOT)/rtl/$(call design,$(1)).f)
+design   = $($(1)_design)
+block    = $($(1)_block)
+results  = $(BUILD)/$(call design,$(1))/results/asap7/$(call design,$(1))/base
+stamp    = $(BUILD)/$(call design,$(1))/stamps/$(2).sha
+config   = $(ROOT)/flow/$(call design,$(1))/config.mk
+rtl_list = $(or $(RTL_FILE_LIST_$(1)),$(ROOT)/rtl/$($(1)_module).f)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -47,14 +74,14 @@ common_tcl = $(ROOT)/flow/common
 
 inputs_synth = --section $(call config,$(1)):Design --section $(call config,$(1)):Synthesis \
   --list $(call rtl_list,$(1)) \
-  $(wildcard $(ROOT)/constraints/$(call design,$(1)).*.sdc) \
+  $(wildcard $(ROOT)/constraints/$($(1)_module).*.sdc) \
   $(TOOLS)/synth.tcl $(TOOLS)/tools.mk \
-  $(if $(filter top,$(1)),$(call stamp,tile,views))
+  $(if $(call block,$(1)),$(call stamp,$(call block,$(1)),views))
 
 inputs_floorplan = --section $(call config,$(1)):Floorplan \
   $(common_tcl)/floorplan_post.tcl $(common_tcl)/scan_swap.tcl \
-  $(if $(filter top,$(1)),$(BUILD)/tile_outline.txt) \
-  $(wildcard $(ROOT)/flow/$(call design,$(1))/*.tcl $(ROOT)/flow/$(call design,$(1))/*.py)
+  $(if $(call block,$(1)),$($(call block,$(1))_outline)) $($(1)_shape) \
+  $(wildcard $(foreach folder,$(ROOT)/flow/$(call design,$(1)) $($(1)_scripts),$(folder)/*.tcl $(folder)/*.py))
 
 inputs_place = --section $(call config,$(1)):Placement \
   $(common_tcl)/scan_stitch.tcl $(common_tcl)/place_repair.tcl $(common_tcl)/place_post.tcl
@@ -67,7 +94,7 @@ inputs_route = --section $(call config,$(1)):Routing $(TOOLS)/route_repair.tcl $
 inputs_final = --section $(call config,$(1)):Finishing
 
 inputs_views = $(common_tcl)/views.tcl \
-  $(wildcard $(ROOT)/constraints/$(call design,$(1)).*.sdc)
+  $(wildcard $(ROOT)/constraints/$($(1)_module).*.sdc)
 
 # ----------------------------------------------------------------------------
 # Stage results
@@ -79,7 +106,7 @@ output_cts       = $(call results,$(1))/4_cts.odb
 output_grt       = $(call results,$(1))/5_1_grt.odb
 output_route     = $(call results,$(1))/5_route.odb
 output_final     = $(call results,$(1))/6_final.gds
-output_views     = $(BUILD)/$(call design,$(1))/views/$(call design,$(1))_fast.lib
+output_views     = $(BUILD)/$(call design,$(1))/views/$($(1)_module)_fast.lib
 
 # ----------------------------------------------------------------------------
 # Stage commands
@@ -87,13 +114,13 @@ output_views     = $(BUILD)/$(call design,$(1))/views/$(call design,$(1))_fast.l
 run_synth     = mkdir -p $(BUILD)/$(call design,$(1)) && \
   $(call synthesize,$(call design,$(1)),RTL_FILE_LIST=$(call rtl_list,$(1)))
 cell_lefs   = $(foreach vt,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-tile_aspect = $(shell sed -n 's/^export TILE_ASPECT *= *//p' $(call config,tile))
-tile_count  = $(shell sed -n 's/.*parameter int N_TILES *= *\([0-9]*\).*/\1/p' $(ROOT)/rtl/gsf_fitter.sv)
+tile_aspect = $(shell sed -n 's/^export TILE_ASPECT *= *//p' $(call config,$(1)))
 
-run_floorplan = $(if $(filter top,$(1)),$(PYTHON) $(ROOT)/flow/gsf_fitter/floorplan.py $(BUILD)/gsf_fitter/floorplan.mk --tiles $(tile_count) &&) \
-  $(if $(filter tile,$(1)),$(PYTHON) $(ROOT)/flow/gsf_tile/outline.py $(call results,tile)/1_2_yosys.v $(BUILD)/gsf_tile/outline.mk $(cell_lefs) --aspect $(tile_aspect) &&) \
+run_floorplan = $(if $(call block,$(1)),$(PYTHON) $($(1)_shape) $(BUILD)/$(call design,$(1))/floorplan.mk \
+    --tiles $($(1)_tiles) --tile-outline $($(call block,$(1))_outline) &&) \
+  $(if $(call block,$(1)),,$(PYTHON) $($(1)_shape) $(call results,$(1))/1_2_yosys.v $(BUILD)/$(call design,$(1))/outline.mk $(cell_lefs) --aspect $(call tile_aspect,$(1)) &&) \
   $(call flow_floorplan,$(call design,$(1))) && \
-  $(if $(filter tile,$(1)),cp $(call results,tile)/outline.txt $(BUILD)/tile_outline.txt,true)
+  $(if $(call block,$(1)),true,cp $(call results,$(1))/outline.txt $($(1)_outline))
 run_place     = $(call flow_place,$(call design,$(1)))
 run_cts       = $(call flow_cts,$(call design,$(1)))
 run_grt       = $(call flow_grt,$(call design,$(1)))
@@ -102,7 +129,7 @@ run_final     = $(call flow_final,$(call design,$(1)))
 run_views     = rm -rf $(BUILD)/$(call design,$(1))/views && \
   $(call flow_view,$(call design,$(1)),slow) && \
   $(call flow_view,$(call design,$(1)),fast) \
-  $(if $(filter tile,$(1)),&& $(call flow_view,$(call design,$(1)),typical))
+  $(if $(call block,$(1)),,&& $(call flow_view,$(call design,$(1)),typical))
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -110,7 +137,7 @@ run_views     = rm -rf $(BUILD)/$(call design,$(1))/views && \
 # $(1) level, $(2) stage, $(3) stage before
 define stage_rule
 .PHONY: $(1).$(2)
-$(1).$(2): $(if $(3),$(1).$(3)) $(if $(and $(filter top,$(1)),$(filter synth,$(2))),tile.views)
+$(1).$(2): $(if $(3),$(1).$(3)) $(if $(and $(call block,$(1)),$(filter synth,$(2))),$(call block,$(1)).views)
 	@$$(STAGE) check $$(call stamp,$(1),$(2)) $(if $(3),--after $$(call stamp,$(1),$(3))) \
 	  --output $$(call output_$(2),$(1)) $$(call inputs_$(2),$(1)) || \
 	{ $$(call run_$(2),$(1)) && $$(STAGE) stamp $$(call stamp,$(1),$(2)); }
@@ -124,27 +151,29 @@ before_route     = grt
 before_final     = route
 before_views     = final
 
-$(foreach level,tile top,$(foreach stage,$(STAGES),\
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(eval $(call stage_rule,$(level),$(stage),$(before_$(stage))))))
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-tile_clocks := core_clk
-top_clocks  := core_clk fab_clk
+tile_clocks   := core_clk
+top_clocks    := core_clk fab_clk
+tile12_clocks := core_clk
+top12_clocks  := core_clk fab_clk
 
-.PHONY: tile.equiv top.equiv
-tile.equiv top.equiv: %.equiv: %.final
+.PHONY: $(addsuffix .equiv,$(LEVELS)) $(addsuffix .check,$(LEVELS))
+$(addsuffix .equiv,$(LEVELS)): %.equiv: %.final
 	$(call equivalence,$(call design,$*),$($*_clocks),RTL_FILE_LIST=$(call rtl_list,$*))
 
-.PHONY: tile.check top.check
-tile.check top.check: %.check:
+$(addsuffix .check,$(LEVELS)): %.check:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(call design,$*)
 
 check: tile.check top.check
+check12: tile12.check top12.check
 
 clean:
-	rm -rf $(BUILD)/gsf_tile $(BUILD)/gsf_fitter $(BUILD)/tile_outline.txt
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(call design,$(level))) $(BUILD)/tile_outline.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
