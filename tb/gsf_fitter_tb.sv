@@ -4,6 +4,11 @@
 
 `timescale 1ns / 1ps
 
+// The design file selects the tile count for the RTL and the bench alike.
+`ifndef GSF_N_TILES
+`define GSF_N_TILES 6
+`endif
+
 module gsf_fitter_tb;
 
   // ==========================================================================
@@ -21,7 +26,7 @@ module gsf_fitter_tb;
   localparam logic [11:0] CNT_UNDERFLOW = 12'h024;
   localparam logic [11:0] LAYER_BASE    = 12'h100;
 
-  localparam int N_TILES        = 6;
+  localparam int N_TILES        = `GSF_N_TILES;
   localparam int TRACK_CYCLES   = 720;
   localparam int STARTS_A_ROUND = 12;
   localparam int MIN_SPACING    = 48;
@@ -314,9 +319,16 @@ module gsf_fitter_tb;
     return count;
   endfunction
 
+  // Release 1.0's six-tile cases stay at the top of the folder, so that its
+  // sign-off bench and figures do not move.
   task automatic load_cases();
     string base;
-    base = {"tests/cases/", test};
+    if (N_TILES == 6) begin
+      base = {"tests/cases/", test};
+    end
+    else begin
+      base = $sformatf("tests/cases/n%0d/%s", N_TILES, test);
+    end
     for (int i = 0; i < 32; i++) begin
       info[i] = '0;
     end

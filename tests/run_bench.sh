@@ -7,8 +7,14 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 design=${1:-design.json}
-out=build/bench
 jobs=4
+
+# Each design file builds in a folder of its own, so that the release and the
+# derivative can run side by side.
+out=build/bench
+if [ "$design" != design.json ]; then
+  out=build/bench-$(basename "$design" .json)
+fi
 
 if [ ! -f "$design" ]; then
   echo "run_bench: $design not found" >&2
