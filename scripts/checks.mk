@@ -4,13 +4,18 @@
 # Included by the project's Makefile after tools/tools.mk. The checks read
 # what the layout flow has already built, and a missing result fails them.
 
-CHECKS       = $(BUILD)/checks
+# Release 1.0's levels by default; check-own12 runs the same checks on the
+# twelve-component derivative.
+CHECK_TILE   ?= gsf_tile
+CHECK_TOP    ?= gsf_fitter
+CHECK_DESIGN ?= $(ROOT)/design.json
+CHECKS       ?= $(BUILD)/checks
 CHECK_TOOLS  = $(ROOT)/tools/checks
-TILE_RESULTS = $(BUILD)/gsf_tile/results/asap7/gsf_tile/base
-TOP_RESULTS  = $(BUILD)/gsf_fitter/results/asap7/gsf_fitter/base
+TILE_RESULTS = $(BUILD)/$(CHECK_TILE)/results/asap7/$(CHECK_TILE)/base
+TOP_RESULTS  = $(BUILD)/$(CHECK_TOP)/results/asap7/$(CHECK_TOP)/base
 SRAM_MODELS  = $(foreach name,fakeram7_256x32 fakeram_256x64 fakeram7_128x64,$(ROOT)/tb/models/$(name).sv)
 
-.PHONY: check-own check-scan check-scan-tile check-scan-top check-xprop check-flat check-clock
+.PHONY: check-own check-own12 check-scan check-scan-tile check-scan-top check-xprop check-flat check-clock
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -25,6 +30,11 @@ check-own:
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
+check-own12:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-own \
+	  CHECK_TILE=gsf_tile_n12 CHECK_TOP=gsf_fitter_n12 CHECK_DESIGN=$(ROOT)/designs/gsf_fitter_n12.json \
+	  CHECKS=$(BUILD)/checks_n12
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -37,12 +47,12 @@ scan_shift = $(PYTHON) $(ROOT)/scripts/scan_shift.py \
 check-scan: check-scan-tile check-scan-top
 
 check-scan-tile:
-	$(scan_shift) --work $(CHECKS)/scan/gsf_tile \
+	$(scan_shift) --work $(CHECKS)/scan/$(CHECK_TILE) \
 	  --netlist $(TILE_RESULTS)/6_final.v --top gsf_tile --chains $(TILE_RESULTS)/scan_chains.tsv \
 	  --clock core_clk --tie core_rst_n=1
 
 check-scan-top:
-	$(scan_shift) --work $(CHECKS)/scan/gsf_fitter \
+	$(scan_shift) --work $(CHECKS)/scan/$(CHECK_TOP) \
 	  --netlist $(TOP_RESULTS)/6_final.v --top gsf_fitter --chains $(TOP_RESULTS)/scan_chains.tsv \
 	  --block $(TILE_RESULTS)/6_final.v:$(TILE_RESULTS)/scan_chains.tsv \
 	  $(foreach model,$(SRAM_MODELS),--model $(model)) \
@@ -53,7 +63,7 @@ check-scan-top:
 # ----------------------------------------------------------------------------
 # About 1 s.
 check-xprop:
-	$(PYTHON) $(ROOT)/scripts/xcheck/xcheck.py --work $(CHECKS)/xcheck \
+	$(PYTHON) $(ROOT)/scripts/xcheck/xcheck.py --work $(CHECKS)/xcheck --design $(CHECK_DESIGN) \
 	  --simulator $(CHECK_TOOLS)/simulate.sh $(foreach model,$(SRAM_MODELS),--model $(model))
 
 # ----------------------------------------------------------------------------

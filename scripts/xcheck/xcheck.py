@@ -42,6 +42,7 @@ def main():
 
     if not failures:
         command = [args.simulator, str(work), "gsf_xcheck_tb", str(log_path), *(str(name.resolve()) for name in files)]
+        command += [f"+define+{define}" for define in design.get("defines") or []]
         if args.undriven:
             command.append(f"+undriven={args.undriven}")
         code = subprocess.run(command).returncode
