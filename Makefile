@@ -54,7 +54,8 @@ top12_design  := gsf_fitter_n12
 top12_module  := gsf_fitter
 top12_block   := tile12
 top12_tiles   := 12
-top12_shape   := $(ROOT)/flow/gsf_fitter/floorplan.py
+top12_shape   := $(ROOT)/flow/gsf_fitter_n12/floorplan.py
+top12_scripts := $(ROOT)/flow/gsf_fitter
 
 STAGES := synth floorplan place cts grt route final views
 
@@ -178,21 +179,44 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Every step runs, and the run fails at the end if any step failed.
+# Release 1.0 and the derivative run side by side in two lanes. Each lane
+# runs every step, and fails at the end if any step failed. The lanes are
+# ordered so that one lays out while the other simulates: a layout takes 8
+# threads and a function run 4, which keeps both lanes within the cores.
 SIGNOFF := signoff
-CI_STEPS := ci-model ci-survivors ci-bench ci-function-tile ci-function-top ci-flow \
+CI_STEPS   := ci-model ci-survivors ci-bench ci-function-tile ci-function-top ci-flow \
   ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
+CI12_STEPS := ci-flow12 ci-gate-tile12 ci-gate-top12 ci-early-tile12 ci-early-top12 ci-floorplan12 \
+  ci-equiv12 ci-bench12 ci-function-tile12 ci-function-top12
 
-.PHONY: ci $(CI_STEPS)
+# $(call ci_lane,STEPS) runs the steps one after another.
+ci_lane = failed=""; passed=0; \
+  for step in $(1); do \
+    echo "== $$step"; start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+    else failed="$$failed $$step"; result=FAILED; fi; \
+    echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+  done; \
+  count=$$(echo $$failed | wc -w); \
+  echo "$$passed passed, $$count failed"; \
+  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: ci ci-release ci-derivative $(CI_STEPS) $(CI12_STEPS)
 ci:
-	@failed=""; passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
-	done; \
-	count=$$(echo $$failed | wc -w); \
-	echo "$$passed passed, $$count failed"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-release > $(BUILD)/ci/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory ci-derivative > $(BUILD)/ci/derivative.log 2>&1 & derivative=$$!; \
+	wait $$release; release_status=$$?; wait $$derivative; derivative_status=$$?; \
+	for lane in release derivative; do echo "==== lane $$lane"; cat $(BUILD)/ci/$$lane.log; done; \
+	echo "==== summary"; grep -h '^== .* in [0-9]* s$$' $(BUILD)/ci/release.log $(BUILD)/ci/derivative.log; \
+	echo "release lane exit $$release_status, derivative lane exit $$derivative_status, $$(( $$(date +%s) - start )) s in all"; \
+	[ $$release_status -eq 0 ] && [ $$derivative_status -eq 0 ]
+
+ci-release:
+	@$(call ci_lane,$(CI_STEPS))
+
+ci-derivative:
+	@$(call ci_lane,$(CI12_STEPS))
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ROOT)/model
@@ -204,13 +228,24 @@ ci-survivors:
 ci-bench:
 	bash $(ROOT)/tests/run_bench.sh
 
+ci-bench12:
+	bash $(ROOT)/tests/run_bench.sh designs/gsf_fitter_n12.json
+
 ci-function-tile:
 	$(SIGNOFF) run signoff/gsf_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_tile
 
 ci-function-top:
 	$(SIGNOFF) run signoff/gsf_fitter.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_top
 
+ci-function-tile12:
+	$(SIGNOFF) run signoff/gsf_tile_n12.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_tile_n12
+
+ci-function-top12:
+	$(SIGNOFF) run signoff/gsf_fitter_n12.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function_top_n12
+
 ci-flow: top.final
+
+ci-flow12: top12.final
 
 ci-gate-tile:
 	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_tile
@@ -218,15 +253,31 @@ ci-gate-tile:
 ci-gate-top:
 	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_fitter
 
+ci-gate-tile12:
+	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_tile_n12
+
+ci-gate-top12:
+	$(PYTHON) $(ROOT)/scripts/flow_gate.py gsf_fitter_n12
+
 ci-early-tile:
 	$(SIGNOFF) run signoff/gsf_tile.toml --early $(call results,tile)/3_place.def --out $(BUILD)/signoff/ci_early_tile
 
 ci-early-top:
 	$(SIGNOFF) run signoff/gsf_fitter.toml --early $(call results,top)/3_place.def --out $(BUILD)/signoff/ci_early_top
 
+ci-early-tile12:
+	$(SIGNOFF) run signoff/gsf_tile_n12.toml --early $(call results,tile12)/3_place.def --out $(BUILD)/signoff/ci_early_tile_n12
+
+ci-early-top12:
+	$(SIGNOFF) run signoff/gsf_fitter_n12.toml --early $(call results,top12)/3_place.def --out $(BUILD)/signoff/ci_early_top_n12
+
 ci-floorplan: check
 
+ci-floorplan12: check12
+
 ci-equiv: tile.equiv top.equiv
+
+ci-equiv12: tile12.equiv top12.equiv
 
 # One view of a level, without the stage stamps: make view-typical LEVEL=tile
 .PHONY: view-%
@@ -250,6 +301,17 @@ signoff: views
 	$(MAKE) --no-print-directory check || failed="$$failed check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
+
+# The twelve-component derivative, in the same order
+.PHONY: signoff12
+signoff12: views12
+	@failed=""; \
+	$(SIGNOFF) run signoff/gsf_tile_n12.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_tile_n12"; \
+	$(SIGNOFF) run signoff/gsf_fitter_n12.toml $(SIGNOFF_ARGS) || failed="$$failed gsf_fitter_n12"; \
+	$(MAKE) --no-print-directory check-own12 || failed="$$failed check-own12"; \
+	$(MAKE) --no-print-directory check12 || failed="$$failed check12"; \
+	if [ -n "$$failed" ]; then echo "make signoff12 failed:$$failed"; exit 1; fi; \
+	echo "make signoff12 passed"
 
 # The release bars after a whole sign-off, each in a folder of its own
 release: signoff
