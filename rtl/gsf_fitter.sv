@@ -2,8 +2,18 @@
 // gsf_fitter.sv : Gaussian-sum-filter track fitter, top level
 // ============================================================================
 
+// A derivative selects its tile count and stall copies by defines, because
+// sign-off lets no bench or instance override a parameter.
+`ifndef GSF_N_TILES
+`define GSF_N_TILES 6
+`endif
+
+`ifndef GSF_STALL_COPIES
+`define GSF_STALL_COPIES 1
+`endif
+
 module gsf_fitter #(
-  parameter int N_TILES = 6
+  parameter int N_TILES = `GSF_N_TILES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -44,80 +54,83 @@ module gsf_fitter #(
   localparam int CHILD_BITS   = 106;
   localparam int GATHER_BITS  = N_TILES * CHILD_BITS;
   localparam int COLUMN_TILES = N_TILES / 2;
+  localparam int STALL_COPIES = `GSF_STALL_COPIES;
+  localparam int COPY_TILES   = N_TILES / STALL_COPIES;
 
   // resets
-  logic                   core_reset;
-  logic                   core_port_reset;
-  logic                   fab_reset;
+  logic                    core_reset;
+  logic                    core_port_reset;
+  logic                    fab_reset;
 
   // configuration and status
-  logic                   run;
-  logic [17:0]            init_cpp;
-  logic [1279:0]          layer_table;
-  logic                   positions_busy;
-  logic                   result_busy;
-  logic [1:0]             ev_unpaired;
-  logic                   ev_hit_drop;
-  logic                   ev_track;
+  logic                    run;
+  logic [17:0]             init_cpp;
+  logic [1279:0]           layer_table;
+  logic                    positions_busy;
+  logic                    result_busy;
+  logic [1:0]              ev_unpaired;
+  logic                    ev_hit_drop;
+  logic                    ev_track;
 
   // stall
-  logic                   stall_q;
-  logic                   hold;
+  logic                    stall_q;
+  logic [STALL_COPIES-1:0] stall_copy_q;
+  logic                    hold;
 
   // rings
-  logic [8:0]             seed_write_pointer;
-  logic [8:0]             seed_head_pointer;
-  logic                   seed_read_soon;
-  logic                   seed_read_enable;
-  logic [7:0]             seed_read_address;
-  logic [63:0]            seed_read_data;
-  logic [8:0]             hit_write_pointer;
-  logic [8:0]             hit_tail_pointer;
-  logic                   hit_read_soon;
-  logic [9:0]             hit_read_enable;
-  logic [7:0]             hit_head_read_address;
-  logic [7:0]             hit_layer_read_address;
-  logic [319:0]           hit_read_data;
+  logic [8:0]              seed_write_pointer;
+  logic [8:0]              seed_head_pointer;
+  logic                    seed_read_soon;
+  logic                    seed_read_enable;
+  logic [7:0]              seed_read_address;
+  logic [63:0]             seed_read_data;
+  logic [8:0]              hit_write_pointer;
+  logic [8:0]              hit_tail_pointer;
+  logic                    hit_read_soon;
+  logic [9:0]              hit_read_enable;
+  logic [7:0]              hit_head_read_address;
+  logic [7:0]              hit_layer_read_address;
+  logic [319:0]            hit_read_data;
 
   // frame, re-broadcast and gather
-  logic                   frame_start;
-  logic [63:0]            frame_data;
-  logic                   bcast_valid;
-  logic                   bcast_last;
-  logic [3:0]             bcast_position;
-  logic [19:0]            bcast_rank;
-  logic [423:0]           bcast_child;
-  logic [N_TILES-1:0]     tile_gather_valid;
-  logic [N_TILES-1:0]     tile_gather_merged;
-  logic [N_TILES-1:0]     tile_gather_last;
-  logic [3:0]             tile_gather_position [N_TILES];
-  logic [GATHER_BITS-1:0] gather_data;
-  logic                   gather_q_valid;
-  logic                   gather_q_merged;
-  logic [3:0]             gather_q_position;
-  logic [GATHER_BITS-1:0] gather_q_data;
-  logic                   underflow_event;
-  logic [3:0]             underflow_position;
+  logic                    frame_start;
+  logic [63:0]             frame_data;
+  logic                    bcast_valid;
+  logic                    bcast_last;
+  logic [3:0]              bcast_position;
+  logic [19:0]             bcast_rank;
+  logic [423:0]            bcast_child;
+  logic [N_TILES-1:0]      tile_gather_valid;
+  logic [N_TILES-1:0]      tile_gather_merged;
+  logic [N_TILES-1:0]      tile_gather_last;
+  logic [3:0]              tile_gather_position [N_TILES];
+  logic [GATHER_BITS-1:0]  gather_data;
+  logic                    gather_q_valid;
+  logic                    gather_q_merged;
+  logic [3:0]              gather_q_position;
+  logic [GATHER_BITS-1:0]  gather_q_data;
+  logic                    underflow_event;
+  logic [3:0]              underflow_position;
 
   // results
-  logic                   result_valid;
-  logic [3:0]             result_position;
-  logic [3:0]             result_dominant;
-  logic [17:0]            result_mean_k;
-  logic [17:0]            result_mean_phi;
-  logic [17:0]            result_cov_kk;
-  logic [17:0]            result_cov_kp;
-  logic [17:0]            result_cov_pp;
-  logic [105:0]           result_component;
-  logic                   result_calc_busy;
-  logic [7:0]             result_tag;
-  logic                   result_underflow;
-  logic [6:0]             buffer_used;
-  logic                   result_write_busy;
+  logic                    result_valid;
+  logic [3:0]              result_position;
+  logic [3:0]              result_dominant;
+  logic [17:0]             result_mean_k;
+  logic [17:0]             result_mean_phi;
+  logic [17:0]             result_cov_kk;
+  logic [17:0]             result_cov_kp;
+  logic [17:0]             result_cov_pp;
+  logic [105:0]            result_component;
+  logic                    result_calc_busy;
+  logic [7:0]              result_tag;
+  logic                    result_underflow;
+  logic [6:0]              buffer_used;
+  logic                    result_write_busy;
 
   // scan
-  logic [3:0]             tile_scan_in [N_TILES];
-  logic [3:0]             tile_scan_out [N_TILES];
+  logic [3:0]              tile_scan_in [N_TILES];
+  logic [3:0]              tile_scan_out [N_TILES];
 
   // ==========================================================================
   // Resets
@@ -251,12 +264,21 @@ module gsf_fitter #(
   // Stall
   // ==========================================================================
 
-  gsf_stall u_stall (
+  // The top's hold follows stall_q. Tile j takes copy j / COPY_TILES, so
+  // that each copy serves a group of neighbouring tiles in one column.
+  if (STALL_COPIES > 1 && (N_TILES % STALL_COPIES != 0 || STALL_COPIES % 2 != 0)) begin : g_copy_groups
+    $error("GSF_STALL_COPIES must be 1 or split each column of tiles into equal groups");
+  end
+
+  gsf_stall #(
+    .COPIES (STALL_COPIES)
+  ) u_stall (
     .core_clk         (core_clk),
     .reset            (core_reset),
     .buffer_used      (buffer_used),
     .result_computing (result_calc_busy | result_valid),
     .stall_q          (stall_q),
+    .stall_copy_q     (stall_copy_q),
     .hold             (hold)
   );
 
@@ -281,7 +303,7 @@ module gsf_fitter #(
       .core_clk        (core_clk),
       .core_rst_n      (~core_reset),
       .tile_index      (4'(j)),
-      .stall_in        (stall_q),
+      .stall_in        (stall_copy_q[j / COPY_TILES]),
       .frame_start     (frame_start),
       .frame_data      (frame_data),
       .bcast_valid     (bcast_valid),
@@ -430,5 +452,12 @@ module gsf_fitter #(
 
   hold_follows_stall : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
     1'b1 |=> (hold == $past(stall_q)));
+
+  // Every tile copy of the stall equals the top's, so all tiles hold in the
+  // cycle that the top holds.
+  for (genvar g = 0; g < STALL_COPIES; g++) begin : g_stall_check
+    stall_copy_agree : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed)
+      1'b1 |=> (stall_copy_q[g] == stall_q));
+  end
 
 endmodule

@@ -102,6 +102,13 @@ module gsf_tile_check (
   loop_bound : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     1'b1 |=> ((advance && store_write) |-> loop_busy[store_position] && loop_cycles[store_position] <= 7'd72));
 
+  // A loop still open in its 73rd cycle fails there, so that a merged write
+  // that never comes is caught even when the position is not read again.
+  for (genvar position = 0; position < 16; position++) begin : g_loop_deadline
+    loop_deadline : assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
+      1'b1 |=> (loop_busy[position] |-> loop_cycles[position] <= 7'd72));
+  end
+
   // ==========================================================================
   // Children before their re-broadcast
   // ==========================================================================
