@@ -152,6 +152,22 @@ if {$flat_report_paths} {
     }
   }
 
+  # Stall copies, where the top builds the decision once for each group of
+  # tiles: each copy to the stall registers of its own tiles
+  set copies [dict create]
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *stall_copy_q*] {
+    if {![regexp {stall_copy_q\\?\[(\d+)\\?\]} [get_full_name $cell] -> index]} {
+      lappend failures "stall copy [get_full_name $cell] has no index"
+      continue
+    }
+    dict set copies $index $cell
+  }
+  foreach index [lsort -integer [dict keys $copies]] {
+    foreach check {setup hold} {
+      worst_path stall_copy$index $check [list -from [dict get $copies $index]]
+    }
+  }
+
   foreach check {setup hold} {
     worst_path overall $check {}
   }
