@@ -28,14 +28,19 @@ def read_config(path):
     return settings
 
 
-def load(def_file):
+# The tile macro that each top level places
+TILE_LEVEL = {"gsf_fitter": "gsf_tile", "gsf_fitter_n12": "gsf_tile_n12"}
+INPUT_SRAMS = ("fakeram7_256x32", "fakeram_256x64")
+
+
+def load(def_file, level):
     from openroad import Design, Tech
 
     tech = Tech()
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
     lefs += sorted((PLATFORM / "lef").glob("fakeram*.lef"))
-    tile_lef = ROOT / "build" / "gsf_tile" / "views" / "gsf_tile.lef"
+    tile_lef = ROOT / "build" / TILE_LEVEL.get(level, "gsf_tile") / "views" / "gsf_tile.lef"
     if tile_lef.is_file():
         lefs.append(tile_lef)
     for lef in lefs:
@@ -194,6 +199,9 @@ def check(block, settings, limits, report):
     else:
         report("macros", True, "none at this level")
 
+    if "STRIP_LAYERS" in settings:
+        check_strips(block, settings, macros, tiles, report)
+
     # Routing layers
     top_layer = limits["routing"]["top_layer"]
     supply_layer = limits["routing"]["top_supply_layer"]
@@ -218,6 +226,121 @@ def check(block, settings, limits, report):
 
     # Scan chains
     check_chains(block, settings, report)
+
+
+def check_strips(block, settings, macros, tiles, report):
+    """Vertical nets beside the input SRAM block against the tracks of the
+    strip on that side, at cuts 2 um apart. Nets may cross the block on its
+    free layers to reach tile pins on M6, so all nets are held to the strip
+    and its half of the block, and those to a tile pin on M4 to the strip."""
+    srams = [inst.getBBox() for inst in macros if inst.getMaster().getName() in INPUT_SRAMS]
+    west_tiles = [inst.getBBox() for inst in tiles if inst.getOrient() in ("R0", "MX")]
+    east_tiles = [inst.getBBox() for inst in tiles if inst.getOrient() in ("MY", "R180")]
+    if not srams or not west_tiles or not east_tiles:
+        report("strip capacity", False, "no input SRAM block between two tile columns")
+        return
+    low, high = min(b.yMin() for b in srams), max(b.yMax() for b in srams)
+    block_west, block_east = min(b.xMin() for b in srams), max(b.xMax() for b in srams)
+    spine_west, spine_east = max(b.xMax() for b in west_tiles), min(b.xMin() for b in east_tiles)
+    middle = (block_west + block_east) // 2
+    margin = block.getDbUnitsPerMicron() // 2
+    step = 2 * block.getDbUnitsPerMicron()
+    cuts = list(range(low + step // 2, high, step))
+
+    # Usable tracks at a cut, less those under a supply strap that crosses it
+    shares = dict(item.split(":") for item in settings["STRIP_LAYERS"].split())
+    over = settings.get("STRIP_OVER_SRAMS", "").split()
+    tech = block.getTech()
+    straps = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() in shares:
+                    straps.setdefault(shape.getTechLayer().getName(), []).append(
+                        (shape.xMin(), shape.xMax(), shape.yMin(), shape.yMax()))
+
+    def capacity(cut, ranges):
+        total = 0.0
+        for name, share in shares.items():
+            layer = tech.findLayer(name)
+            grid = block.findTrackGrid(layer)
+            pitch = layer.getPitch()
+            blocked = [(x0 - pitch // 2, x1 + pitch // 2) for x0, x1, y0, y1 in straps.get(name, [])
+                       if y0 <= cut <= y1]
+            for x0, x1, layers in ranges:
+                if name not in layers:
+                    continue
+                free = [x for x in grid.getGridX() if x0 <= x < x1 and not any(a <= x <= b for a, b in blocked)]
+                total += len(free) * float(share)
+        return total
+
+    sides = {
+        "west": [(spine_west, block_west, list(shares)), (block_west, middle, over)],
+        "east": [(block_east, spine_east, list(shares)), (middle, block_east, over)],
+    }
+
+    # Tile pins on M4, which only the strip reaches
+    low_pins = set()
+    for inst in tiles[:1]:
+        for mterm in inst.getMaster().getMTerms():
+            for mpin in mterm.getMPins():
+                if any(box.getTechLayer().getName() == "M4" for box in mpin.getGeometry()):
+                    low_pins.add(mterm.getName())
+
+    # Nets by the pins that stand in the spine or on the tiles' pin edges
+    demand = {side: [0] * len(cuts) for side in sides}
+    strip_demand = {side: [0] * len(cuts) for side in sides}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        points, columns_reached, low = [], set(), False
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().getName() == "gsf_tile":
+                columns_reached.add("west" if inst.getOrient() in ("R0", "MX") else "east")
+                low |= iterm.getMTerm().getName() in low_pins
+            if inst.getMaster().isBlock():
+                found, x, y = iterm.getAvgXY()
+                if not found:
+                    continue
+            else:
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+            if spine_west - margin <= x <= spine_east + margin:
+                points.append((x, y))
+        if len(points) < 2:
+            continue
+        bottom, top = min(y for x, y in points), max(y for x, y in points)
+        if top < cuts[0] or bottom > cuts[-1]:
+            continue
+        # A net of one column's tiles runs beside that column; others by their pins
+        if len(columns_reached) == 1:
+            side = columns_reached.pop()
+        else:
+            side = "west" if sum(x for x, y in points) / len(points) < middle else "east"
+        for index, cut in enumerate(cuts):
+            if bottom < cut < top:
+                demand[side][index] += 1
+                strip_demand[side][index] += low
+
+    failed, details = False, []
+    for side, ranges in sides.items():
+        worst = None
+        for index, cut in enumerate(cuts):
+            strip_tracks = capacity(cut, ranges[:1])
+            tracks = strip_tracks + capacity(cut, ranges[1:])
+            ratio = max(demand[side][index] / tracks if tracks else float("inf"),
+                        strip_demand[side][index] / strip_tracks if strip_tracks else float("inf"))
+            if worst is None or ratio > worst[0]:
+                worst = (ratio, cut, demand[side][index], tracks, strip_demand[side][index], strip_tracks)
+        ratio, cut, nets, tracks, low_nets, low_tracks = worst
+        width = um(block, ranges[0][1] - ranges[0][0])
+        failed |= ratio > 1.0
+        details.append(f"{side} {width:.2f} um, worst at y {um(block, cut):.1f} um: {nets} nets for {tracks:.0f} "
+                       f"tracks, {low_nets} to M4 pins for the strip's {low_tracks:.0f}")
+    report("strip capacity", not failed, "; ".join(details))
 
 
 def columns(tiles):
@@ -304,7 +427,7 @@ def check_chains(block, settings, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("level", choices=["gsf_tile", "gsf_fitter"])
+    parser.add_argument("level", choices=["gsf_tile", "gsf_fitter", "gsf_tile_n12", "gsf_fitter_n12"])
     parser.add_argument("--def", dest="def_file", help="placed design; default: the flow's 3_place.def")
     parser.add_argument("--config", help="flow settings; default: flow/LEVEL/config.mk")
     options = parser.parse_args(os.environ.get("CHECK_FLOORPLAN_ARGS", "").split() or None)
@@ -331,7 +454,7 @@ def main():
     print(f"{level}: {def_file}")
     report = Report()
     try:
-        tech, design = load(def_file)
+        tech, design = load(def_file, level)
         check(block=design.getBlock(), settings=settings, limits=limits, report=report)
     except Exception as error:  # a check that cannot run fails
         report("run", False, f"{type(error).__name__}: {error}")
