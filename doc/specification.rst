@@ -311,8 +311,11 @@ frames, because a start in one position can block the next position's turn.
 
 The collapse loop runs from the read of a position's parent in the tile to the
 write of its merged component, and must close within the 72 cycles before the
-next read of the same position. An assertion in the tile checks the bound for every
-position.
+next read of the same position. It takes 54 cycles at N = 6 and at N = 12, because
+the merge starts six cycles after the first re-broadcast beat for any N.
+Assertions in the tile check the bound for every position: a merged write must
+come within 72 cycles of its read, and a loop still open in its 73rd cycle fails
+even when the position is not read again.
 
 6.3 Stall
 ---------
@@ -325,6 +328,16 @@ held low the fitter therefore writes exactly 64 results before the loop freezes:
 the scheduler, the collapse, the result capture and the bus registers. The stream
 ingress and egress keep running, so the result buffer drains while the loop waits.
 Results with stalls are bit-identical to results without them.
+
+Every tile register holds exactly 2 cycles after the decision, in the same cycle in
+all tiles: the decision is registered, each tile registers ``stall_in`` once, and
+its registers hold in the next cycle. The top's own registers hold on the same
+edge through ``hold_q``, one cycle after ``stall_q``. At N = 12 the farthest tile is
+too far from one register, so the decision is registered four times
+(``stall_copy_q[0]`` to ``[3]``, selected by ``GSF_STALL_COPIES``), each copy from the
+same result-unit registers as ``stall_q`` and placed among its three tiles, which
+take copy j/3. An assertion holds every copy equal to ``stall_q`` in every cycle.
+At N = 6 the tiles take ``stall_q`` itself.
 
 7 Run control and resets
 ========================
