@@ -126,6 +126,13 @@ P26b   P25, M7 pairs centred on     final      +20.7   0        +7.1   0        
        the spine (scan check
        failed)
 P26    P26b, scan stitch mended     final      +27.1   0        +7.1   0         0     \-       top_m7_straps.rst
+N0a    derivative top, trial RTL,   grt        \-      \-       \-     641       \-    \-       n12_top_first_layout.rst
+       result SRAMs side by side
+N0b    N0a, result SRAMs stacked    grt        \-      \-       \-     106       \-    \-       n12_top_first_layout.rst
+N0c    N0b, crossing gap past the   grt        -57     -896     +4.9   29        \-    \-       n12_top_first_layout.rst
+       west channel
+N1     derivative top at N = 12     grt        -76.6   -3,594   +2.2   12        \-    11,738   n12_top_first_layout.rst
+       (commit becd5fc)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

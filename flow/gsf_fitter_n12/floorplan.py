@@ -46,9 +46,9 @@ TILE_ESTIMATE = (118.0, 70.5)
 # ----------------------------------------------------------------------------
 # Top region
 # ----------------------------------------------------------------------------
-# Plan estimate of the top's placed cell area at N = 12 (80,000 cells), to be
-# replaced by the area of the first placement.
-PLACED_CELL_AREA = 11800.0
+# Cells of the top region after placement in run N1, with scan flops, taps
+# and the placement's repair; the plan had estimated 11,800 um2.
+PLACED_CELL_AREA = 11738.0
 
 # Shares of the top's cell area by spine band from north to south, from the
 # released units with the collapse and the result unit scaled to twelve
