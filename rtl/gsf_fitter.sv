@@ -2,14 +2,18 @@
 // gsf_fitter.sv : Gaussian-sum-filter track fitter, top level
 // ============================================================================
 
-// A derivative selects its tile count and stall copies by defines, because
-// sign-off lets no bench or instance override a parameter.
+// A derivative selects its tile count, stall copies and egress reset copy by
+// defines, because sign-off lets no bench or instance override a parameter.
 `ifndef GSF_N_TILES
 `define GSF_N_TILES 6
 `endif
 
 `ifndef GSF_STALL_COPIES
 `define GSF_STALL_COPIES 1
+`endif
+
+`ifndef GSF_EGRESS_RESET_COPY
+`define GSF_EGRESS_RESET_COPY 0
 `endif
 
 module gsf_fitter #(
@@ -60,6 +64,7 @@ module gsf_fitter #(
   // resets
   logic                    core_reset;
   logic                    core_port_reset;
+  logic                    core_egress_reset;
   logic                    fab_reset;
 
   // configuration and status
@@ -136,20 +141,24 @@ module gsf_fitter #(
   // Resets
   // ==========================================================================
 
-  gsf_reset_sync u_core_reset_sync (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .reset      (core_reset),
-    .port_reset (core_port_reset)
+  gsf_reset_sync #(
+    .EGRESS_COPY (1'(`GSF_EGRESS_RESET_COPY))
+  ) u_core_reset_sync (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .reset             (core_reset),
+    .port_reset        (core_port_reset),
+    .egress_port_reset (core_egress_reset)
   );
 
   // The fab port gate has a full 2 ns cycle, so it takes the domain reset
   /* verilator lint_off PINCONNECTEMPTY */
   gsf_reset_sync u_fab_reset_sync (
-    .clk        (fab_clk),
-    .rst_n      (fab_rst_n),
-    .reset      (fab_reset),
-    .port_reset ()
+    .clk               (fab_clk),
+    .rst_n             (fab_rst_n),
+    .reset             (fab_reset),
+    .port_reset        (),
+    .egress_port_reset ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -386,7 +395,7 @@ module gsf_fitter #(
   gsf_result u_result (
     .core_clk         (core_clk),
     .reset            (core_reset),
-    .port_reset       (core_port_reset),
+    .port_reset       (core_egress_reset),
     .result_valid     (result_valid),
     .result_dominant  (result_dominant),
     .result_mean_k    (result_mean_k),

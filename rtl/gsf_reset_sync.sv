@@ -2,11 +2,14 @@
 // gsf_reset_sync.sv : reset synchronizer with two registered stages
 // ============================================================================
 
-module gsf_reset_sync (
+module gsf_reset_sync #(
+  parameter bit EGRESS_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   output logic reset,
-  output logic port_reset
+  output logic port_reset,
+  output logic egress_port_reset
 );
 
   logic [1:0] release_chain;
@@ -32,6 +35,21 @@ module gsf_reset_sync (
   // the buffer tree of the domain reset
   always_ff @(posedge clk) begin
     port_reset <= reset_early;
+  end
+
+  // Where the egress stands across the die from the ingress, it takes a copy
+  // of its own, placed by its port registers
+  if (EGRESS_COPY) begin : g_egress_copy
+    logic egress_reset_q;
+
+    always_ff @(posedge clk) begin
+      egress_reset_q <= reset_early;
+    end
+
+    assign egress_port_reset = egress_reset_q;
+  end
+  else begin : g_shared
+    assign egress_port_reset = port_reset;
   end
 
 endmodule
