@@ -40,7 +40,8 @@
  "inc": [],
  "defines": [
   "GSF_N_TILES=12",
-  "GSF_STALL_COPIES=4"
+  "GSF_STALL_COPIES=4",
+  "GSF_EGRESS_RESET_COPY=1"
  ],
  "clocks": [
   {
@@ -76,7 +77,8 @@
   "inc": [],
   "defines": [
    "GSF_N_TILES=12",
-   "GSF_STALL_COPIES=4"
+   "GSF_STALL_COPIES=4",
+   "GSF_EGRESS_RESET_COPY=1"
   ],
   "data": [
    "tests/cases/n12"

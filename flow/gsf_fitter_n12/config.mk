@@ -20,7 +20,7 @@ export SDC_FILE       = $(PROJECT_ROOT)/constraints/gsf_fitter.flow.sdc
 export FLOW_SDC_FILE  = $(SDC_FILE)
 
 # Twelve tiles, and one stall copy for each group of three
-export SYNTH_DEFINES = GSF_N_TILES=12 GSF_STALL_COPIES=4
+export SYNTH_DEFINES = GSF_N_TILES=12 GSF_STALL_COPIES=4 GSF_EGRESS_RESET_COPY=1
 
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
