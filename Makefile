@@ -76,6 +76,7 @@ common_tcl = $(ROOT)/flow/common
 inputs_synth = --section $(call config,$(1)):Design --section $(call config,$(1)):Synthesis \
   --list $(call rtl_list,$(1)) \
   $(wildcard $(ROOT)/constraints/$($(1)_module).*.sdc) \
+  $(if $(filter-out $($(1)_module),$(call design,$(1))),$(wildcard $(ROOT)/constraints/$(call design,$(1)).*.sdc)) \
   $(TOOLS)/synth.tcl $(TOOLS)/tools.mk \
   $(if $(call block,$(1)),$(call stamp,$(call block,$(1)),views))
 

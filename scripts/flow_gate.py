@@ -27,10 +27,10 @@ ITEMS = [
 # The layout plan asks for no overflow at the top's first global route. The
 # flow's metrics keep only the route after the repairs, so the figure is read
 # from the stage's log: the total of the first congestion report.
+FIRST_ROUTE = ("overflow", "5_1_grt.log", lambda v: v == 0, "tracks over the adjusted capacity at the first global route")
 LOG_ITEMS = {
-    "gsf_fitter": [
-        ("overflow", "5_1_grt.log", lambda v: v == 0, "tracks over the adjusted capacity at the first global route"),
-    ],
+    "gsf_fitter": [FIRST_ROUTE],
+    "gsf_fitter_n12": [FIRST_ROUTE],
 }
 
 

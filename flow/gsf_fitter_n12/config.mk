@@ -16,7 +16,7 @@ export DESIGN_NAME     = gsf_fitter
 export DESIGN_NICKNAME = gsf_fitter_n12
 
 export RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/gsf_fitter.f
-export SDC_FILE       = $(PROJECT_ROOT)/constraints/gsf_fitter.flow.sdc
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/gsf_fitter_n12.flow.sdc
 export FLOW_SDC_FILE  = $(SDC_FILE)
 
 # Twelve tiles, and one stall copy for each group of three
