@@ -1,7 +1,9 @@
 # ============================================================================
 # gsf_fitter_n12.toml : sign-off of the twelve-component top
 # ============================================================================
-include  = "signoff/gsf_fitter_n12.limits.toml"
+# The bump feed points come from the floorplan script, which derives them
+# with the die; without them the drop would be read from the whole M9 straps.
+include  = ["signoff/gsf_fitter_n12.limits.toml", "build/gsf_fitter_n12/power_sources.toml"]
 design   = "designs/gsf_fitter_n12.json"
 patience = 3
 
