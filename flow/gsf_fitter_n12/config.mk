@@ -53,7 +53,8 @@ export SYNTH_CLOCK_GATE_CELLS = ICGx1_ASAP7_75t_L
 # Outline, spine, tile sites, SRAM block and strips come from this level's
 # floorplan.py, written into floorplan.mk before this stage. The released
 # top's hooks then draw them: gap keep-outs and pins, macros, power grid
-# and routing layers.
+# and routing layers. This level's macros.tcl adds keep-outs over the strips
+# and the middle channel of the input SRAM block.
 -include $(PROJECT_ROOT)/build/gsf_fitter_n12/floorplan.mk
 
 export MIN_ROUTING_LAYER     = M2
@@ -62,7 +63,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export LEVEL_FLOORPLAN_TCL = $(RELEASED_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/floorplan_post.tcl
-export MACRO_PLACEMENT_TCL = $(RELEASED_DIR)/macros.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(RELEASED_DIR)/pdn.tcl
 export FASTROUTE_TCL       = $(RELEASED_DIR)/fastroute.tcl
 

@@ -84,6 +84,7 @@ foreach side {west east} {
   set length [fill_channel $block $ordered $side $edge $low $high $density]
   puts [format "Stream ports, %s: %d registers, %d logic cells and %d clock gates within %.1f um of the edge" \
     $side [dict size $registers] [dict size $logic] [llength $gates] $length]
+  puts "Stream ports, $side: port reset [lsearch -all -inline -glob [dict keys $registers] u_core_reset_sync.*]"
 }
 
 # ----------------------------------------------------------------------------

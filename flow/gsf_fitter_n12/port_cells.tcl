@@ -15,8 +15,12 @@ set ::stream_ports {
 
 # Instances on the paths between the ports of one side and their first or
 # last registers, as {registers logic}. Each list holds {name y} pairs, with
-# the height of the port that the cell serves.
+# the height of the port that the cell serves. The names are the database's,
+# with brackets escaped, since the hooks compare them with getName; with the
+# timer's names every bus bit failed the comparison, and place_channels.tcl
+# moved the data registers back to the spine (run N2).
 proc side_cells {side} {
+  set block [ord::get_db_block]
   set registers [dict create]
   set logic [dict create]
   set ports [dict get $::stream_ports $side]
@@ -31,7 +35,7 @@ proc side_cells {side} {
       foreach pin $pins {
         if {[get_property $pin is_port]} continue
         set inst [get_property $pin instance]
-        set name [get_full_name $inst]
+        set name [[$block findInst [get_full_name $inst]] getName]
         set cell [get_property $inst liberty_cell]
         if {$cell eq "" || [string match ICG* [get_property $cell name]]} continue
         if {[get_property $cell is_sequential]} {
@@ -45,9 +49,9 @@ proc side_cells {side} {
   return [list $registers $logic]
 }
 
-# Cells of both sides, less any cell that serves both: the reset gate of
-# every stream's valid and ready comes from one register, which cannot stand
-# at both ends.
+# Cells of both sides, less any cell that serves both, which can stand at
+# neither end. The ingress and the egress each have a port reset register of
+# their own, so none is shared.
 proc stream_cells {} {
   set found [dict create]
   foreach side {west east} {
