@@ -449,8 +449,10 @@ columns and 17 rows of bumps, 94 of VDD and 93 of VSS.
 
 The limit is 2.5% (17.5 mV of 0.7 V) in the top's grid and 0.5% inside a
 tile. Sign-off measures the drop on the routed layout at the workload's
-power, the top with the bumps of section 7.3 as sources and each tile
-loaded with the power of its own sign-off run. The SRAMs' power comes from their
+power, with each tile loaded with the power of its own sign-off run. The
+release's configuration names no sources, so sign-off feeds each rail over
+the whole of its M9 straps. Run A2 fed the same layout at the bump feed points
+of section 7.3 instead, which is the harder case. The SRAMs' power comes from their
 typical-only views, so the top's figures are estimates in that part. The
 drop of the present layouts is given in the following table.
 
@@ -459,6 +461,7 @@ Level      Layout          Sign-off   Power       VDD drop    VSS drop
 =========  ==============  =========  ==========  ==========  ==========
 tile       T7              S21        11.58 mW    0.199%      0.221%
 top        P26             S22        154.7 mW    1.146%      1.112%
+top        P26, at bumps   A2         154.7 mW    1.315%      1.280%
 =========  ==============  =========  ==========  ==========  ==========
 
 At the top the worst point lies at clock buffers of the spine, with the
@@ -495,8 +498,9 @@ File                        Use
                             ``FLOORPLAN_NUMBERS`` for the flow
 ``numbers.tcl``             positions, channels, straps and cut pitches, in
                             the namespace ``::floorplan``
-``power_sources.toml``      the bump feed points, as the sign-off
-                            configuration's power sources
+``power_sources.toml``      the bump feed points, which the derivative's
+                            sign-off configuration includes (run A2 for
+                            the release)
 ==========================  ==================================================
 
 The layout scripts read ``numbers.tcl`` at ``FLOORPLAN_NUMBERS``, and always

@@ -92,8 +92,10 @@ Static drop, VDD                 0.199%         1.146%       0.5%, 2.5%
 Static drop, VSS                 0.221%         1.112%       0.5%, 2.5%
 ===============================  =============  ===========  ===========
 
-The top's 154.7 mW hold the six tiles at 11.58 mW each and the SRAMs at
-21.5 mW. The chip must supply about 0.22 A at 0.7 V in the workload at TT, and
+The top's drop in sign-off (S24) is fed over the whole M9 straps. Fed at the
+bumps above, the same layout drops 1.315% on VDD and 1.280% on VSS (run A2),
+which the chip's own drop must be added to. The top's 154.7 mW hold the six
+tiles at 11.58 mW each and the SRAMs at 21.5 mW. The chip must supply about 0.22 A at 0.7 V in the workload at TT, and
 keep its own drop to the bumps within the 3% per rail left after the fitter's
 3%. Leakage at SS is several times that at TT and is not included.
 
