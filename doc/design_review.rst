@@ -158,4 +158,9 @@ I6    The README said that no item is open,       Medium    Section "Open items 
       while weaknesses, survivors, the proof's              README lists each with its figure and run.
       scope, the seed sensitivity, the size and
       the estimates stood.
+I7    The floorplan and integration documents     Medium    Documents corrected to say which sources    Run A2 (ir fed at the 1,464 bump points
+      said that sign-off fed the top's drop at              each figure used; the drop fed at the       on drawn straps: 1.315% and 1.280%,
+      the bumps; the configuration names no                 bumps measured and recorded. The            limit 2.5%).
+      sources, so it was fed over the whole M9              derivative's configuration includes its
+      straps, the easier case.                              bump feed points.
 ====  ==========================================  ========  ==========================================  =======================================
