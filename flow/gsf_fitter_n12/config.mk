@@ -65,7 +65,7 @@ export LEVEL_FLOORPLAN_TCL = $(RELEASED_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(RELEASED_DIR)/pdn.tcl
-export FASTROUTE_TCL       = $(RELEASED_DIR)/fastroute.tcl
+export FASTROUTE_TCL       = $(LEVEL_DIR)/fastroute.tcl
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -117,4 +117,4 @@ export SETUP_SLACK_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(RELEASED_DIR)/grt_post.tcl
 
-export ROUTE_ECO_TCL = $(FLOW_COMMON)/route_eco.tcl
+export ROUTE_ECO_TCL = $(LEVEL_DIR)/route_eco.tcl
