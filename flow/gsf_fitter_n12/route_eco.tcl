@@ -12,10 +12,9 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Hold padding on the west stream inputs
 # ----------------------------------------------------------------------------
-# The hold repair after the clock tree padded each west input with seven to
-# nine buffers, on its estimate of the edge registers' clock. Routed, these
-# paths missed setup by up to 9 ps and kept 42 to 50 ps of hold at the fast
-# corner (run N5). One padding buffer comes out of each failing input path
+# The hold repair after the clock tree, on placement wires, padded each west
+# input with seven to nine buffers. Routed, these paths missed setup by up
+# to 9 ps and kept 42 to 50 ps of hold at the fast corner (run N5). One padding buffer comes out of each failing input path
 # whose fast hold slack exceeds the margin by 15 ps, about one buffer's fast
 # delay.
 set trimmed {}
