@@ -13,9 +13,9 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P26) and
-layout_tile.png (run T7) are written by scripts/layout_picture.tcl from the
-final DEF of each level.
+stage did not report the figure. The pictures layout_top.png (run P26),
+layout_tile.png (run T7) and layout_top_n12.png (run N5e) are written by
+scripts/layout_picture.tcl from the final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 Run    Level and change             Stage      WNS     TNS      Hold   Overflow  DRC   Area     Record
@@ -133,6 +133,15 @@ N0c    N0b, crossing gap past the   grt        -57     -896     +4.9   29       
        west channel
 N1     derivative top at N = 12     grt        -76.6   -3,594   +2.2   12        \-    11,738   n12_top_first_layout.rst
        (commit becd5fc)
+N2     derivative top, egress       grt        +29.1   0        +5.1   18        \-    \-       n12_top_routed.rst
+       reset register, layout SDC
+N3     N2, port cells kept, SRAM    grt        -14.0   -59.0    +5.1   6         \-    \-       n12_top_routed.rst
+       block strips kept free
+N4     N3, lane registers at the    grt        -22.4   -101.6   +4.2   63        \-    \-       n12_top_routed.rst
+       column middle (taken back)
+N5     N3, M6 reserve 15%           final      -9.1    -25.1    +5.2   6         0     13,475   n12_top_routed.rst
+N5e    N5, setup ECO in routing     final      +1.2    0        +5.2   6         0     13,475   n12_top_routed.rst
+       (commit 2d99f43)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
