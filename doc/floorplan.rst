@@ -613,3 +613,89 @@ with free tracks, after the repair on global routes. Over the placer's seeds
 over, median 0. The floorplan check passes with the region 61.5% full once
 placed. Detailed routing left no router violations, and the flow's final
 setup slack is +27.1 ps.
+
+10 Twelve-component derivative
+==============================
+
+The derivative ``gsf_fitter_n12`` holds twelve tiles in two columns of six
+beside the spine (Hornbeam-GSF Twelve-Component Derivative, section 3). Its
+floorplan script, ``flow/gsf_fitter_n12/floorplan.py``, derives every position
+from the derivative tile's outline, N = 12 and the top region's cell area as
+placed in run N1 (11,738 um2), with the release's methods of sections 2 to 7.
+The released hooks draw the pins, macros and grid. The level's own hooks add
+the port cells at the channels' outer ends, the stall copies among their
+tiles, and keep-outs over the strips and the SRAM block's middle channel.
+
+10.1 Outline
+------------
+
+The tile of the derivative keeps the release's area and takes a wide, low
+shape with its pin edge on a short side, so that six tiles and five gaps fill
+a column of a 1.6:1 die. The outline was fixed by runs TN1 (tile) and N5
+(top), whose figures are given in the following table.
+
+==============================  ============================================
+Item                            Twelve-component derivative (N5)
+==============================  ============================================
+Tile outline                    117.828 x 70.740 um, 8,335.2 um2, pin edge
+                                70.74 um (run TN1)
+Tile core                       116.100 x 68.580 um at 68.0%
+Die                             295.056 x 471.960 um, 139,255 um2, ratio
+                                1.600
+Core                            1.080 1.080 293.976 470.880
+Spine                           118.908 to 176.148 um, 57.240 um wide
+Top region                      62.0% at the floorplan, 63.4% placed
+West gaps                       11.820, 8.364, 8.364, 8.364, 8.364 um
+East gaps                       9.132, 9.132, 9.132, 8.940, 8.940 um
+West stream channel             gap 0, y 388.308 to 400.128 um
+East stream channel             gap 4, y 71.892 to 80.832 um
+Input SRAM block                127.656 295.920 167.360 470.880 (39.70 x
+                                174.96 um)
+Crossing gap                    y 386.112 to 428.880 um, down past the west
+                                channel
+Strips beside the block         8.75 and 8.79 um, beside tiles 0 to 2 and 6
+                                to 8
+Result SRAMs                    stacked on the east channel, x 139.158 um, y
+                                51.648 and 79.440 um
+Bumps                           161 VDD and 161 VSS, 16 um on a 20 um grid
+==============================  ============================================
+
+The two outlines are compared in the following table.
+
+==================================  ==================  ==================
+Figure                              Release 1.0         Derivative
+==================================  ==================  ==================
+Tiles                               6                   12
+Tile outline (um)                   77.382 x 107.460    117.828 x 70.740
+Die (um)                            216.32 x 346.14     295.056 x 471.960
+Die area (um2)                      74,878              139,255
+Spine width (um)                    56.05               57.24
+Widest gap (um)                     11.96               11.82
+==================================  ==================  ==================
+
+10.2 North end and strips
+-------------------------
+
+The input SRAM block keeps its released arrangement and faces tiles 0 to 2
+and 6 to 8 across strips of about 8.8 um. The crossing gap under its north
+row reaches down past the west stream channel, so that the ingress crosses
+the spine with every horizontal layer free. Each strip is sized from the
+vertical nets that it carries: the nets that every tile of a column shares,
+those of the tiles beside the block and the outer SRAM columns' pins, held to
+the strip's M3, M5 and M7 tracks and half the block's M5 and M7, less straps
+and the router's reserve. Nets to tile pins on M4 must stay in the strip. The
+floorplan check holds both counts at cuts 2 um apart (section 9). On N5 the
+worst cut of the west strip carries 792 nets for 1,042 tracks, and 171 nets to
+M4 pins for the strip's 442. The item failed when the SRAMs of the same
+placement were moved 7 um west (174 nets to M4 pins for 100 tracks).
+
+10.3 Stream ports and stall copies
+----------------------------------
+
+The first registers of the west streams and the east stream's ready and
+output registers stand at the outer end of the channel that each stream
+crosses, with the cells between them and the port, and each stream end has
+its own port reset register. Each of the four stall copies stands at the
+middle of its three tiles' stall pins. The first global route of N5 ends 6
+tracks over beside the spine at the gather pins of tiles 4 and 10, an open
+item (``signoff/pending``).
