@@ -563,11 +563,12 @@ module gsf_fitter_tb;
   int           unpaired_after_reset = 0;
 
   function automatic string fields(input logic [127:0] beat0, input logic [127:0] beat1);
-    return $sformatf({"tag %02h dominant %0d underflow %0d mean %05h %05h cov %05h %05h %05h",
-                      " | component %05h %05h %05h %05h %05h w %04h"},
-                     beat0[127:120], beat0[119:116], beat0[115], beat0[107:90], beat0[89:72],
-                     beat0[71:54], beat0[53:36], beat0[35:18], beat1[105:88], beat1[87:70],
-                     beat1[69:52], beat1[51:34], beat1[33:16], beat1[15:0]);
+    // The simulator reads a concatenated format as a value, so each part is formatted alone.
+    return {$sformatf("tag %02h dominant %0d underflow %0d mean %05h %05h cov %05h %05h %05h",
+                      beat0[127:120], beat0[119:116], beat0[115], beat0[107:90], beat0[89:72],
+                      beat0[71:54], beat0[53:36], beat0[35:18]),
+            $sformatf(" | component %05h %05h %05h %05h %05h w %04h",
+                      beat1[105:88], beat1[87:70], beat1[69:52], beat1[51:34], beat1[33:16], beat1[15:0])};
   endfunction
 
   // Tracks with a seed or hit beat taken before a core reset ended were cut by
