@@ -364,6 +364,9 @@ def z_rounding_phase():
 RSQRT_ENTRIES = (16, 18, 23, 95, 97, 98, 117, 120, 126, 130, 146, 162, 168, 170, 173,
                  175, 179, 182, 184, 347, 433)
 
+# Entries that the other runs reach at six tiles but not at twelve
+RSQRT_ENTRIES_MORE = {12: (96, 105)}
+
 
 def variance_for_entry(entry):
     e = 14 + (entry >> 8)
@@ -385,13 +388,14 @@ def mantissa_overflow_weight(V):
 
 
 def variance_sweep_phases():
-    variances = [variance_for_entry(entry) for entry in RSQRT_ENTRIES]
+    entries = RSQRT_ENTRIES + RSQRT_ENTRIES_MORE.get(TILES, ())
+    variances = [variance_for_entry(entry) for entry in entries]
     phases = []
 
-    # seven entries a configuration, the first three again in layers 7 to 9
+    # seven entries a configuration, repeated to fill the ten layers
     for first in range(0, len(variances), 7):
         chunk = variances[first:first + 7]
-        chunk += chunk[:10 - len(chunk)]
+        chunk = (chunk * 10)[:10]
         layers = [flat_layer(V) for V in chunk]
         if first == 0:
             layers[0] = flat_layer(chunk[0], a0=mantissa_overflow_weight(chunk[0]))
