@@ -243,7 +243,7 @@ module gsf_fitter_tb;
   // ==========================================================================
   localparam int MAX_WRITES  = 512;
   localparam int MAX_SEEDS   = 1024;
-  localparam int MAX_BEATS   = 1024;
+  localparam int MAX_BEATS   = 2048;
   localparam int MAX_RECORDS = 512;
   localparam int MAX_GROUPS  = 1024;
 
@@ -1180,6 +1180,7 @@ module gsf_fitter_tb;
     longint window;
     real share;
     int first_end;
+    int tracks;
     first_end = phase_end(0);
     ready_mode = READY_LOW;
     release_interval = 58;
@@ -1210,25 +1211,28 @@ module gsf_fitter_tb;
     expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, info[6]);
     expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, info[7]);
 
-    // Stalls under the second configuration, with the egress about as fast as
-    // the loop, so that most results end a stall. A stall always begins in
-    // the same cycle of the frame, while each tile holds the gain of a child
-    // 0 and the rounding of its child 1 is already formed.
-    reg_write(CTRL, 32'h0);
-    wait_idle(3 * TRACK_CYCLES);
-    configure(1);
-    ready_mode = READY_LOW;
-    reg_write(CTRL, 32'h3);
-    release_groups(n_groups - 1);
-    wait_stall((n_groups - first_end) * 60 + 2 * TRACK_CYCLES);
-    ready_mode = READY_RANDOM;
-    ready_permille = 30;
-    cycles(6000);
-    reg_read(CNT_STALL, stalled);
-    $display("stall_q set on %0d cycles under the second configuration", stalled);
-    ready_permille = 900;
-    wait_results(n_groups, (n_groups - first_end) * 60 + 2 * TRACK_CYCLES);
-    settle(200);
+    // Stalls under each further configuration, with the egress about as fast
+    // as the loop, so that most results end a stall. A stall always begins in
+    // the same cycle of the frame, while each tile holds the gains of a child
+    // 0 and the roundings of its child 1 are already formed.
+    for (int phase = 1; phase < int'(info[9]); phase++) begin
+      tracks = phase_end(phase) - phase_end(phase - 1);
+      reg_write(CTRL, 32'h0);
+      wait_idle(3 * TRACK_CYCLES);
+      configure(phase);
+      ready_mode = READY_LOW;
+      reg_write(CTRL, 32'h3);
+      release_groups(phase_end(phase) - 1);
+      wait_stall(tracks * 60 + 2 * TRACK_CYCLES);
+      ready_mode = READY_RANDOM;
+      ready_permille = 30;
+      cycles(6000);
+      reg_read(CNT_STALL, stalled);
+      $display("stall_q set on %0d cycles under configuration set %0d", stalled, phase);
+      ready_permille = 900;
+      wait_results(phase_end(phase), tracks * 60 + 2 * TRACK_CYCLES);
+      settle(200);
+    end
   endtask
 
   // ---- backpressure: results held back until the stall, then released ------
@@ -1729,7 +1733,7 @@ module gsf_fitter_tb;
 
     if (test == "smoke") max_cycles = 6000;
     else if (test == "workload") max_cycles = 8000;
-    else if (test == "stalls") max_cycles = 40000;
+    else if (test == "stalls") max_cycles = 60000;
     else if (test == "backpressure") max_cycles = 14000;
     else if (test == "core_reset") max_cycles = 14000;
     else if (test == "fab_reset") max_cycles = 8000;

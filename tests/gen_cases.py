@@ -236,10 +236,43 @@ def wide_child_config():
     return gsf.Config([layer] * 10, 20000)
 
 
+def offset_config():
+    # Child 1 adds curvature variance, which the propagation carries into its
+    # ckp2, so the gain G of the two children is often rounded apart. The hit
+    # variance is the largest, so that residuals of several times 2^12 still
+    # leave weight in some children.
+    layer = gsf.LayerConfig(D=100, V=65535, a0=26214, f0=16384, q0=0, a1=6554, f1=16384, q1=20000)
+    return gsf.Config([layer] * 10, 20000)
+
+
+def offset_tracks(count, seed, distance, offset):
+    """Straight tracks whose hits lie between offset / 2 and offset off the
+    path, on either side. One step of G then moves k3 = k1 + rne(G r, 12)."""
+    rng = random.Random(seed)
+    tracks = []
+    for _ in range(count):
+        k = rng.randint(-3000, 3000)
+        phi = rng.randint(-60000, 60000)
+        hits = []
+        path = phi
+        for _layer in range(10):
+            path += (distance * k) >> 11
+            hit = path + rng.choice((-1, 1)) * rng.randint(offset // 2, offset)
+            hits.append(max(-(1 << 17), min((1 << 17) - 1, hit)))
+        tracks.append(physics.make_track(0, k, phi, 4000, hits))
+    return tracks
+
+
 def stalls():
     # The second phase repeats the stalls under the wide child configuration.
     wide = wide_child_config()
     phases = [physics.generate(100, 103), physics.generate(160, 114, config=wide)]
+
+    # A third phase, where a child 0 that took its child 1's rounding of G
+    # changes results. Release 1.0's six-tile cases stay as they were signed
+    # off, so it is written for the other tile counts.
+    if TILES != RELEASE_TILES:
+        phases.append((offset_config(), offset_tracks(160, 7, 100, 20000)))
     return phased_run("stalls", phases, 200)
 
 
