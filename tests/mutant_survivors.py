@@ -5,8 +5,11 @@
 # Sign-off's prover left these mutants of the tile undecided within its time
 # limit. Mutants 1, 21, 26 and 30 are checked exhaustively against the RTL's
 # own arithmetic. Mutants 90 and 98 load a register in stalled cycles too, and
-# the stall path is searched to show that no stall reaches them.
+# the stall path is searched to show that no stall reaches them. With
+# --tiles 12 the same checks run under the numbers of the twelve-tile draws,
+# with two survivors of the top's draw added.
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -94,14 +97,57 @@ def hold_phases(sequence_cycles, capture_phases):
     return phases
 
 
+# ============================================================================
+# Weight sum of the result unit
+# ============================================================================
+# The collapse scales every child weight by R = RECIP[idx(T)] with a shift of
+# e + 1, for a sum T of aligned magnitudes with its leading one at bit e. Each
+# rounding adds at most one half, and a merged weight is at most the sum of
+# its two children, so no tile count brings the result's weight sum near 2.0.
+
+def largest_weight_sum(children):
+    recip = gsf.TABLES.recip
+    scaled = max((257 + index) * recip[index] for index in range(256))
+    largest = scaled // 512 + (children + 1) // 2
+    underflow = gsf.equal_share(children) * children
+    return max(largest, underflow)
+
+
+# ============================================================================
+# Survivors of each draw
+# ============================================================================
+# The tile's survivors are the same mutations at six and at twelve tiles. The
+# twelve-tile draws are named by their change, since a mutant's number can
+# move from one run to the next where a proof ends at its time limit.
+LABELS = {
+    6:  dict(merge_uk="mutant 1", mixture_t="mutant 21", chi="mutant 26", b_bit="mutant 30",
+             held="mutants 90 and 98"),
+    12: dict(merge_uk="tile mutant", mixture_t="tile mutant", chi="tile mutant",
+             b_bit="tile mutant", held="tile mutants (merge_last and p_q loaded in held cycles)"),
+}
+
+# The collapse loads slot_q when sum_valid_q is set, three cycles before it
+# reads beat 2. A probe of the stalls run at twelve tiles found every hold
+# beginning with tile 0 in phase 3 and the collapse reading beat 2, so
+# sum_valid_q is set in phase 0.
+SLOT_LOAD_PHASE = 0
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tiles", type=int, choices=sorted(LABELS), default=6,
+                        help="tile count of the draws (default: %(default)s)")
+    tiles = parser.parse_args().tiles
+    label = LABELS[tiles]
     failed = 0
+    checks = 5
 
     # Mutants 1 and 21
-    for name, shift, deltas in (("1 (merge uk, 16 bits, -8)", 16, (-8,)), ("21 (mixture t, 14 bits, +-16)", 14, (16, -16))):
+    for name, shift, deltas in ((f"{label['merge_uk']} (merge uk, 16 bits, -8)", 16, (-8,)),
+                                (f"{label['mixture_t']} (mixture t, 14 bits, +-16)", 14, (16, -16))):
         hits = changed_patterns(shift, deltas)
         control = changed_patterns(shift, deltas, on_sum=True)
-        print(f"mutant {name}: {hits} patterns change the quotient; the same change on the sum changes {control}")
+        print(f"{name}: {hits} patterns change the quotient; the same change on the sum changes {control}")
         if hits != 0 or control == 0:
             failed += 1
 
@@ -117,7 +163,7 @@ def main():
             failed += 1
         changed_y += y != y_mutant
         changed_index += (y >> 2) & 0x3FFF != (y_mutant >> 2) & 0x3FFF
-    print(f"mutant 26 (exponent product bit 6 stuck at 1): y changes for {changed_y} values of chi, n or j for {changed_index}")
+    print(f"{label['chi']} (exponent product bit 6 stuck at 1): y changes for {changed_y} values of chi, n or j for {changed_index}")
     if changed_index != 0 or changed_y == 0:
         failed += 1
 
@@ -129,7 +175,7 @@ def main():
         value = 2 * np.outer(hit_variance, recip)
         quotient = np.where(value < (1 << (e + 18)), value >> e, (1 << 18) - 1)
         bit18 += int(np.count_nonzero((quotient >> 18) & 1))
-    print(f"mutant 30 (B bit 18 stuck at 0): bit 18 set in {bit18} of {65536 * 256 * 19} cases")
+    print(f"{label['b_bit']} (B bit 18 stuck at 0): bit 18 set in {bit18} of {65536 * 256 * 19} cases")
     if bit18 != 0:
         failed += 1
 
@@ -142,12 +188,32 @@ def main():
     for sequence_cycles in range(1, 61):
         held |= hold_phases(sequence_cycles, {0})
     control = hold_phases(28, set(range(6)))
-    print(f"mutants 90 and 98: a hold begins in phases {sorted(held)}; "
+    print(f"{label['held']}: a hold begins in phases {sorted(held)}; "
           f"with captures in any phase, in {sorted(control)}")
     if held != {3} or control != set(range(6)):
         failed += 1
 
-    print(f"{5 - failed} passed, {failed} failed")
+    if tiles == 12:
+        checks += 2
+
+        # Top mutant: bit 5 of the guard index shift - 1 stuck at 0, where
+        # the shift is 16 plus the leading one of the result's weight sum
+        weight_sum = largest_weight_sum(2 * tiles)
+        guard_index = 16 + gsf.leading_one(weight_sum) - 1
+        print(f"top mutant (result guard index bit 5 stuck at 0): weight sum at most {weight_sum}, "
+              f"guard index at most {guard_index}")
+        if guard_index >= 32:
+            failed += 1
+
+        # Top mutant: slot_q loaded in held cycles. A hold that covers a
+        # cycle with sum_valid_q set would give the read of beat 5, one frame
+        # behind, the new ranks.
+        print(f"top mutant (slot_q loaded in held cycles): loaded in phase {SLOT_LOAD_PHASE}; "
+              f"a hold begins in phases {sorted(held)}")
+        if SLOT_LOAD_PHASE in held or SLOT_LOAD_PHASE not in control:
+            failed += 1
+
+    print(f"{checks - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
