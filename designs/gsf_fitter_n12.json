@@ -110,7 +110,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/gsf_fitter/config.mk",
+  "config": "flow/gsf_fitter_n12/config.mk",
   "sdc": [
    "constraints/gsf_fitter.func.sdc"
   ]
