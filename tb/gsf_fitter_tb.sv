@@ -1369,11 +1369,38 @@ module gsf_fitter_tb;
     $display("after the second reset: %0d beats to drop, %0d heads to discard",
              drops_after_reset, unpaired_after_reset);
     start(0);
-    wait_results(n_groups, (n_groups - first_end) * 60 + 3 * TRACK_CYCLES);
-    settle(200);
+    start_wait = cycle;
+    while (pending_below(n_groups) > 1) begin
+      if (cycle - start_wait > (n_groups - first_end) * 60 + 3 * TRACK_CYCLES) begin
+        fail($sformatf("%0d results still missing after the second reset", pending_below(n_groups)));
+        break;
+      end
+      cycles(1);
+    end
+
+    // The last result is held at the egress for the third reset.
+    ready_mode = READY_LOW;
+    start_wait = cycle;
+    while (m_res_tvalid !== 1'b1 && cycle - start_wait < 2 * TRACK_CYCLES) begin
+      cycles(1);
+    end
+    settle(100);
     expect_counter("CNT_TRACKS", CNT_TRACKS, records_below(n_groups) - records_below(first_end + 1));
     expect_counter("CNT_HIT_DROP", CNT_HIT_DROP, drops_after_reset);
     expect_counter("CNT_UNPAIRED", CNT_UNPAIRED, unpaired_after_reset);
+
+    // A third reset while that result waits for tready. tvalid must fall as
+    // the reset reaches the port, and the result is lost with the buffer.
+    if (m_res_tvalid !== 1'b1) begin
+      fail("no result waiting at the egress for the third reset");
+    end
+    assert_core_reset();
+    results_forbidden = 1'b1;
+    release_core_reset(40);
+    ready_mode = READY_ALWAYS;
+    check_reset_values();
+    settle(200);
+    results_forbidden = 1'b0;
   endtask
 
   // ---- fab_reset: register bus reset alone in mid-access --------------------
@@ -1735,7 +1762,7 @@ module gsf_fitter_tb;
     else if (test == "workload") max_cycles = 8000;
     else if (test == "stalls") max_cycles = 60000;
     else if (test == "backpressure") max_cycles = 14000;
-    else if (test == "core_reset") max_cycles = 14000;
+    else if (test == "core_reset") max_cycles = 20000;
     else if (test == "fab_reset") max_cycles = 8000;
     else if (test == "config") max_cycles = 14000;
     else if (test == "numeric") max_cycles = 20000;
