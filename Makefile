@@ -187,7 +187,7 @@ clean:
 SIGNOFF := signoff
 CI_STEPS   := ci-model ci-survivors ci-bench ci-function-tile ci-function-top ci-flow \
   ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
-CI12_STEPS := ci-flow12 ci-gate-tile12 ci-gate-top12 ci-early-tile12 ci-early-top12 ci-floorplan12 \
+CI12_STEPS := ci-survivors12 ci-flow12 ci-gate-tile12 ci-gate-top12 ci-early-tile12 ci-early-top12 ci-floorplan12 \
   ci-equiv12 ci-bench12 ci-function-tile12 ci-function-top12
 
 # $(call ci_lane,STEPS) runs the steps one after another.
@@ -225,6 +225,9 @@ ci-model:
 # Mutants that survive the bench, checked to change no output
 ci-survivors:
 	$(PYTHON) $(ROOT)/tests/mutant_survivors.py
+
+ci-survivors12:
+	$(PYTHON) $(ROOT)/tests/mutant_survivors.py --tiles 12
 
 ci-bench:
 	bash $(ROOT)/tests/run_bench.sh
