@@ -164,3 +164,51 @@ I7    The floorplan and integration documents     Medium    Documents corrected 
       sources, so it was fed over the whole M9              derivative's configuration includes its
       straps, the easier case.                              bump feed points.
 ====  ==========================================  ========  ==========================================  =======================================
+
+5 Twelve-component derivative
+=============================
+
+The plan of the derivative at N = 12 (Hornbeam-GSF Twelve-Component Derivative)
+was reviewed before design work, from the requirements, the plan and the
+released design's documents. Its findings are listed in the following table
+with the fix that the derivative carries and the run that covers it. Runs TN1
+and N1 onwards are the derivative's layouts, SN1 onwards its sign-off runs and
+CN1 its own checks (run log, section 1).
+
+====  ==========================================  ========  ==========================================  =======================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  =======================================
+D1    The west streams cross a 118 um tile        High      The first registers of the west streams,    Port timing of every stream port at the
+      column instead of 77 um; the released                 and the east stream's ready and output      first placement and global route of N1
+      worst path (s_hit_tdata[61], +28.9 ps)                registers, stand at the outer end of the    to N5 (n12_top_first_layout.rst section
+      would lose about 87 ps, and m_res_tready              channel each crosses, with the cells        3); sign-off SN4: setup and hold of
+      and s_seed_tready the same way.                       between them and the port. The one port     every port pass at SS and FF. Open: the
+                                                            reset register that gated both stream ends  channel-end registers are clocked up to
+                                                            600 um apart (N1, -78.9 ps) became two,     70.9 ps after the port registers' mean
+                                                            the egress's own selected by                at SS (limit 35.45 ps), so their clock
+                                                            GSF_EGRESS_RESET_COPY. No register slice    branch is not yet balanced
+                                                            was needed, so the ports keep the           (signoff/pending).
+                                                            release's latency.
+D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
+      um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
+      would let a tile hold one cycle late and              same result-unit registers, placed among    model); assertion stall_copy_agree in
+      lose a gather word.                                   its three tiles; every tile register still  every bench run, seen to fail on a copy
+                                                            holds 2 cycles after the decision. An       one cycle late; sign-off SN4 slack;
+                                                            assertion holds the copies equal to         flat timing of each copy as its own
+                                                            stall_q.                                    section (CN1).
+D3    The 161 um input SRAM block faces two tile  Medium    The strips are sized from the nets they     Floorplan check item strip capacity
+      rows at N = 12, and its 9 um strips must              carry, the nets of the tiles beside the     (N5: 792 nets for 1,042 tracks at the
+      carry tile 1's and tile 0's nets.                     block cross it on M5 to M7, soft keep-outs  worst cut), seen to fail on the same
+                                                            hold the strips and the middle channel for  placement with the SRAMs moved 7 um
+                                                            wires and buffers, and the crossing gap     west. The first global route has no
+                                                            under the north row reaches down past the   overflow at the block; 6 tracks over
+                                                            west channel.                               remain elsewhere (signoff/pending).
+D4    A cell ceiling of 137,000 would exceed      Medium    cells stays 60,000; the size check admits   Sign-off size of the derivative top
+      what sign-off fits in one level and raise             90,000 synthesized cells.                   passes (SN4).
+      the release's 60,000.
+D5    CI of both designs one after the other      Low       Release 1.0 and the derivative run in two   Run CI1: 22 of 22 steps passed in 81.5
+      takes about 40 minutes against the aim of             lanes side by side, one laying out while    minutes beside a whole sign-off; the
+      30.                                                   the other simulates.                        derivative lane alone takes 82 minutes,
+                                                                                                        so the aim is missed (n12_signoff.rst
+                                                                                                        section 3).
+====  ==========================================  ========  ==========================================  =======================================

@@ -32,10 +32,35 @@ each with ``--record``.
    SIGNOFF PASS gsf_tile_n12: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
    figures: synth_cells=32600 die_area_um2=8335.2 power_mw=11.226 setup_slack_ns=0.022112 hold_slack_ns=0.010339
 
-The top's run SN4 was still under way when this record was first written.
-Its lock, design, bench, size, structure, coverage, grid, crossings, equiv,
-electrical, parasitics, slack (42 items), corners, macros, power and lvs
-checks had passed.
+The top's run SN4 failed one check, ``clocks``, on the registers at the
+stream ports:
+
+::
+
+   FAIL  clocks       13 of 16 items passed, 2260 s
+     fail port_skew/func/SS/core_clk: 0.070919 ns (at most 0.03545), u_hit_in.beat_data_q[2]$_DFFE_PP_/CLK at 0.4723, mean 0.4014; 33 of 341 port registers over
+     fail port_skew/func/TT/core_clk: 0.053317 ns (at most 0.03545), ...; 28 of 341 port registers over
+     fail port_skew/func/FF/core_clk: 0.042839 ns (at most 0.03545), ...; 23 of 341 port registers over
+   PASS  slack        42 of 42 items passed, 1133 s
+   PASS  ir           2 of 2 items passed, 2482 s
+           note: static, with ideal supplies: VDD at the 1288 points of power.sources; VSS at the 1288 points of power.sources
+
+The late registers are the west streams' first registers, which finding D1
+puts at the outer end of the west channel, 100 um west of the spine. The
+tree reaches them about 70 ps after the mean of the port registers, because
+the released hook that moves port registers onto leaves near the mean finds
+no such leaf near the die's edge. Their clock branch is therefore not yet
+balanced to them, as the plan asks; the item is listed in
+``signoff/pending``. Every port's setup and hold met at every corner. The
+drop fed at the 1,288 bump feed points was 1.31% on VDD and 1.29% on VSS
+(limit 2.5%). Lock, design, bench (16 items), size, structure, coverage,
+grid, crossings, equiv, rtl, electrical, parasitics, corners, macros, power,
+lvs, gatesim, exceptions, constrained, sdc and mutants passed as well. The
+mutant draw left survivors 6, 12, 29, 96, 97 and 99. Survivor 12 (the
+egress's own port reset register stuck at 0) is caught by the third core
+reset of commit ccd7743, which came after 7b2ba57; the others are argued in
+``tests/mutant_survivors.py --tiles 12``. The DRC check was still running
+when this record was written, with 232 of its 288 windows done.
 
 2 Own checks
 ============

@@ -126,6 +126,8 @@ P26b   P25, M7 pairs centred on     final      +20.7   0        +7.1   0        
        the spine (scan check
        failed)
 P26    P26b, scan stitch mended     final      +27.1   0        +7.1   0         0     \-       top_m7_straps.rst
+TN1    derivative tile, aspect      final      +17.2   0        +10.6  \-        0     5,412    n12_tile_layout.rst
+       1.70 (117.8 x 70.7 um)
 N0a    derivative top, trial RTL,   grt        \-      \-       \-     641       \-    \-       n12_top_first_layout.rst
        result SRAMs side by side
 N0b    N0a, result SRAMs stacked    grt        \-      \-       \-     106       \-    \-       n12_top_first_layout.rst
@@ -198,6 +200,13 @@ S25    tile      d14f8e7   SIGNOFF PASS, 27 passed (make release in a      relea
 S26    top       d14f8e7   SIGNOFF PASS, 29 passed (the same run)          release_1_0.rst
 S27    tile      d14f8e7   SIGNOFF PASS, 28 passed, release bars           release_1_0.rst
 S28    top       d14f8e7   SIGNOFF PASS, 30 passed, release bars           release_1_0.rst
+SN1    tile12    14621db   26 passed; failed record (no row yet)           n12_tile_layout.rst
+SN2    both      e232595   stopped: cases changed in the checkout under    n12_signoff.rst
+                           the run
+SN3    tile12    7b2ba57   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_signoff.rst
+                           clone)
+SN4    top12     7b2ba57   failed clocks (port skew 70.9 ps at SS); drc    n12_signoff.rst
+                           still running when recorded
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
@@ -205,4 +214,7 @@ signoff_closure.rst (run C8, the own checks of the same make signoff) and
 release_1_0.rst (run C9, those of the release run), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
-sessions in flat_timing_tile_path.rst (run A1).
+sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed
+at its bumps is recorded in release_drop_at_bumps.rst (run A2). The
+derivative's own checks (run CN1) and its first CI run with both designs
+(run CI1) are recorded in n12_signoff.rst.

@@ -89,6 +89,51 @@ top times each tile through the tile's own Liberty views and LEF abstract,
 so the top's sign-off figures inside a tile rest on those views; flat timing
 (own check) times the tiles' netlists with their parasitics instead.
 
+## Twelve-component derivative
+
+The derivative `gsf_fitter_n12` is the same RTL at N = 12, the planned tile
+count: twelve instances of the derivative tile `gsf_tile_n12`, selected by the
+defines of `designs/gsf_fitter_n12.json` and `designs/gsf_tile_n12.json`
+(`GSF_N_TILES=12`, `GSF_STALL_COPIES=4`, `GSF_EGRESS_RESET_COPY=1`). Release 1.0
+stays the signed-off design. The RTL and script changes for the derivative
+leave release 1.0's synthesized netlists and final DEFs byte-identical
+(commits 9f1d1a5, becd5fc and b1261f1), so its layouts and sign-off stand; its
+bench gained tests for the derivative, with its recorded figures unchanged.
+`make views12` builds the derivative and `make signoff12` runs its whole
+sign-off, tile first, then its own and floorplan checks.
+
+**Derivative state: not signed off.** One `make signoff12` ran in a clone of
+commit 7b2ba57 on layouts TN1 and N5e (`runs/n12_signoff.rst`). The tile
+passed (run SN3, SIGNOFF PASS, 26 passed). The top (run SN4) failed one
+check, `clocks`: the stream registers at the channels' outer ends are clocked
+up to 70.9 ps after the mean of the port registers at SS, where the limit is
+35.45 ps. Every other check that had ended when this was written passed, among them slack (42 items, every mode at SS, TT and FF), ir, gatesim and mutants; drc was still running. The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
+figures. The table below gives the targets against the derivative's
+figures and the run of each.
+
+| Target | Specification | Measured (derivative) | Source |
+|---|---|---|---|
+| Clock | 709 ps at SS | tile setup +22.1 ps; top met at SS in every mode in sign-off (slack 42 of 42 items); +1.2 ps in the flow | SN3; SN4 |
+| Hold | met at SS and FF, all modes | tile +10.3 ps; top met at SS and FF in sign-off; +5.2 ps at FF in the flow | SN3; SN4 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload` at N = 12, SN3 and SN4 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
+| Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
+| Collapse loop | at most 72 cycles | 54 cycles; assertions `loop_bound` and `loop_deadline` in every tile | bench at N = 12 |
+| Insertion delay | at most 650 ps | not yet measured by the own check, which runs after SN4; about 470 ps at SS from the flow's routed parasitics (N5e) | own clock check CN1 |
+| Skew | at most 120 ps | not yet measured by the own check; about 92 ps from the flow (N5e) | own clock check CN1 |
+| Port registers at the mean | within 35.45 ps (sign-off) | 70.9 ps at SS, 53.3 ps at TT, 42.8 ps at FF: open | SN4 |
+| SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
+| Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.0% at the floorplan, 63.4% placed | floorplan script and check |
+| Global route | no overflow at the top | 6 tracks over at the first global route: open | flow log of N5e |
+| Channels between tiles | at most 12 um | 11.82 um | floorplan check on N5e |
+| Outline | rectangular, 1.6:1 | tile 117.828 x 70.740 um (8,335.2 um2); top 295.056 x 471.960 um (139,255 um2), 1.600 | floorplan check; `doc/floorplan.rst` section 10 |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
+| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% (VDD) and 1.29% (VSS) fed at the bumps (estimate in the SRAMs' part) | SN3; SN4 |
+| Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | not yet run (runs after SN4) | own flat timing CN1 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top failed `clocks` | SN3, SN4 (commit 7b2ba57) |
+| CI | about 30 minutes | 81.5 minutes for both designs beside a whole sign-off; 22 of 22 steps passed | CI1 (commit e232595) |
+
 ## Hand-off views
 
 `make views` builds, for the tile and the top, the GDS (the top's with the
