@@ -34,3 +34,20 @@ gsf_tile,setup_slack_ns,0.028255
 gsf_tile,synth_cells,32600
 gsf_tile,timed_endpoints,27434
 gsf_tile,wire_length_um,173163
+gsf_tile_n12,bench_arrival_mtracks_per_s,21.5369
+gsf_tile_n12,bench_cycles,4906
+gsf_tile_n12,bench_mtracks_per_s,23.5073
+gsf_tile_n12,bench_offered_mtracks_per_s,21.3703
+gsf_tile_n12,bench_stall_share,0.5327
+gsf_tile_n12,cell_area_um2,5810.96
+gsf_tile_n12,core_area_um2,7962.14
+gsf_tile_n12,die_area_um2,8335.15
+gsf_tile_n12,excepted_endpoints,0
+gsf_tile_n12,exceptions,4
+gsf_tile_n12,hold_slack_ns,0.010339
+gsf_tile_n12,period_ns,0.709
+gsf_tile_n12,power_mw,11.2263
+gsf_tile_n12,setup_slack_ns,0.022112
+gsf_tile_n12,synth_cells,32600
+gsf_tile_n12,timed_endpoints,27434
+gsf_tile_n12,wire_length_um,170552
