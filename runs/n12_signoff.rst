@@ -103,3 +103,21 @@ take about the whole aim. The first global route's overflow of 6 tracks is
 listed in ``signoff/pending``, so its gate reports it as open. The bench
 changes of commits 1a6fd23 to ccd7743, which came after e232595, and the
 survivor check at N = 12 have not yet been through a CI run.
+
+4 Release 1.0 rebuilt
+=====================
+
+``make views`` in the working checkout at commit dc1cf6d, after every RTL,
+script and bench change of the derivative, rebuilt both release levels from
+synthesis, because the RTL files' content had changed. Both final DEFs are
+byte-identical to those of release 1.0 (layouts T7 and P26):
+
+::
+
+   8fcce863e9d3174c60afa5c98a0edaa5  build/gsf_tile/results/asap7/gsf_tile/base/6_final.def
+   73a066daa040615c5cf39630cd037e1a  build/gsf_fitter/results/asap7/gsf_fitter/base/6_final.def
+
+Release 1.0's whole sign-off was not run again. Its bench changed (a stall
+sequence for each later configuration, a third core reset); its recorded
+bench figures are unchanged in ``signoff run --only lock,design,bench``, and
+its function checks with the final bench ran in no CI yet.

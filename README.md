@@ -96,8 +96,9 @@ count: twelve instances of the derivative tile `gsf_tile_n12`, selected by the
 defines of `designs/gsf_fitter_n12.json` and `designs/gsf_tile_n12.json`
 (`GSF_N_TILES=12`, `GSF_STALL_COPIES=4`, `GSF_EGRESS_RESET_COPY=1`). Release 1.0
 stays the signed-off design. The RTL and script changes for the derivative
-leave release 1.0's synthesized netlists and final DEFs byte-identical
-(commits 9f1d1a5, becd5fc and b1261f1), so its layouts and sign-off stand; its
+leave release 1.0's synthesized netlists and final DEFs byte-identical:
+rebuilt at commit dc1cf6d, both final DEFs equal those of T7 and P26
+(`runs/n12_signoff.rst` section 4), so its layouts and sign-off stand. Its
 bench gained tests for the derivative, with its recorded figures unchanged.
 `make views12` builds the derivative and `make signoff12` runs its whole
 sign-off, tile first, then its own and floorplan checks.
