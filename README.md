@@ -175,11 +175,15 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the checks that the mutants surviving the testbench
+It runs two lanes side by side, release 1.0 and the twelve-component
+derivative, each on its own levels (the model tests run in the first).
+Together they run the model tests, the checks that the mutants surviving the testbench
 change no output (`tests/mutant_survivors.py`), the testbench,
 `signoff run --only lock,design,bench` and the mutants at each level, the flow at full size through detailed routing at
 each level, `signoff run --early` on each placed level, the floorplan check and
 the equivalence proof of the last netlist. `make` builds every result and the
 hand-off views from committed files. `make signoff` runs the whole sign-off of
 both levels with `--record`, the project's own checks and the floorplan
-check, and `make release` adds `signoff run --release` at both levels.
+check, and `make release` adds `signoff run --release` at both levels. `make signoff12`
+runs the derivative's whole sign-off and its own and floorplan checks in the
+same way.
