@@ -59,8 +59,16 @@ lvs, gatesim, exceptions, constrained, sdc and mutants passed as well. The
 mutant draw left survivors 6, 12, 29, 96, 97 and 99. Survivor 12 (the
 egress's own port reset register stuck at 0) is caught by the third core
 reset of commit ccd7743, which came after 7b2ba57; the others are argued in
-``tests/mutant_survivors.py --tiles 12``. The DRC check was still running
-when this record was written, with 232 of its 288 windows done.
+``tests/mutant_survivors.py --tiles 12``. The DRC check passed in 6,560 s of the
+run's 6,600, and ``levels`` read the tile's run SN3:
+
+::
+
+   PASS  drc          3 of 3 items passed, 6560 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: synth_cells=58114 die_area_um2=1.3925e+05 cell_area_um2=13259 power_mw=231.12
+   setup_slack_ns=0.00526 hold_slack_ns=0.002359 timed_endpoints=67622
+   SIGNOFF FAIL gsf_fitter_n12 (not signed off): 28 passed; failed: clocks
 
 2 Own checks
 ============

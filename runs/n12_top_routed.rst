@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. n12_top_routed.rst : derivative top, runs N2 to N5 and the routed ECO
+.. n12_top_routed.rst : derivative top, runs N2 to N6 and the routed ECO
 .. ===========================================================================
 
 ==============================================
-Runs N2 to N5: Derivative Top to Routing
+Runs N2 to N6: Derivative Top to Routing
 ==============================================
 
 1 Port Reset and Constraints (N2)
@@ -156,9 +156,94 @@ route, the same seven removals and the same final figures. The floorplan
 check passes on its placement (region 63.4% placed, strips at worst 792 nets
 for 1,042 tracks).
 
-6 Open
+6 Port Register Clock Branch (N6)
+=================================
+
+Sign-off of N5e failed one item, the arrival of the stream port registers
+against the mean of every core_clk register:
+
+::
+
+   port_skew/func/SS/core_clk: 0.070919 ns (at most 0.03545),
+     u_hit_in.beat_data_q[2]$_DFFE_PP_/CLK at 0.4723, mean 0.4014;
+     33 of 341 port registers over
+
+TT was 53.3 ps over the mean and FF 42.8 ps. The 33 late registers are the
+far ends of the port clock gates. A gate of the west stream stands at the
+middle of its registers (x 50 to 68 um), which spread from the die's west
+edge to x 100 um, and the released clock hook gives each register more than
+45 um from its gate a buffer of its own after the gate. That stage clocked
+24 west and 9 east registers about 50 ps after their neighbours (SS, on the
+clock tree step's database):
+
+::
+
+   clkbuf_leaf_268  377.1 ps   clockgate$_1868  421.8 ps
+   clkbuf_gate32671 471.8 ps   u_hit_in.beat_data_q[2]/CLK at x 4.0 um
+
+The level's own ``cts_post.tcl`` sources the released hook and then gives
+each port register later than the clock mean by more than 35 ps a copy of
+its gate in place of that buffer. The copies of one cluster (20 um) hang on a
+buffer at the cluster, fed through a small buffer beside a tree net. The
+hook tries the eight tree nets nearest the cluster whose arrival lies 30 to
+130 ps before the mean and keeps the one that leaves the smallest worst
+distance from the mean over the port registers. Only the new cells are
+legalized. A full legalization moved the west channel's gates and leaves
+50 um east and clocked them later.
+
+::
+
+   Port branch 0: 20 registers at 8.4 394.5 um under 20 gates, BUFx12f fed from clknet_6_14_0_core_clk
+   Port branch 1: 4 registers at 97.6 393.3 um under 4 gates, BUFx4 fed from clknet_5_1_0_core_clk
+   Port branch 2: 3 registers at 206.9 75.1 um under 3 gates, BUFx4 fed from clknet_8_29__f_core_clk
+   Port branch 3: 6 registers at 287.3 76.1 um under 6 gates, BUFx4 fed from clknet_6_35_0_core_clk
+
+The arrivals on the clock tree step's database (placement parasitics,
+without derates) are listed below, in ps, against the mean of all 13,637
+core_clk registers.
+
+==============================  ===========  ===========  ===========  ===========
+Item                            SS before    SS after     FF before    FF after
+==============================  ===========  ===========  ===========  ===========
+Mean of core_clk registers      397.5        397.3        246.2        246.1
+Port registers, earliest        399.5        376.6        246.2        231.3
+Port registers, latest          474.5        428.8        292.8        268.6
+Latest against the mean         +77.0        +31.5        +46.6        +22.5
+Branch registers, mean          \-           400.8        \-           249.4
+==============================  ===========  ===========  ===========  ===========
+
+N6 routed with no router violation or antenna, and the routed repair ended
+at +20.4 ps of setup and +5.2 ps of hold, so the level's ECO found nothing to
+do. The first global route has 10 tracks over, against 6 in N5. The arrivals
+on the routed parasitics of the flow are listed below, in ps, without
+derates.
+
+==============================  ===========  ===========  ===========  ===========
+Item                            SS N5e       SS N6        FF N5e       FF N6
+==============================  ===========  ===========  ===========  ===========
+Mean of core_clk registers      392.0        392.7        240.0        241.0
+Port registers, earliest        387.5        362.6        236.1        219.3
+Port registers, latest          460.5        415.7        281.3        257.9
+Farthest from the mean          +68.5        -30.1        +41.2        -21.7
+Branch registers                \-           362.6-411.5  \-           219.3-256.5
+Branch registers, mean          \-           390.4        \-           240.0
+==============================  ===========  ===========  ===========  ===========
+
+The branches' registers average within 3 ps of the mean at both corners, but
+spread over 49 ps at SS. The earliest are the four of branch 1 at x 97 um, for
+which no tree net near the cluster gave an arrival nearer the mean. The latest
+port registers are now the west registers that stay on their gates (up to
++23.0 ps at SS).
+
+7 Open
 ======
 
+- N6's first global route ends 10 tracks over, at the same two places as
+  N5's below, none at the new branches.
+- The west registers that stay on their gates are up to +23.0 ps from the
+  mean at SS, and branch 1 is -30.1 ps, against 35.45 ps.
+- Not run on N6: the equivalence proof of the routed netlist with the
+  copied clock gates, the scan shift simulation and the full sign-off.
 - The first global route of N5 ends 6 tracks over, all vertical (M3, M5, M7),
   beside the spine's edges at tile 4's pins (x 119.7 to 127.7 um, y 127 um)
   and tile 10's pins (x 168.7 to 169.9 um, y 94 um), so the flow gate's

@@ -205,8 +205,8 @@ SN2    both      e232595   stopped: cases changed in the checkout under    n12_s
                            the run
 SN3    tile12    7b2ba57   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_signoff.rst
                            clone)
-SN4    top12     7b2ba57   failed clocks (port skew 70.9 ps at SS); drc    n12_signoff.rst
-                           still running when recorded
+SN4    top12     7b2ba57   28 passed; failed clocks (port skew 70.9 ps    n12_signoff.rst
+                           at SS, layout N5e)
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and

@@ -108,14 +108,14 @@ commit 7b2ba57 on layouts TN1 and N5e (`runs/n12_signoff.rst`). The tile
 passed (run SN3, SIGNOFF PASS, 26 passed). The top (run SN4) failed one
 check, `clocks`: the stream registers at the channels' outer ends are clocked
 up to 70.9 ps after the mean of the port registers at SS, where the limit is
-35.45 ps. Every other check that had ended when this was written passed, among them slack (42 items, every mode at SS, TT and FF), ir, gatesim and mutants; drc was still running. The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
+35.45 ps. Every other check passed (28 passed, with drc, levels and the die-area goal's record). The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
 figures. The table below gives the targets against the derivative's
 figures and the run of each.
 
 | Target | Specification | Measured (derivative) | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS | tile setup +22.1 ps; top met at SS in every mode in sign-off (slack 42 of 42 items); +1.2 ps in the flow | SN3; SN4 |
-| Hold | met at SS and FF, all modes | tile +10.3 ps; top met at SS and FF in sign-off; +5.2 ps at FF in the flow | SN3; SN4 |
+| Clock | 709 ps at SS | tile setup +22.1 ps; top top setup +5.3 ps (all modes) | SN3; SN4 |
+| Hold | met at SS and FF, all modes | tile +10.3 ps; top top +2.4 ps | SN3; SN4 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload` at N = 12, SN3 and SN4 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
@@ -129,7 +129,7 @@ figures and the run of each.
 | Channels between tiles | at most 12 um | 11.82 um | floorplan check on N5e |
 | Outline | rectangular, 1.6:1 | tile 117.828 x 70.740 um (8,335.2 um2); top 295.056 x 471.960 um (139,255 um2), 1.600 | floorplan check; `doc/floorplan.rst` section 10 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
-| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% (VDD) and 1.29% (VSS) fed at the bumps (estimate in the SRAMs' part) | SN3; SN4 |
+| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% (VDD) and 1.29% (VSS) fed at the bumps, 231.1 mW in the workload at TT (estimate in the SRAMs' part) | SN3; SN4 |
 | Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | not yet run (runs after SN4) | own flat timing CN1 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top failed `clocks` | SN3, SN4 (commit 7b2ba57) |
