@@ -106,7 +106,7 @@ export CTS_NDR              = half
 
 export PRE_CTS_TCL            = $(RELEASED_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(RELEASED_DIR)/cts_post.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_post.tcl
 
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 20
