@@ -108,14 +108,14 @@ commit 7b2ba57 on layouts TN1 and N5e (`runs/n12_signoff.rst`). The tile
 passed (run SN3, SIGNOFF PASS, 26 passed). The top (run SN4) failed one
 check, `clocks`: the stream registers at the channels' outer ends are clocked
 up to 70.9 ps after the mean of the port registers at SS, where the limit is
-35.45 ps. Every other check passed (28 passed, with drc, levels and the die-area goal's record). The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
+35.45 ps. Every other check passed (28 passed, drc, levels and the throughput goal among them). The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
 figures. The table below gives the targets against the derivative's
 figures and the run of each.
 
 | Target | Specification | Measured (derivative) | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS | tile setup +22.1 ps; top top setup +5.3 ps (all modes) | SN3; SN4 |
-| Hold | met at SS and FF, all modes | tile +10.3 ps; top top +2.4 ps | SN3; SN4 |
+| Clock | 709 ps at SS | tile setup +22.1 ps; top +5.3 ps (all modes) | SN3; SN4 |
+| Hold | met at SS and FF, all modes | tile +10.3 ps; top +2.4 ps | SN3; SN4 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload` at N = 12, SN3 and SN4 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
