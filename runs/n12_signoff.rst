@@ -73,9 +73,35 @@ run's 6,600, and ``levels`` read the tile's run SN3:
 2 Own checks
 ============
 
-The own checks of ``make signoff12`` (scan shift through every chain, the
-four-state run, flat timing and clock insertion at N = 12) run after SN4 and
-had not run yet.
+The own checks of the same ``make signoff12`` (run CN1) all passed. The
+scan shift ran through the tile's four chains (3 s) and the top's nine
+chains through all twelve tiles (26 s), and the four-state run found no
+control output unknown after reset. Flat timing linked the twelve tile
+netlists with their parasitics to the top's (89,725 registers) and passed in
+both modes at both corners. Each session took 26 to 32 s and at most 2.6 GB.
+Its sections in functional mode are given in the following table (ps; the
+fast corner's setup of the copies was not written down, and every figure is
+positive in the logs).
+
+============  ==========  ==========  ==========  ==========
+Section       Setup SS    Hold SS     Setup FF    Hold FF
+============  ==========  ==========  ==========  ==========
+broadcast     +33.3       +114.4      +273.1      +53.4
+gather        +69.9       +29.3       +303.8      +12.5
+stall_in      +113.3      +216.1      +361.6      +103.7
+stall_tile    +132.7      +54.5       +383.8      +20.6
+stall_copy0   +113.3      +84.9       \-          +36.5
+stall_copy1   +157.9      +49.4       \-          +21.0
+stall_copy2   +140.1      +87.0       \-          +35.3
+stall_copy3   +161.0      +68.6       \-          +27.8
+overall       +1.3        +10.1       +137.3      +5.2
+============  ==========  ==========  ==========  ==========
+
+Clock insertion through the tiles was 460.5 ps at SS and 281.3 ps at FF
+(limit 650 ps), latest at ``u_hit_in.beat_data_q[2]``, and the skew over all
+sinks 101.2 ps and 65.7 ps (limit 120 ps). The floorplan check passed on both
+levels. ``make signoff12`` ended with "make signoff12 failed: gsf_fitter_n12"
+because of SN4's one failed check.
 
 3 CI
 ====

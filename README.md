@@ -120,8 +120,8 @@ figures and the run of each.
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
 | Collapse loop | at most 72 cycles | 54 cycles; assertions `loop_bound` and `loop_deadline` in every tile | bench at N = 12 |
-| Insertion delay | at most 650 ps | not yet measured by the own check, which runs after SN4; about 470 ps at SS from the flow's routed parasitics (N5e) | own clock check CN1 |
-| Skew | at most 120 ps | not yet measured by the own check; about 92 ps from the flow (N5e) | own clock check CN1 |
+| Insertion delay | at most 650 ps | 460.5 ps at SS, 281.3 ps at FF | own clock check CN1 |
+| Skew | at most 120 ps | 101.2 ps at SS, 65.7 ps at FF | own clock check CN1 |
 | Port registers at the mean | within 35.45 ps (sign-off) | 70.9 ps at SS, 53.3 ps at TT, 42.8 ps at FF: open | SN4 |
 | SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
 | Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.0% at the floorplan, 63.4% placed | floorplan script and check |
@@ -131,7 +131,7 @@ figures and the run of each.
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
 | Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% (VDD) and 1.29% (VSS) fed at the bumps, 231.1 mW in the workload at TT (estimate in the SRAMs' part) | SN3; SN4 |
 | Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | not yet run (runs after SN4) | own flat timing CN1 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +33.3 ps, gather +69.9 ps, stall +113.3 ps, each stall copy +113.3 to +161.0 ps at SS; worst hold on these paths +12.5 ps at FF; all modes and corners pass, 26 to 32 s and 2.6 GB a session | own flat timing CN1 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top failed `clocks` | SN3, SN4 (commit 7b2ba57) |
 | CI | about 30 minutes | 81.5 minutes for both designs beside a whole sign-off; 22 of 22 steps passed | CI1 (commit e232595) |
 
