@@ -80,6 +80,10 @@ The following items stay open. None fails a check of sign-off.
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 123,400) are not judged | S23 to S28, `runs/release_1_0.rst` section 3 |
+| Derivative: port registers at the mean | the stream registers at the channels' outer ends are clocked up to 70.9 ps after the port registers' mean at SS (limit 35.45 ps), so the derivative top fails sign-off's `clocks` | SN4, `signoff/pending` |
+| Derivative: first global route | 6 tracks over beside the spine at tiles 4 and 10's gather pins | layout N5e, `signoff/pending` |
+| Derivative: CI time | 81.5 minutes for both designs (beside a whole sign-off), against the aim of 30; the derivative's flow and its top's mutants take about 28 and 29 minutes | CI1 |
+| Derivative: DRC coverage | 288 of the top's 1,440 windows; 260,535 markers in the rule classes that stock blocks break are not judged | SN4 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
