@@ -144,6 +144,9 @@ N4     N3, lane registers at the    grt        -22.4   -101.6   +4.2   63       
 N5     N3, M6 reserve 15%           final      -9.1    -25.1    +5.2   6         0     13,475   n12_top_routed.rst
 N5e    N5, setup ECO in routing     final      +1.2    0        +5.2   6         0     13,475   n12_top_routed.rst
        (commit 2d99f43)
+N6     N5e, far port registers on  final      +20.4   0        +5.2   10        0     13,273   n12_top_routed.rst
+       a clock branch (commit
+       c7397da)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

@@ -113,7 +113,13 @@ passed (run SN3, SIGNOFF PASS, 26 passed). The top (run SN4) failed one
 check, `clocks`: the stream registers at the channels' outer ends are clocked
 up to 70.9 ps after the mean of the port registers at SS, where the limit is
 35.45 ps. Every other check passed (28 passed, drc, levels and the throughput goal among them). The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
-figures. The table below gives the targets against the derivative's
+figures. A first attempt at the port skew followed (layout N6, commit
+c7397da): the far port registers of each stream's clock gates get copies of
+their gate on a clock branch fed from a tree net chosen by arrival, which
+brings the worst port register from 70.9 to 28.6 ps of the mean at SS by
+sign-off's arrivals (FF 21.0 ps), with setup +20.4 ps and hold +5.2 ps in the
+flow and 10 tracks over at the first global route. N6 has not had a whole
+sign-off; `make views12` at the present commit builds N6. The table below gives the targets against the derivative's
 figures and the run of each.
 
 | Target | Specification | Measured (derivative) | Source |
