@@ -185,10 +185,11 @@ D1    The west streams cross a 118 um tile        High      The first registers 
       and s_seed_tready the same way.                       between them and the port. The one port     every port pass at SS and FF. Open: the
                                                             reset register that gated both stream ends  channel-end registers are clocked up to
                                                             600 um apart (N1, -78.9 ps) became two,     70.9 ps after the port registers' mean
-                                                            the egress's own selected by                at SS (limit 35.45 ps), so their clock
-                                                            GSF_EGRESS_RESET_COPY. No register slice    branch is not yet balanced
-                                                            was needed, so the ports keep the           (signoff/pending).
-                                                            release's latency.
+                                                            the egress's own selected by                at SS (limit 35.45 ps),
+                                                            GSF_EGRESS_RESET_COPY. No register slice    (signoff/pending). Layout N6 gives them
+                                                            was needed, so the ports keep the           a clock branch of their own and brings
+                                                            release's latency.                          them to 28.6 ps by sign-off's arrivals,
+                                                                                                        without a whole sign-off yet.
 D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
       um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
       would let a tile hold one cycle late and              same result-unit registers, placed among    model); assertion stall_copy_agree in
