@@ -180,15 +180,21 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Release 1.0 and the derivative run side by side in two lanes. Each lane
-# runs every step, and fails at the end if any step failed. The lanes are
-# ordered so that one lays out while the other simulates: a layout takes 8
-# threads and a function run 4, which keeps both lanes within the cores.
+# Release 1.0 and the derivative run side by side, each in two lanes: one
+# lays the design out and checks the layout, the other runs the model, the
+# bench and the function checks. A layout takes 8 threads and a function
+# run 4; the flows are only partly parallel, so the four lanes keep the
+# cores busy without many more runnable threads than cores. A lane runs
+# every step, and fails at the end if any step failed.
 SIGNOFF := signoff
-CI_STEPS   := ci-model ci-survivors ci-bench ci-function-tile ci-function-top ci-flow \
-  ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
-CI12_STEPS := ci-survivors12 ci-flow12 ci-gate-tile12 ci-gate-top12 ci-early-tile12 ci-early-top12 ci-floorplan12 \
-  ci-equiv12 ci-bench12 ci-function-tile12 ci-function-top12
+CI_LANES := release-flow release-function derivative-flow derivative-function
+release-flow_STEPS        := ci-flow ci-gate-tile ci-gate-top ci-early-tile ci-early-top ci-floorplan ci-equiv
+release-function_STEPS    := ci-model ci-survivors ci-bench ci-function-tile ci-function-top
+derivative-flow_STEPS     := ci-flow12 ci-gate-tile12 ci-gate-top12 ci-early-tile12 ci-early-top12 \
+  ci-floorplan12 ci-equiv12
+derivative-function_STEPS := ci-survivors12 ci-bench12 ci-function-tile12 ci-function-top12
+CI_STEPS   := $(release-flow_STEPS) $(release-function_STEPS)
+CI12_STEPS := $(derivative-flow_STEPS) $(derivative-function_STEPS)
 
 # $(call ci_lane,STEPS) runs the steps one after another.
 ci_lane = failed=""; passed=0; \
@@ -202,22 +208,24 @@ ci_lane = failed=""; passed=0; \
   echo "$$passed passed, $$count failed"; \
   if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: ci ci-release ci-derivative $(CI_STEPS) $(CI12_STEPS)
+.PHONY: ci $(addprefix ci-,$(CI_LANES)) $(CI_STEPS) $(CI12_STEPS)
 ci:
-	@mkdir -p $(BUILD)/ci; start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-release > $(BUILD)/ci/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory ci-derivative > $(BUILD)/ci/derivative.log 2>&1 & derivative=$$!; \
-	wait $$release; release_status=$$?; wait $$derivative; derivative_status=$$?; \
-	for lane in release derivative; do echo "==== lane $$lane"; cat $(BUILD)/ci/$$lane.log; done; \
-	echo "==== summary"; grep -h '^== .* in [0-9]* s$$' $(BUILD)/ci/release.log $(BUILD)/ci/derivative.log; \
-	echo "release lane exit $$release_status, derivative lane exit $$derivative_status, $$(( $$(date +%s) - start )) s in all"; \
-	[ $$release_status -eq 0 ] && [ $$derivative_status -eq 0 ]
+	@mkdir -p $(BUILD)/ci; start=$$(date +%s); pids=""; \
+	for lane in $(CI_LANES); do \
+	  $(MAKE) --no-print-directory ci-$$lane > $(BUILD)/ci/$$lane.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; summary=""; set -- $(CI_LANES); \
+	for pid in $$pids; do \
+	  if wait $$pid; then summary="$$summary $$1:0"; else summary="$$summary $$1:1"; status=1; fi; shift; \
+	done; \
+	for lane in $(CI_LANES); do echo "==== lane $$lane"; cat $(BUILD)/ci/$$lane.log; done; \
+	echo "==== summary"; \
+	for lane in $(CI_LANES); do grep -h '^== .* in [0-9]* s$$' $(BUILD)/ci/$$lane.log | sed "s/^/$$lane /"; done; \
+	echo "lane exits:$$summary; $$(( $$(date +%s) - start )) s in all"; \
+	exit $$status
 
-ci-release:
-	@$(call ci_lane,$(CI_STEPS))
-
-ci-derivative:
-	@$(call ci_lane,$(CI12_STEPS))
+$(addprefix ci-,$(CI_LANES)): ci-%:
+	@$(call ci_lane,$($*_STEPS))
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ROOT)/model

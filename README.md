@@ -185,8 +185,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs two lanes side by side, release 1.0 and the twelve-component
-derivative, each on its own levels (the model tests run in the first).
+It runs four lanes side by side: for release 1.0 and for the
+twelve-component derivative, one lane that lays the design out and checks the
+layout and one that runs the model, the bench and the function checks. The
+log of each lane is `build/ci/LANE.log`, and the summary names each step's
+time.
 Together they run the model tests, the checks that the mutants surviving the testbench
 change no output (`tests/mutant_survivors.py`), the testbench,
 `signoff run --only lock,design,bench` and the mutants at each level, the flow at full size through detailed routing at
