@@ -173,7 +173,7 @@ was reviewed before design work, from the requirements, the plan and the
 released design's documents. Its findings are listed in the following table
 with the fix that the derivative carries and the run that covers it. Runs TN1
 and N1 onwards are the derivative's layouts, SN1 onwards its sign-off runs and
-CN1 its own checks (run log, section 1).
+CN1 and CN2 its own checks (run log, section 1).
 
 ====  ==========================================  ========  ==========================================  =======================================
 ID    Failing case                                Severity  Fix                                         Cover
@@ -182,14 +182,17 @@ D1    The west streams cross a 118 um tile        High      The first registers 
       column instead of 77 um; the released                 and the east stream's ready and output      first placement and global route of N1
       worst path (s_hit_tdata[61], +28.9 ps)                registers, stand at the outer end of the    to N5 (n12_top_first_layout.rst section
       would lose about 87 ps, and m_res_tready              channel each crosses, with the cells        3); sign-off SN4: setup and hold of
-      and s_seed_tready the same way.                       between them and the port. The one port     every port pass at SS and FF. Open: the
-                                                            reset register that gated both stream ends  channel-end registers are clocked up to
-                                                            600 um apart (N1, -78.9 ps) became two,     70.9 ps after the port registers' mean
-                                                            the egress's own selected by                at SS (limit 35.45 ps),
-                                                            GSF_EGRESS_RESET_COPY. No register slice    (signoff/pending). Layout N6 gives them
-                                                            was needed, so the ports keep the           a clock branch of their own and brings
-                                                            release's latency.                          them to 28.6 ps by sign-off's arrivals,
-                                                                                                        without a whole sign-off yet.
+      and s_seed_tready the same way.                       between them and the port. The one port     every port pass at SS and FF, but the
+                                                            reset register that gated both stream ends  channel-end registers were clocked up
+                                                            600 um apart (N1, -78.9 ps) became two,     to 70.9 ps after the port registers'
+                                                            the egress's own selected by                mean at SS (limit 35.45 ps). Layout N6
+                                                            GSF_EGRESS_RESET_COPY. No register slice    gives them a clock branch of their own;
+                                                            was needed, so the ports keep the           sign-off's clocks check passes every
+                                                            release's latency. From layout N6 the far   port skew item on N6 (SN6, SN8).
+                                                            port registers hang on copies of their
+                                                            clock gates, on a clock branch balanced to
+                                                            the port registers by arrival (the level's
+                                                            cts_post.tcl).
 D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
       um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
       would let a tile hold one cycle late and              same result-unit registers, placed among    model); assertion stall_copy_agree in
@@ -202,14 +205,20 @@ D3    The 161 um input SRAM block faces two tile  Medium    The strips are sized
       carry tile 1's and tile 0's nets.                     block cross it on M5 to M7, soft keep-outs  worst cut), seen to fail on the same
                                                             hold the strips and the middle channel for  placement with the SRAMs moved 7 um
                                                             wires and buffers, and the crossing gap     west. The first global route has no
-                                                            under the north row reaches down past the   overflow at the block; 6 tracks over
-                                                            west channel.                               remain elsewhere (signoff/pending).
+                                                            under the north row reaches down past the   overflow at the block; 10 tracks over
+                                                            west channel.                               remain beside the spine's edges at
+                                                                                                        other tiles' pins on N6
+                                                                                                        (signoff/pending,
+                                                                                                        n12_overflow_trials.rst).
 D4    A cell ceiling of 137,000 would exceed      Medium    cells stays 60,000; the size check admits   Sign-off size of the derivative top
       what sign-off fits in one level and raise             90,000 synthesized cells.                   passes (SN4).
       the release's 60,000.
-D5    CI of both designs one after the other      Low       Release 1.0 and the derivative run in two   Run CI1: 22 of 22 steps passed in 81.5
-      takes about 40 minutes against the aim of             lanes side by side, one laying out while    minutes beside a whole sign-off; the
-      30.                                                   the other simulates.                        derivative lane alone takes 82 minutes,
-                                                                                                        so the aim is missed (n12_signoff.rst
-                                                                                                        section 3).
+D5    CI of both designs one after the other      Low       Release 1.0 and the derivative run side by  Run CI1 (two lanes): 22 of 22 steps
+      takes about 40 minutes against the aim of             side, each in a flow lane and a function    passed in 81.5 minutes beside a whole
+      30.                                                   lane (four lanes).                          sign-off. Run CI2 (four lanes): 23 of
+                                                                                                        23 passed in 58.3 minutes beside a
+                                                                                                        whole sign-off; the derivative's flow
+                                                                                                        lane alone takes 58 minutes there, so
+                                                                                                        the aim is missed (n12_signoff_n6.rst
+                                                                                                        section 4).
 ====  ==========================================  ========  ==========================================  =======================================

@@ -14,7 +14,7 @@ the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
 stage did not report the figure. The pictures layout_top.png (run P26),
-layout_tile.png (run T7) and layout_top_n12.png (run N5e) are written by
+layout_tile.png (run T7) and layout_top_n12.png (run N6) are written by
 scripts/layout_picture.tcl from the final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -144,9 +144,13 @@ N4     N3, lane registers at the    grt        -22.4   -101.6   +4.2   63       
 N5     N3, M6 reserve 15%           final      -9.1    -25.1    +5.2   6         0     13,475   n12_top_routed.rst
 N5e    N5, setup ECO in routing     final      +1.2    0        +5.2   6         0     13,475   n12_top_routed.rst
        (commit 2d99f43)
-N6     N5e, far port registers on  final      +20.4   0        +5.2   10        0     13,273   n12_top_routed.rst
+N6     N5e, far port registers on   final      +20.4   0        +5.2   10        0     13,273   n12_top_routed.rst
        a clock branch (commit
        c7397da)
+N7     N6, tile pin bands of 31 um  grt        -46.0   -1,593   +2.1   7         \-    \-       n12_overflow_trials.rst
+       (not kept)
+N8     N6, keep-outs along the      final      -11.6   -313.4   +1.0   3         0     \-       n12_overflow_trials.rst
+       column edges (not kept)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -208,8 +212,16 @@ SN2    both      e232595   stopped: cases changed in the checkout under    n12_s
                            the run
 SN3    tile12    7b2ba57   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_signoff.rst
                            clone)
-SN4    top12     7b2ba57   28 passed; failed clocks (port skew 70.9 ps    n12_signoff.rst
+SN4    top12     7b2ba57   28 passed; failed clocks (port skew 70.9 ps     n12_signoff.rst
                            at SS, layout N5e)
+SN5    tile12    d6ad749   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_signoff_n6.rst
+                           clone)
+SN6    top12     d6ad749   stopped in drc; clocks failed only on its       n12_signoff_n6.rst
+                           stale pending row (layout N6)
+SN7    tile12    3267e6a   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_signoff_n6.rst
+                           clone)
+SN8    top12     3267e6a   SIGNOFF PASS, 29 passed (layout N6, the same    n12_signoff_n6.rst
+                           make signoff12)
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
@@ -220,4 +232,5 @@ runs that made the top's own equivalence proof pass in equivalence_top.rst
 sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed
 at its bumps is recorded in release_drop_at_bumps.rst (run A2). The
 derivative's own checks (run CN1) and its first CI run with both designs
-(run CI1) are recorded in n12_signoff.rst.
+(run CI1) are recorded in n12_signoff.rst, and its own checks on N6 (run CN2)
+and the CI run with four lanes (run CI2) in n12_signoff_n6.rst.

@@ -22,19 +22,19 @@ gsf_fitter_n12,bench_cycles,4906
 gsf_fitter_n12,bench_mtracks_per_s,23.5073
 gsf_fitter_n12,bench_offered_mtracks_per_s,21.3703
 gsf_fitter_n12,bench_stall_share,0.5327
-gsf_fitter_n12,cell_area_um2,13258.7
+gsf_fitter_n12,cell_area_um2,13057.3
 gsf_fitter_n12,core_area_um2,137603
 gsf_fitter_n12,die_area_um2,139255
 gsf_fitter_n12,excepted_endpoints,292
 gsf_fitter_n12,exceptions,12
-gsf_fitter_n12,hold_slack_ns,0.002359
+gsf_fitter_n12,hold_slack_ns,0.003572
 gsf_fitter_n12,max_delays_ns,2.709
 gsf_fitter_n12,period_ns,0.709
-gsf_fitter_n12,power_mw,231.119
-gsf_fitter_n12,setup_slack_ns,0.00526
+gsf_fitter_n12,power_mw,230.737
+gsf_fitter_n12,setup_slack_ns,0.01623
 gsf_fitter_n12,synth_cells,58114
-gsf_fitter_n12,timed_endpoints,67622
-gsf_fitter_n12,wire_length_um,1.13552e+06
+gsf_fitter_n12,timed_endpoints,67688
+gsf_fitter_n12,wire_length_um,1.13742e+06
 gsf_tile,bench_arrival_mtracks_per_s,21.5369
 gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073
