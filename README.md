@@ -49,8 +49,8 @@ spine (runs P21 to P24).
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S24 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S24 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 356 ps at SS, 212 ps at FF | own clock check C8 |
-| Skew | at most 120 ps | 48 ps at SS, 28 ps at FF | own clock check C8 |
+| Insertion delay | at most 650 ps | 447.4 ps at SS, 268.7 ps at FF | own clock check CN2 |
+| Skew | at most 120 ps | 88.3 ps at SS, 53.1 ps at FF | own clock check CN2 |
 | SLVT share | at most 35% of cells | tile 26.4%, top 23.7% | floorplan check on T7 and P26 |
 | Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.5% placed | floorplan script and check on T7 and P26; tile S18 |
 | Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +49.4 ps after it (-14.5 ps before it) | flow reports of T7 and P26 |
@@ -60,7 +60,7 @@ spine (runs P21 to P24).
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P26 |
 | Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.15% with each tile loaded by its own run's power, fed over the whole M9 straps; 1.32% fed at the bumps (estimates in the SRAMs' part) | S23; S24; run A2 |
 | Cells | about 320,000 placed | 266,329 (6 x 35,632 + 52,537); N = 6 was chosen at the first synthesis | T7; floorplan check on P26 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +14.6 ps, gather +128.6 ps, stall +78.9 ps at SS; worst hold on these paths +17.8 ps at FF; all modes and corners pass | own flat timing C8 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.7 ps, gather +26.2 ps, stall +85.7 ps, each stall copy +85.7 to +185.9 ps at SS; worst hold +5.2 ps at FF; all modes and corners pass, 31 to 36 s and 2.6 GB a session | own flat timing CN2 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (commit 12f582e); S25 to S28 with the release bars (commit d14f8e7) |
 
@@ -80,10 +80,9 @@ The following items stay open. None fails a check of sign-off.
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 123,400) are not judged | S23 to S28, `runs/release_1_0.rst` section 3 |
-| Derivative: port registers at the mean | the stream registers at the channels' outer ends are clocked up to 70.9 ps after the port registers' mean at SS (limit 35.45 ps), so the derivative top fails sign-off's `clocks` | SN4, `signoff/pending` |
-| Derivative: first global route | 6 tracks over beside the spine at tiles 4 and 10's gather pins | layout N5e, `signoff/pending` |
-| Derivative: CI time | 81.5 minutes for both designs (beside a whole sign-off), against the aim of 30; the derivative's flow and its top's mutants take about 28 and 29 minutes | CI1 |
-| Derivative: DRC coverage | 288 of the top's 1,440 windows; 260,535 markers in the rule classes that stock blocks break are not judged | SN4 |
+| Derivative: first global route | 10 tracks over beside the spine's edges at tiles 3, 4 and 10's pins; trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) not kept | layout N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
+| Derivative: CI time | 58.3 minutes for both designs in four lanes beside a whole sign-off, against the aim of 30; the derivative's flow lane sets it | CI2 |
+| Derivative: DRC coverage | 288 of the top's 1,440 windows; 264,208 markers in the rule classes that stock blocks break are not judged | SN8 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
@@ -107,43 +106,40 @@ bench gained tests for the derivative, with its recorded figures unchanged.
 `make views12` builds the derivative and `make signoff12` runs its whole
 sign-off, tile first, then its own and floorplan checks.
 
-**Derivative state: not signed off.** One `make signoff12` ran in a clone of
-commit 7b2ba57 on layouts TN1 and N5e (`runs/n12_signoff.rst`). The tile
-passed (run SN3, SIGNOFF PASS, 26 passed). The top (run SN4) failed one
-check, `clocks`: the stream registers at the channels' outer ends are clocked
-up to 70.9 ps after the mean of the port registers at SS, where the limit is
-35.45 ps. Every other check passed (28 passed, drc, levels and the throughput goal among them). The first global route also ends 6 tracks over. Both misses are listed in `signoff/pending` with their
-figures. A first attempt at the port skew followed (layout N6, commit
-c7397da): the far port registers of each stream's clock gates get copies of
-their gate on a clock branch fed from a tree net chosen by arrival, which
-brings the worst port register from 70.9 to 28.6 ps of the mean at SS by
-sign-off's arrivals (FF 21.0 ps), with setup +20.4 ps and hold +5.2 ps in the
-flow and 10 tracks over at the first global route. N6 has not had a whole
-sign-off; `make views12` at the present commit builds N6. The table below gives the targets against the derivative's
-figures and the run of each.
+**Derivative state: SIGNOFF PASS at both levels, one flow item open.**
+`make signoff12` in a clean clone of commit 3267e6a, on layouts TN1 and N6,
+gave SIGNOFF PASS at the tile (run SN7, 26 passed) and at the top (run SN8,
+29 passed), followed by the own and floorplan checks, which passed
+(`runs/n12_signoff_n6.rst`). Layout N6 closed SN4's port skew miss (70.9 ps
+to 28.6 ps at SS). Open: the top's first global route ends 10 tracks over
+its adjusted capacity beside the spine's edges (the flow gate's item, not a
+sign-off check; detailed routing ends with no violation); trials N7 and N8
+did not close it (`runs/n12_overflow_trials.rst`, `signoff/pending`). The
+table below gives the targets against the derivative's figures and the run
+of each.
 
 | Target | Specification | Measured (derivative) | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS | tile setup +22.1 ps; top +5.3 ps (all modes) | SN3; SN4 |
-| Hold | met at SS and FF, all modes | tile +10.3 ps; top +2.4 ps | SN3; SN4 |
+| Clock | 709 ps at SS | tile setup +22.1 ps; top +16.2 ps (all modes) | SN7; SN8 |
+| Hold | met at SS and FF, all modes | tile +10.3 ps; top +3.6 ps | SN7; SN8 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload` at N = 12, SN3 and SN4 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
 | Collapse loop | at most 72 cycles | 54 cycles; assertions `loop_bound` and `loop_deadline` in every tile | bench at N = 12 |
-| Insertion delay | at most 650 ps | 460.5 ps at SS, 281.3 ps at FF | own clock check CN1 |
-| Skew | at most 120 ps | 101.2 ps at SS, 65.7 ps at FF | own clock check CN1 |
-| Port registers at the mean | within 35.45 ps (sign-off) | 70.9 ps at SS, 53.3 ps at TT, 42.8 ps at FF: open | SN4 |
+| Insertion delay | at most 650 ps | 447.4 ps at SS, 268.7 ps at FF | own clock check CN2 |
+| Skew | at most 120 ps | 88.3 ps at SS, 53.1 ps at FF | own clock check CN2 |
+| Port registers at the mean | within 35.45 ps (sign-off) | 28.6 ps (SN4 on N5e: 70.9 ps) | SN8 |
 | SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
 | Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.0% at the floorplan, 63.4% placed | floorplan script and check |
-| Global route | no overflow at the top | 6 tracks over at the first global route: open | flow log of N5e |
+| Global route | no overflow at the top | 10 tracks over at the first global route: open | flow log of N6; trials N7, N8 |
 | Channels between tiles | at most 12 um | 11.82 um | floorplan check on N5e |
 | Outline | rectangular, 1.6:1 | tile 117.828 x 70.740 um (8,335.2 um2); top 295.056 x 471.960 um (139,255 um2), 1.600 | floorplan check; `doc/floorplan.rst` section 10 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
-| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% (VDD) and 1.29% (VSS) fed at the bumps, 231.1 mW in the workload at TT (estimate in the SRAMs' part) | SN3; SN4 |
+| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% fed at the bumps, 230.7 mW in the workload at TT (estimate in the SRAMs' part) | SN7; SN8 |
 | Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +33.3 ps, gather +69.9 ps, stall +113.3 ps, each stall copy +113.3 to +161.0 ps at SS; worst hold on these paths +12.5 ps at FF; all modes and corners pass, 26 to 32 s and 2.6 GB a session | own flat timing CN1 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top failed `clocks` | SN3, SN4 (commit 7b2ba57) |
-| CI | about 30 minutes | 81.5 minutes for both designs beside a whole sign-off; 22 of 22 steps passed | CI1 (commit e232595) |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.7 ps, gather +26.2 ps, stall +85.7 ps, each stall copy +85.7 to +185.9 ps at SS; worst hold +5.2 ps at FF; all modes and corners pass, 31 to 36 s and 2.6 GB a session | own flat timing CN2 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SN7, SN8 (commit 3267e6a) |
+| CI | about 30 minutes | 58.3 minutes for both designs in four lanes beside a whole sign-off; 23 of 23 steps passed: aim missed | CI2 (commit 3267e6a) |
 
 ## Hand-off views
 
