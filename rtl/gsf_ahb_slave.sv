@@ -40,7 +40,8 @@ module gsf_ahb_slave (
     DATA         = 3'd2,
     WAIT         = 3'd3,
     ERROR_FIRST  = 3'd4,
-    ERROR_SECOND = 3'd5
+    ERROR_SECOND = 3'd5,
+    CUT          = 3'd6
   } state_t;
 
   state_t      state;
@@ -52,6 +53,9 @@ module gsf_ahb_slave (
   logic        launch;
   logic        give_up;
   logic        stale;
+  logic        handed;
+  logic        bus_phase;
+  logic        bus_phase_next;
   logic [2:0]  wait_count;
   logic [9:0]  phase_address;
   logic        phase_write;
@@ -73,12 +77,25 @@ module gsf_ahb_slave (
   // Bus decisions
   // ==========================================================================
 
-  // The port follows the domain reset directly, so it falls on the edge
-  // where the reset reaches the slave and not one cycle later.
+  // The port follows the reset directly, so it is low from the first edge
+  // after fab_rst_n falls
   assign ahb_hreadyout = ready_q && !fab_reset;
 
   assign transfer = ahb_hsel && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
-  assign take     = transfer && ahb_hready && ahb_hreadyout;
+  assign handed   = transfer && ahb_hready;
+  assign take     = handed && ahb_hreadyout;
+
+  // A data phase addressed to the slave is in progress. As on the bus, the
+  // phase changes only on an edge with ahb_hready high, so the record holds
+  // through a reset: a data phase that the reset cuts, or that the bus hands
+  // the slave during the reset, is still owed a response when it ends. The
+  // record has no reset of its own for that reason; it is known once the bus
+  // has moved with ahb_hready high.
+  assign bus_phase_next = ahb_hready ? transfer : bus_phase;
+
+  always_ff @(posedge fab_clk) begin
+    bus_phase <= bus_phase_next;
+  end
 
   // A new request waits for the previous acknowledge to fall. A request
   // withdrawn by a fab reset can still hold the acknowledge high for four
@@ -104,8 +121,21 @@ module gsf_ahb_slave (
       request       <= 1'b0;
     end else begin
       case (state)
+        // A data phase in progress as the reset ends, whether the reset cut
+        // it or the bus handed it over during the reset or on this edge,
+        // ends with the ERROR response
         START: begin
-          state         <= IDLE;
+          if (bus_phase_next) begin
+            state     <= CUT;
+            ahb_hresp <= 1'b1;
+          end else begin
+            state     <= IDLE;
+            ready_q   <= 1'b1;
+          end
+        end
+
+        CUT: begin
+          state         <= ERROR_SECOND;
           ready_q       <= 1'b1;
         end
 
@@ -162,12 +192,13 @@ module gsf_ahb_slave (
   // Reset exit
   // ==========================================================================
 
-  // An address phase already on the bus when the reset ends is answered with
-  // ERROR, because the master may have driven it against a slave in reset.
+  // An address phase already on the bus at the edge at which ahb_hreadyout
+  // rises after the reset is answered with ERROR, because the master may have
+  // driven it against a slave in reset.
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       stale <= 1'b0;
-    end else if (state == START) begin
+    end else if ((state == START) || (state == CUT)) begin
       stale <= transfer;
     end else if (take || !transfer) begin
       stale <= 1'b0;

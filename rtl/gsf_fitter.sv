@@ -151,13 +151,14 @@ module gsf_fitter #(
     .egress_port_reset (core_egress_reset)
   );
 
-  // The fab port gate has a full 2 ns cycle, so it takes the domain reset
+  // The fab domain is the AHB slave alone, so the port gate, which rises on
+  // the first edge after the pin falls, resets the whole slave
   /* verilator lint_off PINCONNECTEMPTY */
   gsf_reset_sync u_fab_reset_sync (
     .clk               (fab_clk),
     .rst_n             (fab_rst_n),
-    .reset             (fab_reset),
-    .port_reset        (),
+    .reset             (),
+    .port_reset        (fab_reset),
     .egress_port_reset ()
   );
   /* verilator lint_on PINCONNECTEMPTY */

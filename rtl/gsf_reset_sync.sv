@@ -25,16 +25,23 @@ module gsf_reset_sync #(
     end
   end
 
-  // Two plain registers, so the reset reaches logic and ports only on an edge
+  // Two plain registers, so the reset reaches the logic only on an edge
   always_ff @(posedge clk) begin
     reset_early <= !release_chain[1];
     reset       <= reset_early;
   end
 
-  // Separate copy for the port gates, so that the port paths do not wait on
-  // the buffer tree of the domain reset
+  // The port gates are registers of their own. They rise on the first edge
+  // after the reset pin falls, one edge ahead of the domain reset, so that no
+  // port takes a transfer on the edge before the logic behind it is reset,
+  // and they fall on the same edge as the domain reset. Separate copies, so
+  // that the port paths do not wait on the buffer tree of the domain reset.
+  logic port_gate_next;
+
+  assign port_gate_next = !release_chain[1] || reset_early;
+
   always_ff @(posedge clk) begin
-    port_reset <= reset_early;
+    port_reset <= port_gate_next;
   end
 
   // Where the egress stands across the die from the ingress, it takes a copy
@@ -43,7 +50,7 @@ module gsf_reset_sync #(
     logic egress_reset_q;
 
     always_ff @(posedge clk) begin
-      egress_reset_q <= reset_early;
+      egress_reset_q <= port_gate_next;
     end
 
     assign egress_port_reset = egress_reset_q;
