@@ -155,8 +155,9 @@ inputs and outputs get 3,000 ps outside, 30% of the period on each side.
 =====================
 
 Each reset is asserted asynchronously and released synchronously inside the
-fitter, and a port reacts to a reset only on a clock edge, two to four cycles
-after the reset pin changes. The following sequence is expected at power-up:
+fitter, and a port reacts to a reset only on a clock edge, at the edges that the
+interface document gives in section 5. Each reset pin must be held low for at
+least one cycle of its clock. The following sequence is expected at power-up:
 
 1. Assert ``core_rst_n`` and ``fab_rst_n`` with both clocks running.
 2. Release ``fab_rst_n``, then ``core_rst_n``.
@@ -168,8 +169,11 @@ result buffer and every register, including ``run`` and the layer tables, so the
 configuration must be written again. While it lasts the west ``tready`` and
 ``m_res_tvalid`` are low and every register access ends with ERROR. A fab reset
 alone resets only the AHB slave; the core keeps running with its configuration,
-and ``ahb_hreadyout`` stays low until the reset has ended. The interface
-document, section 5, gives the exact behaviour.
+``ahb_hreadyout`` stays low until the reset has ended, and an access that the
+reset cuts ends with ERROR. The interface document, section 5, gives the exact
+behaviour. An ``ahb_hready`` tied to ``ahb_hreadyout`` does not meet that
+section's condition for power-up, and the first response after power-up can
+then be a two-cycle ERROR response during an idle data phase.
 
 ``core_rst_n`` should also reset the seed and hit senders, so that their track
 tags restart together. The fitter does not depend on it, because it pairs seeds

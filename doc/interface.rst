@@ -12,7 +12,7 @@ Hornbeam-GSF Interface
 The top ``gsf_fitter`` has the ports below. Every stream follows AXI4-Stream: a beat
 is transferred on a rising edge of ``core_clk`` where ``tvalid`` and ``tready`` are
 both high. The register bus follows AHB-Lite on ``fab_clk``. ``N_TILES`` (6, 8, 10 or
-12, default 12) is the only parameter.
+12, default 6) is the only parameter.
 
 =====================  =====  =========  ========  ====================================
 Port                   Dir    Width      Clock     Function
@@ -84,7 +84,8 @@ Bits      Field    Content
 
 The ingress keeps a packet only if it is exactly three beats, the first with
 ``first`` set and the third with ``tlast``. Otherwise the following rules apply,
-and every beat that is transferred but not kept counts in ``CNT_HIT_DROP``.
+and every beat that is transferred but not kept counts in ``CNT_HIT_DROP``. A
+beat with ``first`` set starts a new packet in any position.
 
 * A beat without ``first`` outside a packet is dropped. This is how the ingress
   finds the next packet after a reset.
@@ -232,7 +233,7 @@ accesses (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are accepted.
 ==============  =============  ======  ========================================================================
 Address         Name           Access  Content
 ==============  =============  ======  ========================================================================
-0x000           CTRL           RW      bit 0 ``run``, and bit 1, which clears every counter when written with 1
+0x000           CTRL           RW      bit 0 ``run``, and bit 1, which clears every counter when written with 1 and reads 0
 0x004           STATUS         RO      bit 0 ``idle``, bit 1 ``run``
 0x008           INIT_CPP       RW      bits 17:0, initial ``cpp`` of every seed
 0x00C           TILES          RO      bits 3:0, ``N_TILES``
@@ -275,8 +276,12 @@ waits for the core. An access ends with ERROR when:
 * the address is not in the table, or the size or alignment is not a word;
 * it writes a read-only register;
 * it writes ``INIT_CPP`` or a layer register while the fitter is not idle, in which
-  case ``CNT_REFUSED`` counts one and the register keeps its value;
-* the core is in reset.
+  case the register keeps its value and ``CNT_REFUSED`` counts one (only a word
+  write is counted);
+* the core is in reset. An access that finds the core in reset waits up to eight
+  ``fab_clk`` cycles for it and then ends with ERROR, so one that begins in the
+  last cycles of a core reset can be carried out after it;
+* a fab reset cuts it (section 5).
 
 The fitter is idle when ``run`` is clear, no position holds a track and the result
 unit holds no result that it has not written. ``CTRL`` can be written at any time.
@@ -285,26 +290,52 @@ unit holds no result that it has not written. ``CTRL`` can be written at any tim
 ========
 
 ``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
-synchronously. Each passes a reset synchronizer and then two more registers of its
-clock, whose output is the reset of every other register of its domain and gates
-its ports. The ports therefore change only on a clock edge.
+synchronously. Each passes a reset synchronizer and then plain registers of its
+clock, so the ports change only on a clock edge. A port gate is set on the first
+edge after the pin falls, one edge ahead of the reset of the logic behind the
+port, and is cleared on the same edge as that reset.
+
+The following table gives the edges at which the ports follow each reset. Edges
+are counted from the first rising edge of the pin's clock after the pin changes
+(edge 1). After the release, edge 1 is the first edge at which the synchronizer
+sees the pin high, which can be one edge later than the first edge after the pin
+rises. A port that is low from edge 2 is still sampled with its value from before
+the fall at edge 1.
+
+==============  ==================================  ==============  ===============================================
+Pin             Ports                               Low from edge   After the release
+==============  ==================================  ==============  ===============================================
+``fab_rst_n``   ``ahb_hreadyout``                   2               high from edge 6, or the ERROR response at
+                                                                    edges 6 and 7 for an access that the reset cut
+``core_rst_n``  west ``tready``, ``m_res_tvalid``   2               gate cleared on edge 4. The ports stay low until
+                                                                    ``run`` is set and a result is ready.
+==============  ==================================  ==============  ===============================================
 
 A core reset alone clears the scheduler, the rings, the collapse, the tiles, the
 result buffer and every register, including ``run`` and the layer tables. While it
-lasts both west ``tready`` and ``m_res_tvalid`` are low, and every register access
-ends with ERROR. Tracks in flight are lost, and a packet cut by the reset is
-dropped up to the next beat with ``first``. The AHB request that was pending when
-the core reset began is never carried out afterwards, because the core side accepts
-a request only after it has seen the request line low.
+lasts, every register access ends with ERROR as section 4.1 gives. Tracks in
+flight are lost, and a packet cut by the reset is dropped up to the next beat with
+``first``. The AHB request that was pending when the core reset began is never
+carried out afterwards, because the core side accepts a request only after it has
+seen the request line low.
 
 A fab reset alone resets only the AHB slave and its half of the handshake. The core
-keeps running and keeps its configuration. The reset lasts from the first
-``fab_clk`` edge after ``fab_rst_n`` falls until ``ahb_hreadyout`` rises again, a
-few ``fab_clk`` edges after ``fab_rst_n`` is released. While it lasts
-``ahb_hreadyout`` is low, so no transfer is accepted. An access whose address phase
-is on the bus when ``ahb_hreadyout`` rises began during the reset and is completed
-with ERROR. A core reset lasts likewise until the core's own reset register is
-released, and an access that waits for the core then ends with ERROR.
+keeps running and keeps its configuration. The reset lasts from edge 1 after
+``fab_rst_n`` falls until ``ahb_hreadyout`` rises again, and no transfer is
+accepted from edge 2. An access that the reset cuts ends with the two-cycle ERROR
+response when the reset ends, at edges 6 and 7 after the release. Such an access is
+one whose data phase has not ended by edge 1, one taken at edge 1, and one that a
+bus with several slaves hands the fitter during the reset, where ``ahb_hready``
+comes from another slave. A write taken before edge 1 can have been carried out,
+and a write taken at edge 1 or later is not. An access already on
+the bus at the ``fab_clk`` edge at which ``ahb_hreadyout`` rises ends with ERROR.
+One presented after that edge is carried out.
+
+The slave records whether a data phase addressed to it is in progress, from
+``ahb_hready`` and its own address phase, and keeps that record through a fab
+reset. The record has no reset of its own, so ``ahb_hready`` must be high on some
+``fab_clk`` edge with no transfer addressed to the fitter before ``fab_rst_n`` is
+first released, as an AHB-Lite interconnect gives after its own reset.
 
 6 Conflicts
 ===========
@@ -322,12 +353,17 @@ A stall during an SRAM read                The read data is captured in a holdin
                                            and used when the stall ends.
 A result write held by a stall             Does not occupy the port.
 Configuration write while not idle         ERROR, counted, register unchanged.
-Register access during a core reset        ERROR.
+Register access during a core reset        ERROR after up to eight ``fab_clk`` cycles.
+                                           One that begins in the last cycles of the
+                                           reset can be carried out after it.
 First access after a core reset ends       Carried out normally.
-Access during a fab reset                  Not accepted: ``ahb_hreadyout`` is low.
-First access after a fab reset ends        Carried out normally if its address phase
-                                           begins after ``ahb_hreadyout`` rises, else
-                                           ERROR.
+Access during a fab reset                  Not accepted from edge 2 after the fall:
+                                           ``ahb_hreadyout`` is low. One cut by the
+                                           reset, taken at edge 1 or handed to the
+                                           fitter during it ends with ERROR.
+First access after a fab reset ends        ERROR if already on the bus at the edge at
+                                           which ``ahb_hreadyout`` rises. Carried out
+                                           if presented after that edge.
 Counter clear and a counted event in the   The clear wins and the event is not counted.
 same cycle
 Seed and hit packet with unequal tags      The older is discarded and counted.

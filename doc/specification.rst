@@ -322,7 +322,8 @@ even when the position is not read again.
 
 ``stall_q`` is set when the result buffer has room for fewer than two results
 beyond those that the result unit is still computing. A result that has moved into
-the egress's two-word skid buffer no longer takes a place. With ``m_res_tready``
+the egress's two-word skid buffer no longer takes a place. A result keeps its
+place until its beat 1 has been read from the result buffer. With ``m_res_tready``
 held low the fitter therefore writes exactly 64 results before the loop freezes:
 63 in the buffer and one in the skid buffer. It freezes the loop: the tiles,
 the scheduler, the collapse, the result capture and the bus registers. The stream
@@ -348,9 +349,10 @@ position holds a track and the result unit holds no result that it has not writt
 Configuration registers can be written only while the fitter is idle.
 
 Each clock domain has a reset synchronizer with asynchronous assertion and
-synchronous release, followed by two plain registers. Their output is the
-synchronous reset of every other register of the domain and gates the domain's
-ports. What a reset of one domain alone does, and the outcome of an access or a
+synchronous release, followed by plain registers. The second plain register is the
+synchronous reset of the core's other registers. The port gates are registers of
+their own, set one edge earlier and cleared on the same edge, and the gate of the
+fab domain, which holds only the AHB slave, also resets the slave. What a reset of one domain alone does, and the outcome of an access or a
 transfer in the first cycle after it ends, is given in the interface document,
 sections 5 and 6.
 

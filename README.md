@@ -49,8 +49,8 @@ spine (runs P21 to P24).
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S24 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S24 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 447.4 ps at SS, 268.7 ps at FF | own clock check CN2 |
-| Skew | at most 120 ps | 88.3 ps at SS, 53.1 ps at FF | own clock check CN2 |
+| Insertion delay | at most 650 ps | 460.5 ps at SS, 281.3 ps at FF | own clock check CN1 |
+| Skew | at most 120 ps | 101.2 ps at SS, 65.7 ps at FF | own clock check CN1 |
 | SLVT share | at most 35% of cells | tile 26.4%, top 23.7% | floorplan check on T7 and P26 |
 | Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.5% placed | floorplan script and check on T7 and P26; tile S18 |
 | Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +49.4 ps after it (-14.5 ps before it) | flow reports of T7 and P26 |
@@ -60,7 +60,7 @@ spine (runs P21 to P24).
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P26 |
 | Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.15% with each tile loaded by its own run's power, fed over the whole M9 straps; 1.32% fed at the bumps (estimates in the SRAMs' part) | S23; S24; run A2 |
 | Cells | about 320,000 placed | 266,329 (6 x 35,632 + 52,537); N = 6 was chosen at the first synthesis | T7; floorplan check on P26 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.7 ps, gather +26.2 ps, stall +85.7 ps, each stall copy +85.7 to +185.9 ps at SS; worst hold +5.2 ps at FF; all modes and corners pass, 31 to 36 s and 2.6 GB a session | own flat timing CN2 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +33.3 ps, gather +69.9 ps, stall +113.3 ps, each stall copy +113.3 to +161.0 ps at SS; worst hold on these paths +12.5 ps at FF; all modes and corners pass, 26 to 32 s and 2.6 GB a session | own flat timing CN1 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (commit 12f582e); S25 to S28 with the release bars (commit d14f8e7) |
 
