@@ -11,89 +11,158 @@ module gsf_ahb_monitor #(
   input  logic       fab_rst_n,
   input  logic       hsel,
   input  logic [1:0] htrans,
+  input  logic       hready,
   input  logic       hreadyout,
   input  logic       hresp,
-  output int         errors
+  output int         errors,
+  output int         cut_accesses
 );
 
-  localparam int RESET_GRACE = 2;
-
-  int reset_edges = 0;
+  int edges_since_fall = 0;
+  bit fall_seen = 1'b0;
   bit armed = 1'b0;
-  bit settling = 1'b1;
-  bit data_phase = 1'b0;
+  bit resetting = 1'b0;
+  bit owned = 1'b0;
+  bit cut = 1'b0;
+  bit stale = 1'b0;
   bit error_first = 1'b0;
   int wait_states = 0;
+  string cut_reason = "";
 
-  initial errors = 0;
+  initial begin
+    errors = 0;
+    cut_accesses = 0;
+  end
 
   task automatic complain(input string message);
     errors = errors + 1;
     $display("ERROR %.3f ns ahb: %s", $realtime, message);
   endtask
 
+  // A pulse shorter than a cycle still resets the slave
+  always @(negedge fab_rst_n) begin
+    fall_seen = 1'b1;
+  end
+
   always @(posedge fab_clk) begin
-    if (fab_rst_n !== 1'b1) begin
-      reset_edges = reset_edges + 1;
-      if (reset_edges > RESET_GRACE) begin
-        armed = 1'b1;
-        if (hreadyout !== 1'b0) begin
-          complain("hreadyout high during the register bus reset");
-        end
-      end
-      data_phase = 1'b0;
-      error_first = 1'b0;
-      settling = 1'b1;
-      wait_states = 0;
+    bit address_phase;
+    bit handed;
+    bit rises;
+
+    // Edges since the fall
+    if (fall_seen) begin
+      fall_seen = 1'b0;
+      edges_since_fall = 1;
     end
-    else begin
-      reset_edges = 0;
+    else if (edges_since_fall > 0 && edges_since_fall < 1000) begin
+      edges_since_fall = edges_since_fall + 1;
+    end
 
-      // hreadyout stays low after the release until the slave's own reset ends
-      if (settling && hreadyout === 1'b1) begin
-        settling = 1'b0;
+    // The sample at the first edge is still the one from before the fall
+    if (edges_since_fall == 2) begin
+      armed = 1'b1;
+      resetting = 1'b1;
+      if (hreadyout !== 1'b0) begin
+        complain("hreadyout high at the second fab_clk edge of the register bus reset");
       end
+    end
+    if (resetting && fab_rst_n !== 1'b1 && hreadyout !== 1'b0 && edges_since_fall != 2) begin
+      complain("hreadyout high during the register bus reset");
+    end
+    rises = resetting && fab_rst_n === 1'b1 && hreadyout === 1'b1;
+    if (resetting && owned && !cut) begin
+      cut = 1'b1;
+      cut_reason = "an access cut by the register bus reset";
+    end
 
-      if (armed && !settling) begin
-        if ($isunknown({hreadyout, hresp})) begin
-          complain("hreadyout or hresp unknown");
-        end
-        else if (data_phase) begin
-          if (hresp && !hreadyout) begin
-            if (error_first) begin
-              complain("ERROR response longer than two cycles");
-            end
-            error_first = 1'b1;
-          end
-          else if (hresp && hreadyout) begin
-            if (!error_first) begin
-              complain("ERROR response without its first cycle");
-            end
-            error_first = 1'b0;
-          end
-          else begin
+    // Response of the data phase in progress
+    if (armed) begin
+      if ($isunknown({hreadyout, hresp})) begin
+        complain("hreadyout or hresp unknown");
+      end
+      else if (owned) begin
+        case ({hreadyout, hresp})
+          2'b00: begin
             if (error_first) begin
               complain("ERROR response not completed in its second cycle");
             end
             error_first = 1'b0;
-            if (!hreadyout) begin
+            if (!resetting) begin
               wait_states = wait_states + 1;
               if (wait_states == LONGEST_WAIT) begin
                 complain($sformatf("access still waiting after %0d cycles", LONGEST_WAIT));
               end
             end
           end
-        end
-        else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-          complain("no zero-wait OKAY without a transfer in the data phase");
+          2'b01: begin
+            if (error_first) begin
+              complain("ERROR response longer than two cycles");
+            end
+            error_first = 1'b1;
+          end
+          2'b11: begin
+            if (!error_first) begin
+              complain("ERROR response without its first cycle");
+            end
+            error_first = 1'b0;
+          end
+          default: begin
+            if (error_first) begin
+              complain("ERROR response not completed in its second cycle");
+            end
+            if (cut) begin
+              complain({cut_reason, " ended OKAY"});
+            end
+            error_first = 1'b0;
+          end
+        endcase
+        if (hreadyout && cut) begin
+          cut_accesses = cut_accesses + 1;
         end
       end
+      else if (resetting && !rises) begin
+        if (hresp !== 1'b0) begin
+          complain("ERROR response while no access is in its data phase");
+        end
+      end
+      else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        complain("no zero-wait OKAY without a transfer in the data phase");
+      end
+    end
 
-      // the address phase on the bus moves into the data phase
-      if (hreadyout === 1'b1 && !settling) begin
-        data_phase = (hsel === 1'b1) && (htrans[1] === 1'b1);
-        wait_states = 0;
+    if (rises) begin
+      resetting = 1'b0;
+    end
+
+    // Data phase ownership
+    // It follows the bus alone and survives the reset. A phase handed from
+    // the first edge after the fall until hreadyout rises is cut, and so is
+    // an address phase that waited on the bus at the edge where it rose.
+    address_phase = (hsel === 1'b1) && (htrans[1] === 1'b1);
+    handed = (hready === 1'b1);
+    if (handed) begin
+      if (owned && hreadyout !== 1'b1) begin
+        complain("bus ready high while the slave holds its data phase");
       end
+      owned = address_phase;
+      cut = 1'b0;
+      wait_states = 0;
+      error_first = 1'b0;
+      if (owned && (edges_since_fall == 1 || resetting)) begin
+        cut = 1'b1;
+        cut_reason = "an access handed to the slave in its reset";
+      end
+      else if (owned && stale) begin
+        cut = 1'b1;
+        cut_reason = "an address phase on the bus as hreadyout rose";
+      end
+      stale = 1'b0;
+    end
+    else if (resetting) begin
+      stale = address_phase;
+    end
+    else begin
+      stale = stale && address_phase;
     end
   end
 

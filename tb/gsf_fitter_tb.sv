@@ -86,8 +86,50 @@ module gsf_fitter_tb;
   logic [31:0]  ahb_hrdata;
   logic [8:0]   scan_out;
 
-  // The fitter is the only slave, so the bus ready is its own.
-  assign ahb_hready = ahb_hreadyout;
+  // ==========================================================================
+  // Interconnect and second slave
+  // ==========================================================================
+  // The data phase select is reset with the bench's master, so it starts at
+  // the second slave and the bus ready is known before the fitter's first
+  // reset.
+  logic         fitter_data_phase = 1'b0;
+  logic         second_hsel = 1'b0;
+  logic         second_hreadyout = 1'b1;
+  logic [31:0]  second_hrdata = '0;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
+  int           second_waits = 0;
+  int unsigned  second_random = 32'h6;
+
+  assign ahb_hready = fitter_data_phase ? ahb_hreadyout : second_hreadyout;
+  assign bus_hresp  = fitter_data_phase ? ahb_hresp : 1'b0;
+  assign bus_hrdata = fitter_data_phase ? ahb_hrdata : second_hrdata;
+
+  always @(posedge fab_clk) begin : data_phase_select
+    if (ahb_hready === 1'b1) begin
+      fitter_data_phase <= ahb_hsel;
+    end
+  end
+
+  function automatic logic [31:0] second_value(input logic [11:0] address);
+    return {20'h5EC0D, address};
+  endfunction
+
+  // zero to three wait states, always OKAY
+  always @(posedge fab_clk) begin : second_slave
+    if (ahb_hready === 1'b1) begin
+      second_waits = 0;
+      if (second_hsel && ahb_htrans[1]) begin
+        second_waits = draw_below(second_random, 4);
+        second_hrdata <= second_value(ahb_haddr);
+      end
+      second_hreadyout <= (second_waits == 0);
+    end
+    else if (second_waits > 0) begin
+      second_waits = second_waits - 1;
+      second_hreadyout <= (second_waits == 0);
+    end
+  end
 
   gsf_fitter dut (
     .core_clk      (core_clk),
@@ -128,6 +170,7 @@ module gsf_fitter_tb;
   int hit_port_errors;
   int result_port_errors;
   int ahb_port_errors;
+  int monitor_cut_accesses;
 
   gsf_stream_monitor #(.NAME("s_seed"), .WIDTH(64), .IS_OUTPUT(1'b0)) seed_monitor (
     .clk    (core_clk),
@@ -162,11 +205,13 @@ module gsf_fitter_tb;
   gsf_ahb_monitor ahb_monitor (
     .fab_clk   (fab_clk),
     .fab_rst_n (fab_rst_n),
-    .hsel      (ahb_hsel),
-    .htrans    (ahb_htrans),
-    .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp),
-    .errors    (ahb_port_errors)
+    .hsel         (ahb_hsel),
+    .htrans       (ahb_htrans),
+    .hready       (ahb_hready),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .errors       (ahb_port_errors),
+    .cut_accesses (monitor_cut_accesses)
   );
 
   // ==========================================================================
@@ -544,6 +589,40 @@ module gsf_fitter_tb;
   end
 
   // ==========================================================================
+  // Port edges of a core reset, for the log
+  // ==========================================================================
+  bit         core_fell = 1'b0;
+  int         core_fall_edges = 0;
+  logic [2:0] ports_high_at_fall = '0;
+  string      port_names [3] = '{"m_res_tvalid", "s_hit_tready", "s_seed_tready"};
+
+  always @(negedge core_rst_n) begin
+    core_fell = 1'b1;
+  end
+
+  always @(posedge core_clk) begin : core_reset_ports
+    logic [2:0] ports;
+    ports = {s_seed_tready, s_hit_tready, m_res_tvalid};
+    if (core_fell) begin
+      core_fell = 1'b0;
+      core_fall_edges = 1;
+      ports_high_at_fall = ports;
+    end
+    else if (core_fall_edges > 0) begin
+      core_fall_edges++;
+      for (int i = 0; i < 3; i++) begin
+        if (ports_high_at_fall[i] && ports[i] !== 1'b1) begin
+          ports_high_at_fall[i] = 1'b0;
+          $display("core reset: %s first low at edge %0d after the fall", port_names[i], core_fall_edges);
+        end
+      end
+      if (ports_high_at_fall == '0 || core_rst_n === 1'b1) begin
+        core_fall_edges = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Result checker
   // ==========================================================================
   logic [127:0] first_beat = '0;
@@ -690,20 +769,31 @@ module gsf_fitter_tb;
   // Register bus master
   // ==========================================================================
   // Accesses are queued by the test and run in order, pipelined, with random
-  // idle cycles between them.
+  // idle cycles between them. The master is not reset with the fitter: every
+  // access runs to its end on the bus, and the edges at which it was put on
+  // the bus, handed to its slave and completed are kept for the fab reset run.
   localparam int AHB_QUEUE = 256;
+
+  localparam int SELECT_RANDOM = 0;
+  localparam int SELECT_HELD   = 1;
+  localparam int SELECT_LOW    = 2;
 
   bit          queue_write [AHB_QUEUE];
   logic [11:0] queue_address [AHB_QUEUE];
   logic [31:0] queue_wdata [AHB_QUEUE];
   logic [2:0]  queue_size [AHB_QUEUE];
+  bit          queue_second [AHB_QUEUE];
   int          queue_status [AHB_QUEUE];
   logic [31:0] queue_rdata [AHB_QUEUE];
+  int          queue_presented [AHB_QUEUE];
+  int          queue_handed [AHB_QUEUE];
+  int          queue_completed [AHB_QUEUE];
 
   int ahb_posted = 0;
   int ahb_issued = 0;
   int ahb_completed = 0;
   int ahb_gap_largest = 3;
+  int idle_select = SELECT_RANDOM;
   bit address_busy = 1'b0;
   int address_slot = 0;
   bit data_busy = 1'b0;
@@ -711,35 +801,88 @@ module gsf_fitter_tb;
   int idle_wait = 0;
   int core_reset_fab_edges = 0;
 
+  // Fab reset as seen on the bus, in master edges
+  int fab_edge = 0;
+  bit fab_fell = 1'b0;
+  bit fab_released = 1'b0;
+  bit fab_reset_open = 1'b0;
+  int fall_edge = -1;
+  int release_edge = -1;
+  int rise_edge = -1;
+  int fab_resets = 0;
+  bit fall_sample_high = 1'b0;
+  int low_after_fall [16];
+  int high_after_release [2][16];
+
+  always @(negedge fab_rst_n) begin
+    fab_fell = 1'b1;
+  end
+
+  always @(posedge fab_rst_n) begin
+    fab_released = 1'b1;
+  end
+
   task automatic complete(input int slot, input int status, input logic [31:0] rdata);
     queue_status[slot] = status;
     queue_rdata[slot] = rdata;
+    queue_completed[slot] = fab_edge;
     ahb_completed = ahb_completed + 1;
+    if (queue_second[slot]) begin
+      if (status != OKAY || rdata !== second_value(queue_address[slot])) begin
+        fail($sformatf("second slave access at %03h ended %0d with %08h", queue_address[slot], status, rdata));
+      end
+    end
     // the register bus reports the core's reset with ERROR
-    if (status == OKAY && core_reset_fab_edges > 8) begin
+    else if (status == OKAY && core_reset_fab_edges > 8) begin
       fail($sformatf("register access at %03h ended OKAY while the core was in reset", queue_address[slot]));
     end
   endtask
 
-  always @(posedge fab_clk) begin : ahb_master
-    core_reset_fab_edges = (core_rst_n === 1'b1) ? 0 : core_reset_fab_edges + 1;
-
-    if (fab_rst_n !== 1'b1) begin
-      if (data_busy) begin
-        complete(data_slot, ABORTED, '0);
-        data_busy = 1'b0;
-      end
-      idle_wait = 0;
+  // Edge numbers of the fall (first edge after it), the release (first edge
+  // after it) and the last edge before hreadyout is first sampled high
+  task automatic follow_fab_reset();
+    int after;
+    if (fab_fell) begin
+      fab_fell = 1'b0;
+      fab_reset_open = 1'b1;
+      fall_edge = fab_edge;
+      release_edge = -1;
+      rise_edge = -1;
+      fall_sample_high = (ahb_hreadyout === 1'b1) && (fab_resets > 0);
     end
-    else if (ahb_hreadyout === 1'b1) begin
+    else if (fab_reset_open && fall_sample_high && ahb_hreadyout !== 1'b1) begin
+      fall_sample_high = 1'b0;
+      low_after_fall[(fab_edge - fall_edge < 15) ? fab_edge - fall_edge + 1 : 15]++;
+    end
+    if (fab_released) begin
+      fab_released = 1'b0;
+      release_edge = fab_edge;
+    end
+    if (fab_reset_open && release_edge >= 0 && fab_edge > fall_edge + 1 && fab_rst_n === 1'b1
+        && ahb_hreadyout === 1'b1) begin
+      fab_reset_open = 1'b0;
+      rise_edge = fab_edge - 1;
+      fab_resets++;
+      after = fab_edge - release_edge + 1;
+      high_after_release[ahb_hresp === 1'b1][(after < 15) ? after : 15]++;
+    end
+  endtask
+
+  always @(posedge fab_clk) begin : ahb_master
+    fab_edge = fab_edge + 1;
+    core_reset_fab_edges = (core_rst_n === 1'b1) ? 0 : core_reset_fab_edges + 1;
+    follow_fab_reset();
+
+    if (ahb_hready === 1'b1) begin
       if (data_busy) begin
-        complete(data_slot, (ahb_hresp === 1'b0) ? OKAY : ERROR, ahb_hrdata);
+        complete(data_slot, (bus_hresp === 1'b0) ? OKAY : ERROR, bus_hrdata);
         data_busy = 1'b0;
       end
       if (address_busy) begin
         data_busy = 1'b1;
         data_slot = address_slot;
         address_busy = 1'b0;
+        queue_handed[data_slot] = fab_edge;
         ahb_hwdata <= queue_write[data_slot] ? queue_wdata[data_slot] : draw(ahb_random);
       end
     end
@@ -753,7 +896,9 @@ module gsf_fitter_tb;
         address_busy = 1'b1;
         ahb_issued = ahb_issued + 1;
         idle_wait = draw_gap(ahb_random, ahb_gap_largest);
-        ahb_hsel <= 1'b1;
+        queue_presented[address_slot] = fab_edge;
+        ahb_hsel <= !queue_second[address_slot];
+        second_hsel <= queue_second[address_slot];
         ahb_htrans <= 2'b10;
         ahb_haddr <= queue_address[address_slot];
         ahb_hwrite <= queue_write[address_slot];
@@ -761,7 +906,12 @@ module gsf_fitter_tb;
       end
       if (!address_busy) begin
         ahb_htrans <= 2'b00;
-        ahb_hsel <= draw(ahb_random) & 1;
+        second_hsel <= 1'b0;
+        case (idle_select)
+          SELECT_HELD: ahb_hsel <= 1'b1;
+          SELECT_LOW:  ahb_hsel <= 1'b0;
+          default:     ahb_hsel <= draw(ahb_random) & 1;
+        endcase
       end
     end
   end
@@ -793,11 +943,20 @@ module gsf_fitter_tb;
     queue_address[slot] = address;
     queue_wdata[slot] = wdata;
     queue_size[slot] = size;
+    queue_second[slot] = 1'b0;
     queue_status[slot] = ABORTED;
+    queue_presented[slot] = -1;
+    queue_handed[slot] = -1;
+    queue_completed[slot] = -1;
     ahb_posted = ahb_posted + 1;
     if (write && address == CTRL && size == 3'd2 && wdata[0]) begin
       run_clear_known = 1'b0;
     end
+  endtask
+
+  task automatic post_second(input logic [11:0] address, output int ticket);
+    ahb_post(1'b0, address, '0, 3'd2, ticket);
+    queue_second[ticket % AHB_QUEUE] = 1'b1;
   endtask
 
   task automatic ahb_wait(input int ticket, output int status, output logic [31:0] rdata);
@@ -806,7 +965,7 @@ module gsf_fitter_tb;
     slot = ticket % AHB_QUEUE;
     status = queue_status[slot];
     rdata = queue_rdata[slot];
-    if (status != ABORTED) begin
+    if (status != ABORTED && !queue_second[slot]) begin
       accesses++;
       if (status == OKAY) begin
         okay_accesses++;
@@ -1404,15 +1563,336 @@ module gsf_fitter_tb;
   endtask
 
   // ---- fab_reset: register bus reset alone in mid-access --------------------
+  // Access classes against the last fab reset
+  localparam int CLASS_BEFORE      = 0;
+  localparam int CLASS_IN_PROGRESS = 1;
+  localparam int CLASS_AT_FALL     = 2;
+  localparam int CLASS_IN_RESET    = 3;
+  localparam int CLASS_RELEASED    = 4;
+  localparam int CLASS_WAITING     = 5;
+  localparam int CLASS_AFTER       = 6;
+  localparam int CLASSES           = 7;
+
+  int unsigned fab_random = 32'h7;
+  int          class_count [CLASSES];
+  int          presented_at_rise = 0;
+  logic [31:0] shadow [logic [11:0]];
+  logic [31:0] shadow_other [logic [11:0]];
+  bit          shadow_either [logic [11:0]];
+
+  function automatic string class_name(input int kind);
+    case (kind)
+      CLASS_BEFORE:      return "completed by the first edge after the fall";
+      CLASS_IN_PROGRESS: return "in the data phase at the fall";
+      CLASS_AT_FALL:     return "taken at the first edge after the fall";
+      CLASS_IN_RESET:    return "handed while fab_rst_n was low";
+      CLASS_RELEASED:    return "handed after the release, before hreadyout rose";
+      CLASS_WAITING:     return "on the bus as hreadyout rose";
+      default:           return "presented after hreadyout rose";
+    endcase
+  endfunction
+
+  function automatic int access_class(input int slot);
+    int handed;
+    handed = queue_handed[slot];
+    if (handed < fall_edge) begin
+      return (queue_completed[slot] <= fall_edge) ? CLASS_BEFORE : CLASS_IN_PROGRESS;
+    end
+    if (handed == fall_edge) begin
+      return CLASS_AT_FALL;
+    end
+    if (handed <= rise_edge) begin
+      return (handed < release_edge) ? CLASS_IN_RESET : CLASS_RELEASED;
+    end
+    if (queue_presented[slot] < rise_edge) begin
+      return CLASS_WAITING;
+    end
+    return CLASS_AFTER;
+  endfunction
+
+  // fab_rst_n falls fall_offset after master edge number at_edge, and rises
+  // rise_offset after the low_edges-th edge that follows
+  task automatic fab_reset_at(input int at_edge, input real fall_offset, input int low_edges,
+                              input real rise_offset);
+    while (fab_edge < at_edge) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+    #(fall_offset);
+    fab_rst_n = 1'b0;
+    repeat (low_edges) @(posedge fab_clk);
+    #(rise_offset);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_handed(input int ticket);
+    while (queue_handed[ticket % AHB_QUEUE] < 0) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+  endtask
+
+  // Waits for the accesses and the end of the reset, then judges each
+  // fitter access by its class: ERROR for every access the reset cut, OKAY
+  // otherwise, a read that ends OKAY with the register's value, and the
+  // register model updated only by writes that were carried out.
+  task automatic judge_cut(input int first, input int count, input string what);
+    int slot;
+    int kind;
+    bit cut;
+    string operation;
+    logic [11:0] address;
+    logic [31:0] value;
+    wait (ahb_completed >= first + count);
+    while (fab_reset_open) begin
+      @(posedge fab_clk);
+    end
+    for (int ticket = first; ticket < first + count; ticket++) begin
+      slot = ticket % AHB_QUEUE;
+      if (queue_second[slot]) continue;
+      kind = access_class(slot);
+      class_count[kind]++;
+      if (kind == CLASS_AFTER && queue_presented[slot] == rise_edge) begin
+        presented_at_rise++;
+      end
+      address = queue_address[slot];
+      cut = (kind != CLASS_BEFORE) && (kind != CLASS_AFTER);
+      operation = "read";
+      if (queue_write[slot]) begin
+        operation = "write";
+      end
+      check_status($sformatf("%s, %s of %03h %s", what, operation, address, class_name(kind)),
+                   queue_status[slot], cut ? ERROR : OKAY);
+      if (queue_write[slot]) begin
+        value = queue_wdata[slot] & register_mask(address);
+        if (queue_status[slot] == OKAY) begin
+          shadow[address] = value;
+          shadow_either[address] = 1'b0;
+        end
+        else if (kind == CLASS_IN_PROGRESS) begin
+          shadow_other[address] = value;
+          shadow_either[address] = 1'b1;
+        end
+      end
+      else if (queue_status[slot] == OKAY && queue_rdata[slot] !== shadow[address]
+               && !(shadow_either[address] && queue_rdata[slot] === shadow_other[address])) begin
+        fail($sformatf("%s, read of %03h %s gave %08h, expected %08h", what, address, class_name(kind),
+                       queue_rdata[slot], shadow[address]));
+      end
+    end
+  endtask
+
+  task automatic read_back(input logic [11:0] address, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (shadow_either[address] && value === shadow_other[address]) begin
+      shadow[address] = value;
+    end
+    else if (value !== shadow[address]) begin
+      fail($sformatf("%s: %03h reads %08h after the reset, expected %08h", what, address, value,
+                     shadow[address]));
+    end
+    shadow_either[address] = 1'b0;
+  endtask
+
+  function automatic logic [31:0] fresh_value(input logic [11:0] address);
+    logic [31:0] value;
+    value = draw(fab_random) & register_mask(address);
+    return (value == shadow[address]) ? value ^ 32'h1 : value;
+  endfunction
+
+  function automatic real draw_offset();
+    return 0.05 + 0.1 * real'(draw_below(fab_random, 19));
+  endfunction
+
   task automatic test_fab_reset();
+    localparam int READS = 6;
+    localparam int WRITES = 4;
+    real offsets [4] = '{0.05, 0.62, 1.31, 1.94};
+    logic [11:0] layer_registers [WRITES] = '{LAYER_BASE + 12'h0A0, LAYER_BASE + 12'h0A4,
+                                               LAYER_BASE + 12'h0A8, LAYER_BASE + 12'h0AC};
+    logic [11:0] waited_register = LAYER_BASE + 12'h0E4;
+    logic [11:0] shared_register = LAYER_BASE + 12'h0C8;
+    int first;
+    int ticket;
+    int start_edge;
+    int okay_reads;
+    int error_reads;
     int write_in_flight;
     int held;
     int status;
-    int ticket;
     logic [31:0] rdata;
     longint start_wait;
     logic [31:0] init_cpp;
 
+    shadow[TILES] = N_TILES;
+    foreach (layer_registers[i]) begin
+      shadow[layer_registers[i]] = '0;
+      shadow_either[layer_registers[i]] = 1'b0;
+    end
+    shadow[waited_register] = '0;
+    shadow[shared_register] = '0;
+    shadow_either[TILES] = 1'b0;
+    shadow_either[waited_register] = 1'b0;
+    shadow_either[shared_register] = 1'b0;
+
+    // Back-to-back TILES reads, hsel held, falls through a read's wait
+    idle_select = SELECT_HELD;
+    ahb_gap_largest = 0;
+    for (int k = 0; k < 14; k++) begin
+      foreach (offsets[o]) begin
+        first = ahb_posted;
+        for (int i = 0; i < READS; i++) begin
+          ahb_post(1'b0, TILES, '0, 3'd2, ticket);
+        end
+        wait_handed(first + 1);
+        fab_reset_at(queue_handed[(first + 1) % AHB_QUEUE] + k, offsets[o], 1 + draw_below(fab_random, 4),
+                     draw_offset());
+        judge_cut(first, READS, "back-to-back TILES reads");
+      end
+    end
+
+    // Back-to-back layer writes while idle, then read back
+    for (int k = 0; k < 14; k++) begin
+      for (int o = 0; o < 2; o++) begin
+        first = ahb_posted;
+        foreach (layer_registers[i]) begin
+          ahb_post(1'b1, layer_registers[i], fresh_value(layer_registers[i]), 3'd2, ticket);
+        end
+        ahb_post(1'b0, layer_registers[0], '0, 3'd2, ticket);
+        wait_handed(first + 1);
+        fab_reset_at(queue_handed[(first + 1) % AHB_QUEUE] + k, offsets[2 * o + (k % 2)],
+                     1 + draw_below(fab_random, 4), draw_offset());
+        judge_cut(first, WRITES + 1, "back-to-back layer writes");
+        foreach (layer_registers[i]) begin
+          read_back(layer_registers[i], "back-to-back layer writes");
+        end
+      end
+    end
+
+    // One layer read waiting for the core, the fall at every point of its wait
+    idle_select = SELECT_RANDOM;
+    reg_write(waited_register, 32'h0000A5C3);
+    shadow[waited_register] = 32'h0000A5C3;
+    okay_reads = 0;
+    error_reads = 0;
+    for (int k = 0; k < 16; k++) begin
+      for (int o = 0; o < 3; o++) begin
+        ahb_post(1'b0, waited_register, '0, 3'd2, first);
+        wait_handed(first);
+        fab_reset_at(queue_handed[first % AHB_QUEUE] + k, offsets[o + 1] - 0.03, 1 + draw_below(fab_random, 3),
+                     draw_offset());
+        judge_cut(first, 1, "layer read waiting for the core");
+        if (queue_status[first % AHB_QUEUE] == OKAY) okay_reads++;
+        else error_reads++;
+      end
+    end
+    $display("layer read cut at every point of its wait: %0d ERROR, %0d OKAY", error_reads, okay_reads);
+    if (error_reads == 0 || okay_reads == 0) begin
+      fail("the falls missed the layer read's wait");
+    end
+
+    // Two slaves: the fitter's accesses wait behind a second slave access
+    // and are handed when it ends, during the fitter's reset or as it ends
+    idle_select = SELECT_LOW;
+    fab_cycles(3);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < 14; m++) begin
+        start_edge = fab_edge;
+        first = ahb_posted;
+        fork
+          fab_reset_at(start_edge + 1, draw_offset(), 4 + draw_below(fab_random, 4), draw_offset());
+          begin
+            while (fab_edge < start_edge + 2 + m) begin
+              @(posedge fab_clk);
+              #0.01;
+            end
+            #0.5;
+            post_second(12'h040, ticket);
+            ahb_post(1'b1, shared_register, fresh_value(shared_register), 3'd2, ticket);
+            ahb_post(1'b0, shared_register, '0, 3'd2, ticket);
+            post_second(12'h044, ticket);
+            ahb_post(1'b0, TILES, '0, 3'd2, ticket);
+          end
+        join
+        judge_cut(first, 5, "accesses behind the second slave");
+        read_back(shared_register, "accesses behind the second slave");
+      end
+    end
+
+    // One TILES read presented at each edge after the release, with and
+    // without a cut layer read owed its ERROR
+    idle_select = SELECT_HELD;
+    for (int owed = 0; owed < 2; owed++) begin
+      for (int m = 0; m < 9; m++) begin
+        first = ahb_posted;
+        start_edge = fab_edge;
+        if (owed) begin
+          ahb_post(1'b0, waited_register, '0, 3'd2, ticket);
+          wait_handed(first);
+          start_edge = queue_handed[first % AHB_QUEUE];
+        end
+        fork
+          fab_reset_at(start_edge + 1, draw_offset(), 3, draw_offset());
+          begin
+            while (fab_edge < start_edge + 4 + m) begin
+              @(posedge fab_clk);
+              #0.01;
+            end
+            #0.5;
+            ahb_post(1'b0, TILES, '0, 3'd2, ticket);
+          end
+        join
+        judge_cut(first, owed + 1, "TILES read around the end of the reset");
+      end
+    end
+
+    // every class of access met
+    for (int kind = 0; kind < CLASSES; kind++) begin
+      $display("%0d register accesses %s", class_count[kind], class_name(kind));
+      if (class_count[kind] == 0) begin
+        fail($sformatf("no register access %s", class_name(kind)));
+      end
+    end
+    $display("%0d register accesses presented at the edge where hreadyout rose", presented_at_rise);
+    if (presented_at_rise == 0) begin
+      fail("no register access presented at the edge where hreadyout rose");
+    end
+    $display("%0d cut accesses judged by the port monitor", monitor_cut_accesses);
+
+    // Reset edges at the port. hreadyout is high at edge 6 after the
+    // release, or at edge 7 after the ERROR response that began at edge 6.
+    for (int n = 0; n < 16; n++) begin
+      if (low_after_fall[n] > 0) begin
+        $display("hreadyout first low at edge %0d after the fall in %0d resets", n, low_after_fall[n]);
+        if (n != 2) begin
+          fail($sformatf("hreadyout first low at edge %0d after the fall, not 2", n));
+        end
+      end
+    end
+    for (int owed = 0; owed < 2; owed++) begin
+      for (int n = 0; n < 16; n++) begin
+        if (high_after_release[owed][n] > 0) begin
+          $display("hreadyout first high at edge %0d after the release in %0d resets, %s", n,
+                   high_after_release[owed][n], owed ? "after an owed ERROR" : "no ERROR owed");
+          if (n != 6 + owed) begin
+            fail($sformatf("hreadyout first high at edge %0d after the release, not %0d", n, 6 + owed));
+          end
+        end
+      end
+    end
+    if (low_after_fall[2] == 0 || high_after_release[0][6] == 0 || high_after_release[1][7] == 0) begin
+      fail("the resets did not show both ends of the register bus reset");
+    end
+
+    // configuration of set 0 and run
+    foreach (layer_registers[i]) begin
+      reg_write(layer_registers[i], configured_value(0, layer_registers[i]));
+    end
+    reg_write(waited_register, configured_value(0, waited_register));
+    reg_write(shared_register, configured_value(0, shared_register));
+    idle_select = SELECT_RANDOM;
+    ahb_gap_largest = 3;
     ready_mode = READY_RANDOM;
     ready_permille = 800;
     release_interval = 50;
@@ -1422,7 +1902,7 @@ module gsf_fitter_tb;
     release_groups(n_groups - 1);
     wait_received(2, 4 * TRACK_CYCLES);
 
-    // reset while a write waits for the core, CTRL = 1 so either outcome is harmless
+    // reset while a write of CTRL = 1 waits for the core
     ahb_post(1'b1, CTRL, 32'h1, 3'd2, write_in_flight);
     start_wait = cycle;
     while (!(data_busy && data_slot == write_in_flight % AHB_QUEUE && ahb_hreadyout === 1'b0)) begin
@@ -1442,6 +1922,7 @@ module gsf_fitter_tb;
     #0.9;
     fab_rst_n = 1'b1;
     ahb_wait(write_in_flight, status, rdata);
+    check_status("write waiting for the core at the register bus reset", status, ERROR);
     ahb_wait(held, status, rdata);
     check_status("access held on the bus across the register bus reset", status, ERROR);
     reg_expect(STATUS, 32'h2, 32'h2);
@@ -1756,6 +2237,8 @@ module gsf_fitter_tb;
     ready_random = 32'hC2B2AE35 ^ (run_seed * 32'h01000193) | 1;
     ahb_random = 32'h27D4EB2F ^ (run_seed * 32'h01000193) | 1;
     pace_random = 32'h165667B1 ^ (run_seed * 32'h01000193) | 1;
+    second_random = 32'hD6E8FEB8 ^ (run_seed * 32'h01000193) | 1;
+    fab_random = 32'h9FB21C65 ^ (run_seed * 32'h01000193) | 1;
     load_cases();
 
     if (test == "smoke") max_cycles = 6000;
@@ -1763,7 +2246,7 @@ module gsf_fitter_tb;
     else if (test == "stalls") max_cycles = 60000;
     else if (test == "backpressure") max_cycles = 14000;
     else if (test == "core_reset") max_cycles = 20000;
-    else if (test == "fab_reset") max_cycles = 8000;
+    else if (test == "fab_reset") max_cycles = 40000;
     else if (test == "config") max_cycles = 14000;
     else if (test == "numeric") max_cycles = 20000;
     else if (test == "saturation") max_cycles = 20000;

@@ -18,9 +18,9 @@ module gsf_stream_monitor #(
   output int               errors
 );
 
-  // The domain reset reaches the ports through a synchronizer and two more
-  // registers, so a port may still transfer on the first two edges of a reset.
-  localparam int RESET_GRACE = 2;
+  // The port gates are registers set on the first edge of a reset, so a port
+  // may still transfer on that edge.
+  localparam int RESET_GRACE = 1;
 
   int               reset_edges = 0;
   bit               armed = 1'b0;

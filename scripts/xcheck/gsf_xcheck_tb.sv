@@ -67,8 +67,17 @@ module gsf_xcheck_tb;
   wire  [31:0]  ahb_hrdata;
   wire  [8:0]   scan_out;
 
-  // One slave on the bus, so the bus ready is the slave's own.
-  assign ahb_hready = ahb_hreadyout;
+  // Interconnect. The data phase select starts at the default slave, whose
+  // ready is 1, so the bus ready is known before the fitter's first reset.
+  logic fitter_data_phase = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (ahb_hready === 1'b1) begin
+      fitter_data_phase <= ahb_hsel;
+    end
+  end
+
+  assign ahb_hready = fitter_data_phase ? ahb_hreadyout : 1'b1;
 
   gsf_fitter dut (
     .core_clk      (core_clk),
@@ -158,14 +167,14 @@ module gsf_xcheck_tb;
     ahb_haddr  <= address;
     ahb_hwrite <= write;
     ahb_hsize  <= 3'd2;
-    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    do @(posedge fab_clk); while (ahb_hready !== 1'b1);
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 'x;
     ahb_haddr  <= 'x;
     ahb_hwrite <= 1'bx;
     ahb_hsize  <= 'x;
     ahb_hwdata <= write ? data : 'x;
-    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    do @(posedge fab_clk); while (ahb_hready !== 1'b1);
     $display("XCHECK access %s %03h %s %08h at %t", write ? "write" : "read ", address,
              ahb_hresp ? "ERROR" : "OKAY ", ahb_hrdata, $realtime);
     ahb_hwdata <= 'x;

@@ -75,11 +75,16 @@ module gsf_register_bus_tb;
     .reset (core_reset)
   );
 
+  // The slave takes the port gate, as in the fitter
+  /* verilator lint_off PINCONNECTEMPTY */
   gsf_reset_sync u_fab_reset_sync (
-    .clk   (fab_clk),
-    .rst_n (fab_rst_n),
-    .reset (fab_reset)
+    .clk               (fab_clk),
+    .rst_n             (fab_rst_n),
+    .reset             (),
+    .port_reset        (fab_reset),
+    .egress_port_reset ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Device under test
@@ -91,6 +96,7 @@ module gsf_register_bus_tb;
   logic          ahb_hwrite = 1'b0;
   logic [2:0]    ahb_hsize  = 3'd2;
   logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hready;
   logic          ahb_hreadyout;
   logic          ahb_hresp;
   logic [31:0]   ahb_hrdata;
@@ -117,7 +123,7 @@ module gsf_register_bus_tb;
     .ahb_hwrite     (ahb_hwrite),
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
+    .ahb_hready     (ahb_hready),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
@@ -312,6 +318,20 @@ module gsf_register_bus_tb;
   int          fab_cycle = 0;
   int          latency_count [ACCESS_LIMIT + 1];
 
+  // Interconnect. The data phase select is reset with the master and then
+  // points at the default slave, whose ready is 1.
+  logic        fitter_data_phase = 1'b0;
+
+  assign ahb_hready = fitter_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fab_clk) begin
+    if (master_follows_reset && !fab_rst_n) begin
+      fitter_data_phase <= 1'b0;
+    end else if (ahb_hready === 1'b1) begin
+      fitter_data_phase <= ahb_hsel;
+    end
+  end
+
   function automatic void complete(input int id);
     transfer_done[id]   = 1'b1;
     transfer_error[id]  = ahb_hresp;
@@ -364,7 +384,7 @@ module gsf_register_bus_tb;
       ahb_htrans    <= IDLE;
     end else begin
       present = !address_valid;
-      if (ahb_hreadyout) begin
+      if (ahb_hready) begin
         if (data_valid) begin
           complete(data_id);
         end
