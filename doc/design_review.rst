@@ -90,16 +90,21 @@ S2    A reset that ends between packets drops a   High      Each packet's first 
 S3    A core reset alone after an odd number of   High      Four-phase handshake. After its reset       ``test=config`` (odd number of accesses
       accesses replays the last register write              the core half accepts a request only        ending with ``run`` = 1, then a core
       of a toggle handshake and sets ``run``.               after it has seen the request line low.     reset: ``run`` reads 0).
-S4    The asynchronous reset assertion reaches    Medium    The synchronizer is followed by two plain   Structure of ``gsf_reset_sync``; the
-      ports and synchronous resets untimed.                 registers, whose output gates the ports     ports are timed from registers in
-                                                            and resets the logic.                       every mode (sign-off timing).
+S4    The asynchronous reset assertion reaches    Medium    The synchronizer is followed by plain       Structure of ``gsf_reset_sync``; the
+      ports and synchronous resets untimed.                 registers. The reset of the logic and the   ports are timed from registers in every
+                                                            port gates are registers of their own, the  mode (sign-off timing).
+                                                            gates set one edge ahead of the reset.
 S5    The top's drop analysis has no load for     Medium    Sign-off loads each hardened tile with the  Sign-off ``ir`` at the top in runs S2
       the twelve tiles, about 90% of the logic.             power of its own run by default. The top's  to S22, each tile loaded with its own
                                                             configuration keeps that default.           run's power (11.6 mW from S21 in S22,
                                                                                                         drop 1.15%).
-S6    The register port can accept and lose a     Medium    ``ahb_hreadyout`` is low while the fab      ``test=fab_reset``.
-      write during a fab reset.                             reset is asserted. An access on the bus
-                                                            when it ends gets the ERROR response.
+S6    The register port can accept and lose a     Medium    The port gate is set on the first edge      ``test=fab_reset`` (accesses cut at
+      write during a fab reset.                             after the fall, so ``ahb_hreadyout`` is     each edge after the fall, and accesses
+                                                            low from the second. The slave keeps its    handed over during the reset by a
+                                                            record of a data phase through the reset,   second slave). The AHB monitor checks
+                                                            and an access that the reset cuts, or that  ``ahb_hreadyout`` from the second edge.
+                                                            the bus hands it during the reset, ends
+                                                            with ERROR.
 ====  ==========================================  ========  ==========================================  =======================================
 
 3 Weaknesses found during design
@@ -163,6 +168,20 @@ I7    The floorplan and integration documents     Medium    Documents corrected 
       the bumps; the configuration names no                 bumps measured and recorded. The            limit 2.5%).
       sources, so it was fed over the whole M9              derivative's configuration includes its
       straps, the easier case.                              bump feed points.
+I8    Row S6 stood as fixed while a transfer      High      The port gates are set on the first edge    ``test=fab_reset`` and
+      taken at the first or second edge after               after the fall, at the core too. The slave  ``test=core_reset``, each seen to fail
+      the fall of ``fab_rst_n``, one in its data            ends every such access with ERROR (row      on the design before the repair (commit
+      phase at the fall, and one that another               S6). The monitors check the ports from the  177a1bf).
+      slave's HREADY handed over during the                 second edge.
+      reset, ended with OKAY without being
+      carried out (reads gave 0). The monitor
+      checked the port only from the third edge.
+I9    The slave's record of a data phase in       Low       None in the design, since no input tells    Benches drive ``ahb_hready`` from an
+      progress must outlast a fab reset, so it              power-up from a later fab reset. Interface  interconnect model. The four-state run
+      has no reset. With ``ahb_hready`` tied to             section 5 gives the condition on            passes with it.
+      ``ahb_hreadyout`` the record is unknown at            ``ahb_hready``, and the integration notes
+      power-up, and the first response can be an            the outcome of a tie.
+      ERROR response during an idle data phase.
 ====  ==========================================  ========  ==========================================  =======================================
 
 5 Twelve-component derivative
