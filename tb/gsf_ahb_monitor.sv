@@ -60,11 +60,15 @@ module gsf_ahb_monitor #(
 
     // The sample at the first edge is still the one from before the fall
     if (edges_since_fall == 2) begin
-      armed = 1'b1;
       resetting = 1'b1;
       if (hreadyout !== 1'b0) begin
         complain("hreadyout high at the second fab_clk edge of the register bus reset");
       end
+    end
+    // The reset clears hresp on the second edge, so at power-up the response
+    // is judged from the third
+    if (edges_since_fall == 3) begin
+      armed = 1'b1;
     end
     if (resetting && fab_rst_n !== 1'b1 && hreadyout !== 1'b0 && edges_since_fall != 2) begin
       complain("hreadyout high during the register bus reset");
