@@ -13,8 +13,8 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P26),
-layout_tile.png (run T7) and layout_top_n12.png (run N6) are written by
+stage did not report the figure. The pictures layout_top.png (run P27),
+layout_tile.png (run T7) and layout_top_n12.png (run N9) are written by
 scripts/layout_picture.tcl from the final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -151,6 +151,10 @@ N7     N6, tile pin bands of 31 um  grt        -46.0   -1,593   +2.1   7        
        (not kept)
 N8     N6, keep-outs along the      final      -11.6   -313.4   +1.0   3         0     \-       n12_overflow_trials.rst
        column edges (not kept)
+P27    P26 with the register bus   final      +20.5   0        +7.2   1         0     8,511    register_bus_reset.rst
+       repair (commit 0d1760e)
+N9     N6 with the register bus    final      +20.9   0        +5.1   30        0     13,666   register_bus_reset.rst
+       repair (commit 0d1760e)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.

@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. register_bus_reset.rst : register bus reset repair, layouts and sign-off
+.. ===========================================================================
+
+==========================================================================
+Runs P27, N9, S29 to S31, SN9, SN10, C10 and CN3: Register Bus Reset Repair
+==========================================================================
+
+1 Cause and repair
+==================
+
+The port gates of both clock domains followed the second plain register after
+the reset synchronizer, so west ``tready``, ``m_res_tvalid`` and
+``ahb_hreadyout`` were still high when the second clock edge after a reset
+pin fell sampled them. At the register bus a transfer taken at that edge, one
+in its data phase at the fall, and one that a bus with several slaves handed
+the slave during the reset were wiped by the reset and then ended with OKAY:
+reads gave 0 and writes were lost. Both monitors of the testbench checked the
+ports only from the third edge, and the bench's master was reset with the
+fitter, so no test judged a cut access.
+
+Commit 0d1760e sets the port gates on the first edge after the fall and
+clears them with the domain reset, resets the AHB slave with its port gate,
+and gives the slave a record of its data phase that outlasts the reset, so
+that every cut or handed access ends with the two-cycle ERROR response.
+Commit 63c9ce4 gives the testbench an AHB-Lite interconnect with a second
+slave, a master that is not reset with the fitter, and checks of every cut
+access. On the RTL before the repair (commit 177a1bf) ``test=fab_reset``
+fails first with::
+
+   ERROR 2.371 ns ahb: hreadyout high at the second fab_clk edge of the register bus reset
+   ERROR 72.371 ns ahb: an access cut by the register bus reset ended OKAY
+   ERROR 118.371 ns: back-to-back TILES reads, read of 00c in the data phase at the fall gave 00000000, expected 00000006
+
+and ``test=core_reset`` with ``tready high while the core is in reset``. On
+the repaired RTL all twelve runs pass. The measured edges, which interface
+section 5 gives, are: ``ahb_hreadyout`` low from the sample at edge 2 after
+the fall, and first high at edge 6 after the release (58 resets), or with the
+ERROR response at edges 6 and 7 (121 resets); the stream ports low from
+edge 2 after the fall of ``core_rst_n``.
+
+2 Layouts P27 and N9
+====================
+
+The repair changes the top's netlist only. On a new build folder, both tiles
+were rebuilt at commit 177a1bf: their final DEFs equal those of T7 (MD5
+8fcce863...) and TN1 (6b0e5f30...) byte for byte. ``make views`` and
+``make views12`` at commit 0d1760e then laid the tops out again with the
+floorplan and flow unchanged, as P27 (release 1.0, final DEF abbf03ee...) and
+N9 (derivative, 8a70f5fc...). Every sign-off run below found all stages up
+to date in its clone. The flow's
+figures are given in the following table, against the layouts they replace.
+
+==============================  ========  ========  ========  ========
+Figure                          P26       P27       N6        N9
+==============================  ========  ========  ========  ========
+Setup WNS, final (ps)           +27.1     +20.5     +20.4     +20.9
+Hold, final (ps)                +7.1      +7.2      +5.2      +5.1
+Overflow, first global route    0         1         10        30
+Router DRC violations           0         0         0         0
+==============================  ========  ========  ========  ========
+
+P27's one track over lies on a single M2 edge at the mouth of the channel
+between tiles 0 and 1 on the spine's west edge (x 78.1 um, y 237.1 um,
+capacity 14, usage 15), where the gcell row is partly under tile 0. P26 had
+none, and placer seeds on P26 gave 0 to 2, so the figure follows placement.
+N9's 30 tracks over are each one track on an edge with free tracks, 26 of
+them in a band of vertical edges across the spine's east half at y 177 to
+180 um beside tile 9; N6 had 10 beside the spine's edges. Both are listed in
+``signoff/pending`` and open. No trial was made on either.
+
+3 Run S29 (commit 63b7d20)
+==========================
+
+``make signoff`` in a clean clone ran the tile's whole sign-off, which
+passed every check but gatesim. Every gate run from a random or all-ones
+start failed at the first reset::
+
+   FAIL  gatesim      0 of 24 items passed, 1415 s
+   ERROR 2.371 ns ahb: ERROR response while no access is in its data phase
+
+The AHB monitor read ``ahb_hresp`` at the second edge of the power-up reset,
+before the slave's reset had cleared it on that edge. Commit 5f301cc judges
+the response from the third edge; the check that ``ahb_hreadyout`` is low
+from the second edge stays. The top's run was stopped after about eight
+minutes. A partial run of the tile's gatesim then passed 24 of 24 (773 s).

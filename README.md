@@ -11,18 +11,20 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Release 1.0, commit d14f8e7: signed off.** `make release` in a clean
-clone of commit d14f8e7 rebuilt both levels from the RTL to GDS, gave SIGNOFF
-PASS in the whole sign-off of the tile (run S25, 27 passed, layout T7) and of
-the top (run S26, 29 passed, layout P26), passed every own check and the
-floorplan check (run C9), and passed the release bars at both levels (runs
-S27 and S28, 28 and 30 passed; record `runs/release_1_0.rst`). The same
-layouts had passed one `make signoff` at commit 12f582e (runs S23, S24 and
-C8, record `runs/signoff_closure.rst`), and both runs' figures are equal.
-The die-area goals of the specification pass at both levels (tile
-8,315.5 um2 of at most 8,320, top 74,878 um2 of at most 74,900). No check of
-sign-off is open, so `signoff/pending` is empty; what stays open is listed
-under "Open items and estimates". The table below
+**Release 1.0 with the register bus repair: sign-off in progress.** Commit
+0d1760e changed the top's RTL after the freeze (see "RTL freeze" below), so
+the top was laid out again as P27 on the unchanged floorplan and flow; the
+tile is unchanged, and its rebuilt layout equals T7 byte for byte
+(`runs/register_bus_reset.rst`). The whole sign-off of both levels at commit
+5f301cc is running. Until it passes, no sign-off stands for the repaired top:
+`make release` at commit d14f8e7 (runs S25 to S28 and C9, record
+`runs/release_1_0.rst`) and `make signoff` at commit 12f582e (S23, S24, C8)
+signed off the design before the repair. The die-area goals of the
+specification are unchanged (tile 8,315.5 um2 of at most 8,320, top
+74,878 um2 of at most 74,900). `signoff/pending` lists the top's first global
+route, 1 track over on P27, which is not a check of sign-off. Where a row
+of the table below names a top-level run before P27, its figure is of the
+design before the repair. The table below
 compares the targets of the specification with the figures measured, and
 names the run that gave each figure. Runs are recorded in `runs/`. Placed
 setup slack is read after the placement's own setup repair at both levels,
@@ -34,13 +36,18 @@ bench assertions show those indexes in range whenever a value is stored
 
 **RTL freeze:** the RTL is frozen at commit 5b75105. A later RTL change must
 give its reason (a report, a review finding or a failing test) in its commit
-message. Two such changes followed. Commit 1da1d5b arms the RTL assertions
+message. Three such changes followed. Commit 1da1d5b arms the RTL assertions
 only after four cycles of reset, because a gate simulation from a random start
 fired one before the reset had reached the tile (run S12). It changes no
 synthesized logic. Commit b6750fb sends the re-broadcast in rank order by tile
 row and gives each tile column two lanes of its own, because the top's first
 global route overflowed where every tile row's broadcast nets crossed the
-spine (runs P21 to P24).
+spine (runs P21 to P24). Commit 0d1760e closes the stream and register ports from the
+first edge after a reset pin falls and ends every register access that a fab
+reset cuts with the ERROR response, because a test showed cut accesses
+ending with OKAY (reads gave 0, writes were lost) against interface section 5
+and review row S6; it changes the top of release 1.0 and of the derivative,
+not the tile.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,7 +61,7 @@ spine (runs P21 to P24).
 | SLVT share | at most 35% of cells | tile 26.4%, top 23.7% | floorplan check on T7 and P26 |
 | Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.5% placed | floorplan script and check on T7 and P26; tile S18 |
 | Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +49.4 ps after it (-14.5 ps before it) | flow reports of T7 and P26 |
-| Global route | no overflow at the top | top 0 at the first global route (0, 0, 2, 0 and 0 over placer seeds 1 to 5; 1 in P25); tile 3 over | flow logs of P26 and T7 |
+| Global route | no overflow at the top | top 1 track over at the first global route on P27, one M2 edge at the mouth of the channel between tiles 0 and 1: open (P26 had 0, and 0, 0, 2, 0 and 0 over placer seeds 1 to 5); tile 3 over | flow logs of P27, P26 and T7; `signoff/pending` |
 | Channels between tiles | at most 12 um | 11.96 um | floorplan check on P26 |
 | Outline | rectangular, 1.6:1; die area at most 74,900 um2 (top), 8,320 um2 (tile) | 216.32 x 346.14 um, 1.600; 74,878 um2 and 8,315.5 um2 | floorplan check on P26; goals in S23 and S24 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P26 |
@@ -80,7 +87,9 @@ The following items stay open. None fails a check of sign-off.
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 123,400) are not judged | S23 to S28, `runs/release_1_0.rst` section 3 |
-| Derivative: first global route | 10 tracks over beside the spine's edges at tiles 3, 4 and 10's pins; trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) not kept | layout N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
+| Release: first global route | 1 track over on P27 (0 on P26) | layout P27, `runs/register_bus_reset.rst`, `signoff/pending` |
+| Derivative: first global route | 30 tracks over on N9, 26 of them in a band across the spine's east half beside tile 9 (10 on N6, beside the spine's edges at tiles 3, 4 and 10's pins); trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) on N6 not kept | layouts N9 and N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
+| Register bus at power-up | the slave's data-phase record has no reset, so an `ahb_hready` tied to `ahb_hreadyout` can give an ERROR response during the idle data phase after power-up | `doc/design_review.rst` row I9, interface section 5 |
 | Derivative: CI time | 58.3 minutes for both designs in four lanes beside a whole sign-off, against the aim of 30; the derivative's flow lane sets it | CI2 |
 | Derivative: DRC coverage | 288 of the top's 1,440 windows; 264,208 markers in the rule classes that stock blocks break are not judged | SN8 |
 
@@ -106,15 +115,18 @@ bench gained tests for the derivative, with its recorded figures unchanged.
 `make views12` builds the derivative and `make signoff12` runs its whole
 sign-off, tile first, then its own and floorplan checks.
 
-**Derivative state: SIGNOFF PASS at both levels, one flow item open.**
-`make signoff12` in a clean clone of commit 3267e6a, on layouts TN1 and N6,
-gave SIGNOFF PASS at the tile (run SN7, 26 passed) and at the top (run SN8,
-29 passed), followed by the own and floorplan checks, which passed
-(`runs/n12_signoff_n6.rst`). Layout N6 closed SN4's port skew miss (70.9 ps
-to 28.6 ps at SS). Open: the top's first global route ends 10 tracks over
-its adjusted capacity beside the spine's edges (the flow gate's item, not a
-sign-off check; detailed routing ends with no violation); trials N7 and N8
-did not close it (`runs/n12_overflow_trials.rst`, `signoff/pending`). The
+**Derivative state: sign-off of the register bus repair pending.** The
+repair of commit 0d1760e changes the derivative's top too, which was laid
+out again as N9 (tile TN1 rebuilt byte for byte); its whole sign-off at commit
+5f301cc follows the release's. `make signoff12` in a clean clone of commit
+3267e6a, on layouts TN1 and N6, had given SIGNOFF PASS at the tile (run SN7,
+26 passed) and at the top (run SN8, 29 passed) before the repair
+(`runs/n12_signoff_n6.rst`). Open: the top's first global route ends 30
+tracks over its adjusted capacity on N9 (10 on N6), the flow gate's item and
+not a sign-off check; detailed routing ends with no violation; trials N7 and
+N8 on N6 did not close it (`runs/n12_overflow_trials.rst`,
+`signoff/pending`). Rows that name SN7, SN8 or N6 are of the design before
+the repair. The
 table below gives the targets against the derivative's figures and the run
 of each.
 
@@ -131,7 +143,7 @@ of each.
 | Port registers at the mean | within 35.45 ps (sign-off) | 28.6 ps (SN4 on N5e: 70.9 ps) | SN8 |
 | SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
 | Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.0% at the floorplan, 63.4% placed | floorplan script and check |
-| Global route | no overflow at the top | 10 tracks over at the first global route: open | flow log of N6; trials N7, N8 |
+| Global route | no overflow at the top | 30 tracks over at the first global route on N9 (10 on N6): open | flow logs of N9 and N6; trials N7, N8 |
 | Channels between tiles | at most 12 um | 11.82 um | floorplan check on N5e |
 | Outline | rectangular, 1.6:1 | tile 117.828 x 70.740 um (8,335.2 um2); top 295.056 x 471.960 um (139,255 um2), 1.600 | floorplan check; `doc/floorplan.rst` section 10 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
