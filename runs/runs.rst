@@ -226,6 +226,9 @@ SN7    tile12    3267e6a   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_s
                            clone)
 SN8    top12     3267e6a   SIGNOFF PASS, 29 passed (layout N6, the same    n12_signoff_n6.rst
                            make signoff12)
+S29    tile      63b7d20   26 passed; failed gatesim (the AHB monitor      register_bus_reset.rst
+                           read hresp before the power-up reset had
+                           cleared it); the top's run was stopped
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
