@@ -14,9 +14,12 @@ SRAM macros inside. The chip carries four fitters, one per sector quadrant. Each
 fitter takes seeds and hit packets from the west, sends results to the east, and is
 configured over an AHB-Lite slave at its south edge. The ports, registers and
 packet formats are given in the interface document, and the function in the
-specification. Figures below name the run that gave them. Runs S23 (tile) and
-S24 (top) are the sign-off runs of one ``make signoff`` from a clean
-checkout, and C8 its own checks (run record ``signoff_closure.rst``).
+specification. Figures below name the run that gave them. Runs S30 (tile) and
+S31 (top) are the sign-off runs of one ``make signoff`` from a clean
+checkout on layouts T7 and P27, and C10 its own checks (run record
+``register_bus_reset.rst``). Runs S23, S24, C8 and A2 judged layout P26, the
+top before the register bus repair, which differs from P27 in the AHB slave
+and the reset synchronizers alone.
 
 2 Outline and pins
 ==================
@@ -85,16 +88,17 @@ because their views are typical-only and hold no power, so the top's power and
 drop are estimates in that part.
 
 ===============================  =============  ===========  ===========
-Figure                           Tile (S23)     Top (S24)    Limit
+Figure                           Tile (S30)     Top (S31)    Limit
 ===============================  =============  ===========  ===========
-Power in the workload, TT        11.58 mW       154.7 mW     \-
-Static drop, VDD                 0.199%         1.146%       0.5%, 2.5%
-Static drop, VSS                 0.221%         1.112%       0.5%, 2.5%
+Power in the workload, TT        11.58 mW       155.1 mW     \-
+Static drop, VDD                 0.199%         1.191%       0.5%, 2.5%
+Static drop, VSS                 0.221%         1.168%       0.5%, 2.5%
 ===============================  =============  ===========  ===========
 
-The top's drop in sign-off (S24) is fed over the whole M9 straps. Fed at the
-bumps above, the same layout drops 1.315% on VDD and 1.280% on VSS (run A2),
-which the chip's own drop must be added to. The top's 154.7 mW hold the six
+The top's drop in sign-off (S31) is fed over the whole M9 straps. Fed at the
+bumps above, layout P26 dropped 1.315% on VDD and 1.280% on VSS (run A2, not
+repeated on P27), which the chip's own drop must be added to. The top's
+155.1 mW hold the six
 tiles at 11.58 mW each and the SRAMs at 21.5 mW. The chip must supply about 0.22 A at 0.7 V in the workload at TT, and
 keep its own drop to the bumps within the 3% per rail left after the fitter's
 3%. Leakage at SS is several times that at TT and is not included.
@@ -109,21 +113,22 @@ correlator in the east) must balance their own clock trees to the fitter's mean
 insertion delay, and the port budgets of section 5 count from that mean
 arrival. The insertion delays are given in the following table, from the clock
 pin to the clock pins of the top's own registers, from sign-off's timing of
-the netlist with its parasitics, as the port registers see them. The Liberty
+the netlist with its parasitics, as the port registers see them: their mean
+and the port register farthest from it. The Liberty
 model gives only the least and the greatest of them (section 8.2). The skew is
 that of the own clock check over every register and SRAM, tiles included.
 
-============  ======  ===========  =========  ===========  ===========  ==========
-Clock         Corner  Least        Mean       Greatest     Skew         Source
-============  ======  ===========  =========  ===========  ===========  ==========
-``core_clk``  SS      292.4 ps     307.6 ps   340.5 ps     47.8 ps      S24, C8
-``core_clk``  FF      176.5 ps     185.0 ps   202.6 ps     28.0 ps      S24, C8
-``fab_clk``   SS      110.3 ps     111.4 ps   112.4 ps     \-           S24
-``fab_clk``   FF      66.8 ps      68.0 ps    69.1 ps      \-           S24
-============  ======  ===========  =========  ===========  ===========  ==========
+============  ======  =========  ========================  ===========  ==========
+Clock         Corner  Mean       Farthest port register    Skew         Source
+============  ======  =========  ========================  ===========  ==========
+``core_clk``  SS      313.1 ps   340.4 ps                  45.9 ps      S31, C10
+``core_clk``  FF      186.5 ps   201.7 ps                  28.0 ps      S31, C10
+``fab_clk``   SS      145.9 ps   148.7 ps                  \-           S31
+``fab_clk``   FF      90.9 ps    92.3 ps                   \-           S31
+============  ======  =========  ========================  ===========  ==========
 
 The insertion of ``core_clk`` to any register or SRAM is at most 650 ps at the
-slow corner (355.7 ps at the latest register in the own clock check, which
+slow corner (344.5 ps at the latest SRAM in the own clock check, which
 counts from the input of the port's driving cell), and the skew at most
 120 ps. ``fab_clk`` runs at 500 MHz.
 
@@ -360,7 +365,7 @@ whole.
 
 The comparison was made once on the layout named above, with a wrapper
 netlist and constraints written for it, and is not repeated by any make
-target.
+target. It was not repeated on P27.
 
 9 Known limits
 ==============

@@ -84,3 +84,50 @@ before the slave's reset had cleared it on that edge. Commit 5f301cc judges
 the response from the third edge; the check that ``ahb_hreadyout`` is low
 from the second edge stays. The top's run was stopped after about eight
 minutes. A partial run of the tile's gatesim then passed 24 of 24 (773 s).
+
+4 Runs S30, S31 and C10 (commit 5f301cc)
+========================================
+
+``make signoff`` in a clean clone of commit 5f301cc, on layouts T7 (rebuilt)
+and P27, ran the tile (S30), then the top (S31), then the own checks (C10)
+and the floorplan check, and passed (``make signoff passed``)::
+
+   SIGNOFF PASS gsf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=32600 die_area_um2=8315.5 power_mw=11.583 setup_slack_ns=0.028255 hold_slack_ns=0.010371
+   PASS  drc          3 of 3 items passed, 3393 s     (top)
+           note: the deck ran on 154 of the die's 770 windows; --seed draws others
+           note: 125125 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: synth_cells=39029 die_area_um2=74878 power_mw=155.08 setup_slack_ns=0.02952 hold_slack_ns=0.006995
+   SIGNOFF PASS gsf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures against the last run before the repair are given in the
+following table.
+
+==============================  ===============  ===============
+Figure                          S24 (P26)        S31 (P27)
+==============================  ===============  ===============
+Setup, all modes (ps)           +28.9            +29.5
+Hold, all modes (ps)            +7.0             +7.0
+Port skew (ps)                  \-               27.2
+Power, workload at TT (mW)      154.7            155.1
+Static drop, M9 straps          1.15%            1.19%
+Synthesized cells               \-               39,029
+Top mutants surviving           29, 92           92
+==============================  ===============  ===============
+
+The tile's figures equal those of S23 on the same layout. Run C10 passed
+every own check: scan shift through the tile's 4 chains (4 s) and the top's
+9 chains (19 s); the four-state run (2,996 core-clock and 1,059 fab-clock
+cycles); flat timing in each mode and corner, 14 to 15 s and 1.5 GB a
+session, with setup at SS of +7.65 ps on the broadcast, +154.17 ps on the
+gather, +206.64 ps on the stall input and +154.06 ps on the stall inside
+the tiles, overall +7.27 ps (the path inside tile 1 of run A1), and hold at
+FF of +18.93 ps on these paths and +7.15 ps overall; clock insertion
+344.5 ps at SS and 205.6 ps at FF, skew 45.9 ps and 28.0 ps. The floorplan
+check passed at both levels (top 62.1% placed, SLVT 23.2%, channels at most
+11.96 um).
+
+Not run on P27: the release bars (``make release``, last run at commit
+d14f8e7 as S27 and S28), the drop fed at the bumps (run A2 on P26), and CI.

@@ -229,11 +229,16 @@ SN8    top12     3267e6a   SIGNOFF PASS, 29 passed (layout N6, the same    n12_s
 S29    tile      63b7d20   26 passed; failed gatesim (the AHB monitor      register_bus_reset.rst
                            read hresp before the power-up reset had
                            cleared it); the top's run was stopped
+S30    tile      5f301cc   SIGNOFF PASS, 27 passed (layout T7 rebuilt,    register_bus_reset.rst
+                           make signoff in a clean clone)
+S31    top       5f301cc   SIGNOFF PASS, 29 passed (layout P27, the same   register_bus_reset.rst
+                           make signoff)
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
 signoff_closure.rst (run C8, the own checks of the same make signoff) and
-release_1_0.rst (run C9, those of the release run), the
+release_1_0.rst (run C9, those of the release run) and
+register_bus_reset.rst (run C10, those of runs S30 and S31), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
 sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed

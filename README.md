@@ -11,20 +11,21 @@ macros.
 
 ![Top-level layout](runs/layout_top.png)
 
-**Release 1.0 with the register bus repair: sign-off in progress.** Commit
-0d1760e changed the top's RTL after the freeze (see "RTL freeze" below), so
-the top was laid out again as P27 on the unchanged floorplan and flow; the
-tile is unchanged, and its rebuilt layout equals T7 byte for byte
-(`runs/register_bus_reset.rst`). The whole sign-off of both levels at commit
-5f301cc is running. Until it passes, no sign-off stands for the repaired top:
-`make release` at commit d14f8e7 (runs S25 to S28 and C9, record
-`runs/release_1_0.rst`) and `make signoff` at commit 12f582e (S23, S24, C8)
-signed off the design before the repair. The die-area goals of the
-specification are unchanged (tile 8,315.5 um2 of at most 8,320, top
-74,878 um2 of at most 74,900). `signoff/pending` lists the top's first global
-route, 1 track over on P27, which is not a check of sign-off. Where a row
-of the table below names a top-level run before P27, its figure is of the
-design before the repair. The table below
+**Release 1.0 with the register bus repair, commit 5f301cc: signed off.**
+Commit 0d1760e changed the top's RTL after the freeze (see "RTL freeze"
+below), so the top was laid out again as P27 on the unchanged floorplan and
+flow; the tile is unchanged, and its rebuilt layout equals T7 byte for byte.
+`make signoff` in a clean clone of commit 5f301cc gave SIGNOFF PASS in the
+whole sign-off of the tile (run S30, 27 passed) and of the top (run S31, 29
+passed), and passed every own check and the floorplan check (run C10;
+record `runs/register_bus_reset.rst`). The release bars (`make release`)
+were last run at commit d14f8e7 (runs S27 and S28, `runs/release_1_0.rst`),
+before the repair, and were not run again. The die-area goals of the
+specification pass at both levels (tile 8,315.5 um2 of at most 8,320, top
+74,878 um2 of at most 74,900). No check of sign-off is open.
+`signoff/pending` lists the top's first global route, 1 track over on P27,
+which is the flow gate's item and not a sign-off check; what else stays open
+is listed under "Open items and estimates". The table below
 compares the targets of the specification with the figures measured, and
 names the run that gave each figure. Runs are recorded in `runs/`. Placed
 setup slack is read after the placement's own setup repair at both levels,
@@ -51,25 +52,25 @@ not the tile.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +28.9 ps (tile by its views), +7.3 ps in flat timing on a path inside tile 1 that sign-off's timer gives +46.1 ps (run A1) | tile: sign-off runs S23 and S25; top: S24 and S26; own flat timing C8 and C9 |
-| Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.0 ps; +7.2 ps at FF in flat timing | S23; S24; C8 |
-| Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S24 |
-| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S24 |
+| Clock | 709 ps at SS, 0.63 V, 100 C | tile setup +28.3 ps; top setup +29.5 ps (tile by its views), +7.3 ps in flat timing on a path inside tile 1 that sign-off's timer gives +46.1 ps (run A1) | tile: sign-off run S30; top: S31; own flat timing C10 |
+| Hold | met at SS and FF, all modes | tile +10.4 ps; top +7.0 ps; +7.2 ps at FF in flat timing | S30; S31; C10 |
+| Throughput | 23.5 M tracks/s | 23.507 M tracks/s (goal of the specification, passed) | bench `test=workload`, sign-off run S31 |
+| Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls`, S31 |
 | Collapse loop | at most 72 cycles | 54 cycles; RTL assertion in every tile | tile unit bench and top bench |
-| Insertion delay | at most 650 ps | 460.5 ps at SS, 281.3 ps at FF | own clock check CN1 |
-| Skew | at most 120 ps | 101.2 ps at SS, 65.7 ps at FF | own clock check CN1 |
-| SLVT share | at most 35% of cells | tile 26.4%, top 23.7% | floorplan check on T7 and P26 |
-| Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 61.9% at the floorplan, 61.5% placed | floorplan script and check on T7 and P26; tile S18 |
-| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +49.4 ps after it (-14.5 ps before it) | flow reports of T7 and P26 |
+| Insertion delay | at most 650 ps | 344.5 ps at SS, 205.6 ps at FF | own clock check C10 |
+| Skew | at most 120 ps | 45.9 ps at SS, 28.0 ps at FF | own clock check C10 |
+| SLVT share | at most 35% of cells | tile 26.4%, top 23.2% | floorplan check on T7 and P27 (C10) |
+| Utilization | tiles 68%, top region 62% | tile 68% at the floorplan, 68.4% placed (72.1% routed); top region 62.1% placed | floorplan script and check on T7 and P27; tile S18 |
+| Placed setup slack | WNS no worse than about -35 ps at both levels | tile +41.0 ps after the placement's setup repair (-10.2 ps before it); top +37.9 ps after it (-15.9 ps before it) | flow reports of T7 and P27 |
 | Global route | no overflow at the top | top 1 track over at the first global route on P27, one M2 edge at the mouth of the channel between tiles 0 and 1: open (P26 had 0, and 0, 0, 2, 0 and 0 over placer seeds 1 to 5); tile 3 over | flow logs of P27, P26 and T7; `signoff/pending` |
-| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P26 |
-| Outline | rectangular, 1.6:1; die area at most 74,900 um2 (top), 8,320 um2 (tile) | 216.32 x 346.14 um, 1.600; 74,878 um2 and 8,315.5 um2 | floorplan check on P26; goals in S23 and S24 |
-| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P26 |
-| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.15% with each tile loaded by its own run's power, fed over the whole M9 straps; 1.32% fed at the bumps (estimates in the SRAMs' part) | S23; S24; run A2 |
-| Cells | about 320,000 placed | 266,329 (6 x 35,632 + 52,537); N = 6 was chosen at the first synthesis | T7; floorplan check on P26 |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +33.3 ps, gather +69.9 ps, stall +113.3 ps, each stall copy +113.3 to +161.0 ps at SS; worst hold on these paths +12.5 ps at FF; all modes and corners pass, 26 to 32 s and 2.6 GB a session | own flat timing CN1 |
+| Channels between tiles | at most 12 um | 11.96 um | floorplan check on P27 |
+| Outline | rectangular, 1.6:1; die area at most 74,900 um2 (top), 8,320 um2 (tile) | 216.32 x 346.14 um, 1.600; 74,878 um2 and 8,315.5 um2 | floorplan check on P27; goals in S30 and S31 |
+| Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check on T7 and P27 |
+| Static drop | 3% per rail: 0.5% tile, 2.5% top | tile 0.221%, top 1.19% with each tile loaded by its own run's power, fed over the whole M9 straps; 1.32% fed at the bumps on P26, not repeated on P27 (estimates in the SRAMs' part) | S30; S31; run A2 |
+| Cells | about 320,000 placed | 265,704 (6 x 35,632 + 51,912); N = 6 was chosen at the first synthesis | T7; floorplan check on P27 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +7.7 ps, gather +154.2 ps, stall +154.1 ps (stall input +206.6 ps) at SS; worst hold on these paths +18.9 ps at FF; all modes and corners pass, 14 to 15 s and 1.5 GB a session | own flat timing C10 |
 | Global stall | every tile register 2 cycles after `stall_q` | by construction, checked by RTL assertion and `test=stalls` | top bench |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S23 and S24 (commit 12f582e); S25 to S28 with the release bars (commit d14f8e7) |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 27 passed, top 29 passed | S30 and S31 (`make signoff`, commit 5f301cc); the release bars were last run at commit d14f8e7 (S27, S28), before the register bus repair |
 
 ## Open items and estimates
 
@@ -78,7 +79,7 @@ The following items stay open. None fails a check of sign-off.
 | Item | Figure | Source |
 |---|---|---|
 | Gather weight underflow (weakness W1) | 5 of 3,000 model tracks miss the double-precision tolerance by 38 to 228 LSB after every child underflowed; the track is kept and flagged | model test, `doc/design_review.rst` row W1 |
-| Surviving mutants | top: mutant 29 (result rounding guard, needs a weight sum of 4.0) and 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: rounding guards and stalled loads that `tests/mutant_survivors.py` shows to change no output | sign-off runs S23 and S24, `runs/bench_mutants.rst` |
+| Surviving mutants | top: mutant 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: rounding guards and stalled loads (1, 21, 26, 30, 90 and 98) that `tests/mutant_survivors.py` shows to change no output | sign-off runs S30 and S31, `runs/bench_mutants.rst` |
 | Scope of the top's equivalence proof | values read past an array's last entry are don't-care in the proof; bench assertions show the indexes in range whenever a value is stored, in the bench's twelve tests only | `runs/equivalence_top.rst`, sections 3 and 4 |
 | First global route against the placer seed | 0 tracks over at the flow's seed; 0, 0, 2, 0 and 0 over seeds 1 to 5 (2 at the west pin edge for seed 3) | layout P26, `runs/top_m7_straps.rst` |
 | Size at N = 6 | 266,329 placed cells against the plan's "about 320,000" | layouts T7 and P26 |
@@ -86,7 +87,7 @@ The following items stay open. None fails a check of sign-off.
 | Flat timing pessimism | the flat check gives +7.3 ps inside tile 1, where sign-off's timer gives +46.1 ps on the same path; the router's timer counts inputs that switch together, and the check keeps that | run A1, `runs/flat_timing_tile_path.rst` |
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
-| DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 123,400) are not judged | S23 to S28, `runs/release_1_0.rst` section 3 |
+| DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 125,125) are not judged | S30 and S31 |
 | Release: first global route | 1 track over on P27 (0 on P26) | layout P27, `runs/register_bus_reset.rst`, `signoff/pending` |
 | Derivative: first global route | 30 tracks over on N9, 26 of them in a band across the spine's east half beside tile 9 (10 on N6, beside the spine's edges at tiles 3, 4 and 10's pins); trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) on N6 not kept | layouts N9 and N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
 | Register bus at power-up | the slave's data-phase record has no reset, so an `ahb_hready` tied to `ahb_hreadyout` can give an ERROR response during the idle data phase after power-up | `doc/design_review.rst` row I9, interface section 5 |
@@ -95,7 +96,7 @@ The following items stay open. None fails a check of sign-off.
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
-(154.7 mW in S24, of which the SRAMs are counted at the specification's
+(155.1 mW in S31, of which the SRAMs are counted at the specification's
 fixed 21.5 mW) and the top's static drop. The
 top times each tile through the tile's own Liberty views and LEF abstract,
 so the top's sign-off figures inside a tile rest on those views; flat timing
