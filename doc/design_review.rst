@@ -207,11 +207,12 @@ D1    The west streams cross a 118 um tile        High      The first registers 
                                                             the egress's own selected by                mean at SS (limit 35.45 ps). Layout N6
                                                             GSF_EGRESS_RESET_COPY. No register slice    gives them a clock branch of their own;
                                                             was needed, so the ports keep the           sign-off's clocks check passes every
-                                                            release's latency. From layout N6 the far   port skew item on N6 (SN6, SN8).
-                                                            port registers hang on copies of their
-                                                            clock gates, on a clock branch balanced to
-                                                            the port registers by arrival (the level's
-                                                            cts_post.tcl).
+                                                            release's latency. From layout N6 the far   port skew item on N6 (SN6, SN8). On N9,
+                                                            port registers hang on copies of their      laid out again for the register bus
+                                                            clock gates, on a clock branch balanced to  repair, it fails: 10 registers beyond
+                                                            the port registers by arrival (the level's  the limit (37.2 ps) and clock slew up
+                                                            cts_post.tcl).                              to 98.1 ps on far registers left on
+                                                                                                        their gates (SN10, open).
 D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
       um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
       would let a tile hold one cycle late and              same result-unit registers, placed among    model); assertion stall_copy_agree in

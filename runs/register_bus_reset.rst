@@ -131,3 +131,34 @@ check passed at both levels (top 62.1% placed, SLVT 23.2%, channels at most
 
 Not run on P27: the release bars (``make release``, last run at commit
 d14f8e7 as S27 and S28), the drop fed at the bumps (run A2 on P26), and CI.
+
+5 Runs SN9 and SN10 (commit 5f301cc)
+====================================
+
+``make signoff12`` followed in the same clone, on layouts TN1 (rebuilt) and
+N9. The tile's run SN9 passed with the figures of SN7::
+
+   SIGNOFF PASS gsf_tile_n12: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=32600 die_area_um2=8335.2 power_mw=11.226 setup_slack_ns=0.022112 hold_slack_ns=0.010339
+
+The top's run SN10 fails its clocks check on N9::
+
+   FAIL  clocks       13 of 16 items passed, 2041 s
+           fail port_skew/func/SS/core_clk: 0.037156 ns (at most 0.03545), u_seed_in.beat_data_q[49]$_DFFE_PP_/CLK at 0.3581, mean 0.3952; 10 of 341 port registers over
+           fail slew/func/TT: 98.079 ps (at most 60), u_seed_in.beat_data_q[45]$_DFFE_PP_/CLK; 95 of 13705 pins over
+           fail slew/shift/TT: 98.079 ps (at most 60), u_seed_in.beat_data_q[45]$_DFFE_PP_/CLK; 95 of 13705 pins over
+
+On N6 (SN8) every item of the check passed. The level's clock hook
+(``flow/gsf_fitter_n12/cts_post.tcl``) moves a port register onto a clock
+branch of its own only when the placement's estimate clocks it more than
+35 ps after the mean. On N9 it moved 20 registers, and at the tree it read
+the worst port register 33.8 ps from the mean, just inside the limit. Other
+far registers of the west stream stayed on clock gates in the spine:
+``u_seed_in.beat_data_q[45]`` stands at x 21.9 um, and its gate
+``clockgate$_1892`` at x 129.6 um drives its 7 registers over 110 um of
+wire without a buffer. After routing that wire gives the 98 ps slew, and the
+routed arrivals put 10 port registers beyond the limit. A repair would
+choose the registers by their distance from their gate as well as by the
+estimate. It was not made in this session, because the top's whole
+sign-off takes about two hours. Both items are listed in
+``signoff/pending``, and the derivative top is not signed off on N9.

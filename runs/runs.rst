@@ -233,6 +233,10 @@ S30    tile      5f301cc   SIGNOFF PASS, 27 passed (layout T7 rebuilt,    regist
                            make signoff in a clean clone)
 S31    top       5f301cc   SIGNOFF PASS, 29 passed (layout P27, the same   register_bus_reset.rst
                            make signoff)
+SN9    tile12    5f301cc   SIGNOFF PASS, 26 passed (layout TN1 rebuilt,   register_bus_reset.rst
+                           the same clone)
+SN10   top12     5f301cc   failed clocks: port skew 37.2 ps, clock slew    register_bus_reset.rst
+                           98.1 ps (layout N9)
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
