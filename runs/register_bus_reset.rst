@@ -2,9 +2,9 @@
 .. register_bus_reset.rst : register bus reset repair, layouts and sign-off
 .. ===========================================================================
 
-==========================================================================
-Runs P27, N9, S29 to S31, SN9, SN10, C10 and CN3: Register Bus Reset Repair
-==========================================================================
+===========================================================================
+Runs P27, N9, N10, S29 to S31, SN9, SN10 and C10: Register Bus Reset Repair
+===========================================================================
 
 1 Cause and repair
 ==================
@@ -157,8 +157,16 @@ far registers of the west stream stayed on clock gates in the spine:
 ``u_seed_in.beat_data_q[45]`` stands at x 21.9 um, and its gate
 ``clockgate$_1892`` at x 129.6 um drives its 7 registers over 110 um of
 wire without a buffer. After routing that wire gives the 98 ps slew, and the
-routed arrivals put 10 port registers beyond the limit. A repair would
-choose the registers by their distance from their gate as well as by the
-estimate. It was not made in this session, because the top's whole
-sign-off takes about two hours. Both items are listed in
-``signoff/pending``, and the derivative top is not signed off on N9.
+routed arrivals put 10 port registers beyond the limit. Trial N10 added to the hook's late registers every port register more than
+40 um from its clock gate. That took 90 more registers onto the branches,
+and the hook's own report at the tree read the worst port register 84.9 ps
+from the mean, against 33.8 ps on N9::
+
+   Port registers more than 40 um from their gate: 90 more
+   Port branch 0: 22 registers at 15.3 393.7 um under 22 gates, BUFx12f_ASAP7_75t_L fed from clknet_5_3_0_core_clk (210.5 ps), at 360.2 ps against 324.4 ps, worst 84.9 ps
+
+The run was stopped in detailed routing and the change taken back. A repair
+that selects only the registers at the outer end of the west channel, or
+buffers a gate's far registers where they stand, was not tried. Both items
+are listed in ``signoff/pending``, and the derivative top is not signed off
+on N9.

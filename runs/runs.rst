@@ -155,6 +155,9 @@ P27    P26 with the register bus   final      +20.5   0        +7.2   1         
        repair (commit 0d1760e)
 N9     N6 with the register bus    final      +20.9   0        +5.1   30        0     13,666   register_bus_reset.rst
        repair (commit 0d1760e)
+N10    N9, port registers 40 um    cts        \-      \-       \-     \-        \-    \-       register_bus_reset.rst
+       from their gate on the port
+       branches (stopped, not kept)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
