@@ -165,7 +165,9 @@ from the mean, against 33.8 ps on N9::
    Port registers more than 40 um from their gate: 90 more
    Port branch 0: 22 registers at 15.3 393.7 um under 22 gates, BUFx12f_ASAP7_75t_L fed from clknet_5_3_0_core_clk (210.5 ps), at 360.2 ps against 324.4 ps, worst 84.9 ps
 
-The run was stopped in detailed routing and the change taken back. A repair
+The run was stopped in detailed routing and the change taken back;
+``make views12`` then rebuilt N9 from the floorplan, with the same final DEF
+(MD5 8a70f5fc...). A repair
 that selects only the registers at the outer end of the west channel, or
 buffers a gate's far registers where they stand, was not tried. Both items
 are listed in ``signoff/pending``, and the derivative top is not signed off
