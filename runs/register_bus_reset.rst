@@ -141,7 +141,10 @@ N9. The tile's run SN9 passed with the figures of SN7::
    SIGNOFF PASS gsf_tile_n12: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
    figures: synth_cells=32600 die_area_um2=8335.2 power_mw=11.226 setup_slack_ns=0.022112 hold_slack_ns=0.010339
 
-The top's run SN10 fails its clocks check on N9::
+The top's run SN10 fails its clocks check on N9, and passes every other
+check (28 passed; setup +15.0 ps and hold +5.0 ps over every mode and corner,
+230.1 mW, drop 1.31% at the bumps, DRC clean in 288 of 1,440 windows with
+268,883 markers of the stock rule classes not judged)::
 
    FAIL  clocks       13 of 16 items passed, 2041 s
            fail port_skew/func/SS/core_clk: 0.037156 ns (at most 0.03545), u_seed_in.beat_data_q[49]$_DFFE_PP_/CLK at 0.3581, mean 0.3952; 10 of 341 port registers over
@@ -172,3 +175,25 @@ that selects only the registers at the outer end of the west channel, or
 buffers a gate's far registers where they stand, was not tried. Both items
 are listed in ``signoff/pending``, and the derivative top is not signed off
 on N9.
+
+6 Run CN3
+=========
+
+The own checks that followed in ``make signoff12`` failed on N9
+(``make signoff12 failed: gsf_fitter_n12 check-own12``). Scan shift (4 s and
+28 s), the four-state run and the floorplan check at both levels passed.
+Two items failed::
+
+   FAIL overall: setup slack -9.08 ps
+   FLAT TIMING failed: func:slow
+   FAIL skew 168.7 ps over 120 ps
+   CLOCK INSERTION failed: func:slow
+
+Flat timing at SS in mode func misses by 9.08 ps on a scan input path
+(``scan_in[0]`` to ``g_tile[0].u_tile/bcast_child_q[20]``), while every named
+section passes (broadcast +5.65 ps, gather +25.11 ps, stall input
++137.62 ps, stall copies +137.62 to +238.40 ps, hold +18.08 ps overall).
+The clock check gives insertion up to 511.2 ps (limit 650 ps) and skew
+168.7 ps at SS (N6: 88.3 ps), latest at
+``u_register_bus.u_csr.layer_register[43][12]``. Neither was traced in this
+session. Both are listed in ``signoff/pending``.

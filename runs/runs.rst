@@ -238,8 +238,9 @@ S31    top       5f301cc   SIGNOFF PASS, 29 passed (layout P27, the same   regis
                            make signoff)
 SN9    tile12    5f301cc   SIGNOFF PASS, 26 passed (layout TN1 rebuilt,   register_bus_reset.rst
                            the same clone)
-SN10   top12     5f301cc   failed clocks: port skew 37.2 ps, clock slew    register_bus_reset.rst
-                           98.1 ps (layout N9)
+SN10   top12     5f301cc   28 passed; failed clocks: port skew 37.2 ps,    register_bus_reset.rst
+                           clock slew 98.1 ps (layout N9); own checks
+                           CN3 failed flat setup and clock skew
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and

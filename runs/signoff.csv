@@ -4,37 +4,37 @@ gsf_fitter,bench_cycles,4898
 gsf_fitter,bench_mtracks_per_s,23.5073
 gsf_fitter,bench_offered_mtracks_per_s,21.3703
 gsf_fitter,bench_stall_share,0.5327
-gsf_fitter,cell_area_um2,8672.18
+gsf_fitter,cell_area_um2,8344.35
 gsf_fitter,core_area_um2,73668.1
 gsf_fitter,die_area_um2,74878.4
 gsf_fitter,excepted_endpoints,292
 gsf_fitter,exceptions,12
-gsf_fitter,hold_slack_ns,0.006983
+gsf_fitter,hold_slack_ns,0.006995
 gsf_fitter,max_delays_ns,2.709
 gsf_fitter,period_ns,0.709
-gsf_fitter,power_mw,154.737
-gsf_fitter,setup_slack_ns,0.028864
-gsf_fitter,synth_cells,39034
-gsf_fitter,timed_endpoints,44898
-gsf_fitter,wire_length_um,607279
+gsf_fitter,power_mw,155.084
+gsf_fitter,setup_slack_ns,0.02952
+gsf_fitter,synth_cells,39029
+gsf_fitter,timed_endpoints,44902
+gsf_fitter,wire_length_um,595310
 gsf_fitter_n12,bench_arrival_mtracks_per_s,21.5369
 gsf_fitter_n12,bench_cycles,4906
 gsf_fitter_n12,bench_mtracks_per_s,23.5073
 gsf_fitter_n12,bench_offered_mtracks_per_s,21.3703
 gsf_fitter_n12,bench_stall_share,0.5327
-gsf_fitter_n12,cell_area_um2,13057.3
+gsf_fitter_n12,cell_area_um2,13449.8
 gsf_fitter_n12,core_area_um2,137603
 gsf_fitter_n12,die_area_um2,139255
 gsf_fitter_n12,excepted_endpoints,292
 gsf_fitter_n12,exceptions,12
-gsf_fitter_n12,hold_slack_ns,0.003572
+gsf_fitter_n12,hold_slack_ns,0.005034
 gsf_fitter_n12,max_delays_ns,2.709
 gsf_fitter_n12,period_ns,0.709
-gsf_fitter_n12,power_mw,230.737
-gsf_fitter_n12,setup_slack_ns,0.01623
-gsf_fitter_n12,synth_cells,58114
-gsf_fitter_n12,timed_endpoints,67688
-gsf_fitter_n12,wire_length_um,1.13742e+06
+gsf_fitter_n12,power_mw,230.072
+gsf_fitter_n12,setup_slack_ns,0.014959
+gsf_fitter_n12,synth_cells,57917
+gsf_fitter_n12,timed_endpoints,67664
+gsf_fitter_n12,wire_length_um,1.13313e+06
 gsf_tile,bench_arrival_mtracks_per_s,21.5369
 gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073

@@ -89,6 +89,7 @@ The following items stay open. None fails a check of sign-off.
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 125,125) are not judged | S30 and S31 |
 | Release: first global route | 1 track over on P27 (0 on P26) | layout P27, `runs/register_bus_reset.rst`, `signoff/pending` |
+| Derivative: own checks on N9 | flat setup -9.08 ps at SS on `scan_in[0]` into tile 0, and clock skew 168.7 ps over the limit of 120 ps (latest a layer register of the CSR at 511.2 ps); not traced | CN3, `runs/register_bus_reset.rst` section 6, `signoff/pending` |
 | Derivative: clocks on N9 | port skew 37.2 ps (limit 35.45 ps, 10 of 341 port registers over) and clock slew 98.1 ps (limit 60 ps, 95 pins) after routing, where the clock hook left far west-stream registers on clock gates in the spine; the top is not signed off on N9 | SN10, `runs/register_bus_reset.rst` section 5, `signoff/pending` |
 | Derivative: first global route | 30 tracks over on N9, 26 of them in a band across the spine's east half beside tile 9 (10 on N6, beside the spine's edges at tiles 3, 4 and 10's pins); trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) on N6 not kept | layouts N9 and N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
 | Register bus at power-up | the slave's data-phase record has no reset, so an `ahb_hready` tied to `ahb_hreadyout` can give an ERROR response during the idle data phase after power-up | `doc/design_review.rst` row I9, interface section 5 |
@@ -121,11 +122,13 @@ sign-off, tile first, then its own and floorplan checks.
 repair of commit 0d1760e changes the derivative's top too, which was laid
 out again as N9 (tile TN1 rebuilt byte for byte). `make signoff12` in the
 clean clone of commit 5f301cc gave SIGNOFF PASS at the tile (run SN9, 26
-passed), but the top's run SN10 fails its clocks check: 10 of 341 port
+passed), but the top's run SN10 fails its clocks check (28 other checks passed): 10 of 341 port
 registers lie beyond the port skew limit at SS (37.2 ps against 35.45 ps),
 and clock slew reaches 98.1 ps against 60 ps on 95 pins, where far
 registers of the west stream stayed on clock gates in the spine
-(`runs/register_bus_reset.rst` section 5, `signoff/pending`). Before the
+(`runs/register_bus_reset.rst` section 5, `signoff/pending`). The own checks
+that followed (run CN3) miss flat setup by 9.08 ps on a scan input path and
+clock skew by 48.7 ps (section 6). Before the
 repair, layouts TN1 and N6 had SIGNOFF PASS at both levels (SN7, SN8 at
 commit 3267e6a, `runs/n12_signoff_n6.rst`). Also open: the top's first
 global route ends 30 tracks over its adjusted capacity on N9 (10 on N6), the
@@ -144,8 +147,8 @@ of each.
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
 | Collapse loop | at most 72 cycles | 54 cycles; assertions `loop_bound` and `loop_deadline` in every tile | bench at N = 12 |
-| Insertion delay | at most 650 ps | 447.4 ps at SS, 268.7 ps at FF | own clock check CN2 |
-| Skew | at most 120 ps | 88.3 ps at SS, 53.1 ps at FF | own clock check CN2 |
+| Insertion delay | at most 650 ps | 511.2 ps at SS, 317.0 ps at FF on N9 (447.4 and 268.7 ps on N6) | own clock checks CN3; CN2 |
+| Skew | at most 120 ps | 168.7 ps at SS on N9: missed, not traced (88.3 ps on N6) | own clock checks CN3; CN2 |
 | Port registers at the mean | within 35.45 ps (sign-off) | 37.2 ps on N9, 10 of 341 registers over: missed (28.6 ps on N6; 70.9 ps on N5e) | SN10; SN8; SN4 |
 | Clock slew | at most 60 ps (sign-off) | 98.1 ps on 95 pins on N9: missed (passed on N6) | SN10; SN8 |
 | SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
@@ -156,7 +159,7 @@ of each.
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
 | Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% fed at the bumps, 230.7 mW in the workload at TT (estimate in the SRAMs' part) | SN7; SN8 |
 | Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.7 ps, gather +26.2 ps, stall +85.7 ps, each stall copy +85.7 to +185.9 ps at SS; worst hold +5.2 ps at FF; all modes and corners pass, 31 to 36 s and 2.6 GB a session | own flat timing CN2 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | every section passes on N9 (broadcast +5.7 ps, gather +25.1 ps, stall copies +137.6 to +238.4 ps at SS), but the overall setup at SS in mode func misses by 9.08 ps on a scan input path into tile 0: missed, not traced | own flat timing CN3 |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top fails clocks on N9 (port skew, clock slew): not signed off. Before the repair both levels passed on N6 | SN9 and SN10 (commit 5f301cc); SN7 and SN8 (commit 3267e6a) |
 | CI | about 30 minutes | 58.3 minutes for both designs in four lanes beside a whole sign-off; 23 of 23 steps passed: aim missed | CI2 (commit 3267e6a) |
 
