@@ -46,6 +46,8 @@ module gsf_ahb_slave (
 
   state_t      state;
   logic        ready_q;
+  logic        hresp_q;
+  logic        port_open;
   logic        acknowledge_sync;
   logic        core_ready_sync;
   logic        transfer;
@@ -77,9 +79,16 @@ module gsf_ahb_slave (
   // Bus decisions
   // ==========================================================================
 
-  // The port follows the reset directly, so it is low from the first edge
-  // after fab_rst_n falls
-  assign ahb_hreadyout = ready_q && !fab_reset;
+  // The port follows the reset directly: from the first edge after fab_rst_n
+  // falls, both response outputs are low. The state machine still moves on
+  // that edge, since its reset acts from the next one, so the port stays
+  // open for the second cycle of an ERROR response (ready_q and hresp_q both
+  // high only there) whose first cycle the bus sampled on that edge. Any
+  // other response is withheld whole, first cycle included, and the data
+  // phase it belonged to ends with ERROR after the release.
+  assign port_open     = !fab_reset || (ready_q && hresp_q);
+  assign ahb_hreadyout = ready_q && port_open;
+  assign ahb_hresp     = hresp_q && port_open;
 
   assign transfer = ahb_hsel && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
   assign handed   = transfer && ahb_hready;
@@ -117,7 +126,7 @@ module gsf_ahb_slave (
     if (fab_reset) begin
       state         <= START;
       ready_q       <= 1'b0;
-      ahb_hresp     <= 1'b0;
+      hresp_q       <= 1'b0;
       request       <= 1'b0;
     end else begin
       case (state)
@@ -127,7 +136,7 @@ module gsf_ahb_slave (
         START: begin
           if (bus_phase_next) begin
             state     <= CUT;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
           end else begin
             state     <= IDLE;
             ready_q   <= 1'b1;
@@ -140,7 +149,7 @@ module gsf_ahb_slave (
         end
 
         IDLE, ERROR_SECOND: begin
-          ahb_hresp <= take && stale;
+          hresp_q   <= take && stale;
           if (take) begin
             state         <= stale ? ERROR_FIRST : DATA;
             ready_q       <= 1'b0;
@@ -156,7 +165,7 @@ module gsf_ahb_slave (
             request <= 1'b1;
           end else if (give_up) begin
             state     <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
           end
         end
 
@@ -164,11 +173,11 @@ module gsf_ahb_slave (
           if (acknowledge_sync) begin
             state         <= response_error ? ERROR_FIRST : IDLE;
             ready_q       <= !response_error;
-            ahb_hresp     <= response_error;
+            hresp_q       <= response_error;
             request       <= 1'b0;
           end else if (!core_ready_sync) begin
             state     <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
+            hresp_q   <= 1'b1;
             request   <= 1'b0;
           end
         end
@@ -181,7 +190,7 @@ module gsf_ahb_slave (
         default: begin
           state         <= IDLE;
           ready_q       <= 1'b1;
-          ahb_hresp     <= 1'b0;
+          hresp_q       <= 1'b0;
           request       <= 1'b0;
         end
       endcase
