@@ -1,6 +1,34 @@
 # ============================================================================
 # cts_post.tcl : released clock hooks, then late port registers' branch
 # ============================================================================
+# ----------------------------------------------------------------------------
+# Stream port cells held
+# ----------------------------------------------------------------------------
+# The port cells at the channels' outer ends are held in place through this
+# stage. Otherwise a legalization in the released hooks pushed the packed
+# rows 120 um east into the spine, and the repair after the tree moved
+# their clock gates 65 to 100 um toward the logic that drives the enables
+# (run N9), so that each gate drove its registers over the whole channel.
+if {![namespace exists ::floorplan]} {
+  source $::env(FLOORPLAN_NUMBERS)
+}
+source [file join [file dirname [info script]] port_cells.tcl]
+
+set block [ord::get_db_block]
+set held_ports {}
+set found [stream_cells]
+foreach side {west east} {
+  set registers [dict keys [dict get $found $side registers]]
+  foreach name [concat $registers [dict keys [dict get $found $side logic]] [gates_of $block $registers]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_ports $inst
+    }
+  }
+}
+puts "Stream port cells held in place: [llength $held_ports]"
+
 source [file join [file dirname [info script]] .. gsf_fitter cts_post.tcl]
 
 # ----------------------------------------------------------------------------
@@ -301,6 +329,10 @@ puts [format "Port registers after: arrivals %.1f to %.1f ps, clock mean %.1f ps
 # Port budgets and timing repair on the new branches
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common cts_post.tcl]
+
+foreach inst $held_ports {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Clock report
