@@ -32,6 +32,86 @@ puts "Stream port cells held in place: [llength $held_ports]"
 source [file join [file dirname [info script]] .. gsf_fitter cts_post.tcl]
 
 # ----------------------------------------------------------------------------
+# SRAM clock buffers beside their pins
+# ----------------------------------------------------------------------------
+# The channels of the input SRAM block carry soft keep-outs, which the
+# legalizer also heeds, so the clock buffers of the block's lower row went
+# 46 um down from their pins, and those SRAMs were clocked 80 ps after the
+# others (run N11). Such a buffer is put on the free row site nearest its
+# pin, which lies in a channel, and held there.
+set site_rows {}
+foreach row [$block getRows] {
+  lappend site_rows [list [$row getBBox] [[$row getSite] getWidth] [$row getOrient]]
+}
+
+proc free_at {boxes x y width height} {
+  foreach box $boxes {
+    if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set reach [ord::microns_to_dbu 15]
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_sram_* [$buffer getName]]} continue
+  set net [[$buffer findITerm Y] getNet]
+  set pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin $iterm
+    }
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$buffer getLocation] x y
+  set master [$buffer getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y) <= [ord::microns_to_dbu 10]} continue
+
+  # Cells near the pin, which a new place must not overlap
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $buffer || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $pin_x - 2 * $reach || [$box xMin] > $pin_x + 2 * $reach
+        || [$box yMax] < $pin_y - 2 * $reach || [$box yMin] > $pin_y + 2 * $reach} continue
+    lappend boxes $box
+  }
+
+  set spots {}
+  foreach entry $site_rows {
+    lassign $entry box site_width orient
+    if {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) > $reach} continue
+    set wanted [expr {$pin_x - $width / 2}]
+    set low [$box xMin]
+    set high [expr {[$box xMax] - $width}]
+    if {$high < $low} continue
+    set spot_x [expr {$low + (max($low, min($high, $wanted)) - $low) / $site_width * $site_width}]
+    set distance [expr {abs($spot_x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    lappend spots [list $distance $spot_x [$box yMin] $orient]
+  }
+  set placed 0
+  foreach spot [lsort -integer -index 0 $spots] {
+    lassign $spot distance spot_x spot_y orient
+    if {[free_at $boxes $spot_x $spot_y $width $height]} {
+      $buffer setOrient $orient
+      $buffer setLocation $spot_x $spot_y
+      $buffer setPlacementStatus FIRM
+      set placed 1
+      puts [format "SRAM clock buffer %s: %.1f um from its pin, moved to %.1f %.1f um" [$buffer getName] \
+        [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] \
+        [ord::dbu_to_microns $spot_x] [ord::dbu_to_microns $spot_y]]
+      break
+    }
+  }
+  if {!$placed} {
+    puts "SRAM clock buffer [$buffer getName]: no free site within 15 um of its pin, left in place"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Port registers on a branch of their own
 # ----------------------------------------------------------------------------
 # The west stream's registers stand at the die's west edge, up to 50 um from
