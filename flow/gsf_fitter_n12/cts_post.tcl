@@ -38,7 +38,10 @@ source [file join [file dirname [info script]] .. gsf_fitter cts_post.tcl]
 # legalizer also heeds, so the clock buffers of the block's lower row went
 # 46 um down from their pins, and those SRAMs were clocked 80 ps after the
 # others (run N11). Such a buffer is put on the free row site nearest its
-# pin, which lies in a channel, and held there.
+# pin, which lies in a channel, and held there. Its feed is then chosen again
+# from the feeds of the eight register leaves nearest to it, by the arrival
+# that it gives at the SRAM, against the median register leaf: the feed of
+# the leaf nearest the pin had come 110 um from across the block (run N12).
 set site_rows {}
 foreach row [$block getRows] {
   lappend site_rows [list [$row getBBox] [[$row getSite] getWidth] [$row getOrient]]
@@ -108,8 +111,37 @@ foreach buffer [$block getInsts] {
   }
   if {!$placed} {
     puts "SRAM clock buffer [$buffer getName]: no free site within 15 um of its pin, left in place"
+    continue
   }
+
+  lassign [$buffer getLocation] x y
+  set nearest {}
+  foreach leaf $timed {
+    lassign $leaf leaf_net leaf_x leaf_y registers arrival
+    if {abs($arrival - $median) > $window} continue
+    lappend nearest [list $leaf_net [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+  }
+  set sram_pin [get_pins "[[$pin getInst] getName]/clk"]
+  set input [$buffer findITerm A]
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 1 $nearest] 0 7] {
+    set feed [[[[lindex $candidate 0] getFirstOutput] getInst] findITerm A]
+    set feed [$feed getNet]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set reached [expr {([get_property $sram_pin arrival_min_rise] + [get_property $sram_pin arrival_max_rise]) / 2.0}]
+    if {$best eq "" || abs($reached - $median) < abs([lindex $best 1] - $median)} {
+      set best [list $feed $reached]
+    }
+  }
+  lassign $best feed reached
+  $input disconnect
+  $input connect $feed
+  puts [format "SRAM clock buffer %s: fed from %s, %.1f ps against the leaves' median of %.1f ps" \
+    [$buffer getName] [$feed getName] $reached $median]
 }
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port registers on a branch of their own
