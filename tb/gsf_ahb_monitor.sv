@@ -25,7 +25,7 @@ module gsf_ahb_monitor #(
   bit owned = 1'b0;
   bit cut = 1'b0;
   bit stale = 1'b0;
-  bit error_first = 1'b0;
+  bit first_sampled = 1'b0;
   int wait_states = 0;
   string cut_reason = "";
 
@@ -48,6 +48,10 @@ module gsf_ahb_monitor #(
     bit address_phase;
     bit handed;
     bit rises;
+    bit known;
+    bit first;
+    bit second;
+    bit paired;
 
     // Edges since the fall
     if (fall_seen) begin
@@ -58,78 +62,85 @@ module gsf_ahb_monitor #(
       edges_since_fall = edges_since_fall + 1;
     end
 
-    // The sample at the first edge is still the one from before the fall
+    known = !$isunknown({hreadyout, hresp});
+    first = known && hresp && !hreadyout;
+    second = known && hresp && hreadyout;
+
+    // Power-up judged from the third edge
+    // The slave starts from an unknown state, and its reset acts from the
+    // second edge, so the samples before the third edge are not judged and
+    // no ERROR response is taken to have begun in them.
+    if (!armed && edges_since_fall == 3) begin
+      armed = 1'b1;
+      first_sampled = 1'b0;
+    end
+
+    // Port gate
+    // The sample at the first edge is still the one from before the fall. At
+    // the second the port is closed, but for the second cycle of an ERROR
+    // response whose first cycle the first edge sampled.
     if (edges_since_fall == 2) begin
       resetting = 1'b1;
-      if (hreadyout !== 1'b0) begin
+      if (hreadyout !== 1'b0 && !(second && first_sampled)) begin
         complain("hreadyout high at the second fab_clk edge of the register bus reset");
       end
     end
-    // The reset clears hresp on the second edge, so at power-up the response
-    // is judged from the third
-    if (edges_since_fall == 3) begin
-      armed = 1'b1;
+    if (resetting && fab_rst_n !== 1'b1 && edges_since_fall > 2) begin
+      if (hreadyout !== 1'b0) begin
+        complain("hreadyout high during the register bus reset");
+      end
+      if (hresp !== 1'b0) begin
+        complain("hresp high during the register bus reset");
+      end
     end
-    if (resetting && fab_rst_n !== 1'b1 && hreadyout !== 1'b0 && edges_since_fall != 2) begin
-      complain("hreadyout high during the register bus reset");
-    end
-    rises = resetting && fab_rst_n === 1'b1 && hreadyout === 1'b1;
+    rises = resetting && edges_since_fall > 2 && fab_rst_n === 1'b1 && hreadyout === 1'b1;
     if (resetting && owned && !cut) begin
       cut = 1'b1;
       cut_reason = "an access cut by the register bus reset";
     end
 
-    // Response of the data phase in progress
+    // ERROR pairing at every edge
+    paired = 1'b1;
     if (armed) begin
-      if ($isunknown({hreadyout, hresp})) begin
+      if (!known) begin
         complain("hreadyout or hresp unknown");
+        paired = 1'b0;
       end
-      else if (owned) begin
-        case ({hreadyout, hresp})
-          2'b00: begin
-            if (error_first) begin
-              complain("ERROR response not completed in its second cycle");
-            end
-            error_first = 1'b0;
-            if (!resetting) begin
-              wait_states = wait_states + 1;
-              if (wait_states == LONGEST_WAIT) begin
-                complain($sformatf("access still waiting after %0d cycles", LONGEST_WAIT));
-              end
-            end
+      else if (first_sampled && first) begin
+        complain("ERROR response longer than two cycles");
+        paired = 1'b0;
+      end
+      else if (first_sampled && !second) begin
+        complain("ERROR response not completed in its second cycle");
+        paired = 1'b0;
+      end
+      else if (second && !first_sampled) begin
+        complain("ERROR response without its first cycle");
+        paired = 1'b0;
+      end
+    end
+    first_sampled = first;
+
+    // Response of the data phase in progress
+    if (armed && paired) begin
+      if (owned) begin
+        if (!hreadyout && !hresp && !resetting) begin
+          wait_states = wait_states + 1;
+          if (wait_states == LONGEST_WAIT) begin
+            complain($sformatf("access still waiting after %0d cycles", LONGEST_WAIT));
           end
-          2'b01: begin
-            if (error_first) begin
-              complain("ERROR response longer than two cycles");
-            end
-            error_first = 1'b1;
-          end
-          2'b11: begin
-            if (!error_first) begin
-              complain("ERROR response without its first cycle");
-            end
-            error_first = 1'b0;
-          end
-          default: begin
-            if (error_first) begin
-              complain("ERROR response not completed in its second cycle");
-            end
-            if (cut) begin
-              complain({cut_reason, " ended OKAY"});
-            end
-            error_first = 1'b0;
-          end
-        endcase
+        end
+        if (hreadyout && !hresp && cut) begin
+          complain({cut_reason, " ended OKAY"});
+        end
         if (hreadyout && cut) begin
           cut_accesses = cut_accesses + 1;
         end
       end
-      else if (resetting && !rises) begin
-        if (hresp !== 1'b0) begin
-          complain("ERROR response while no access is in its data phase");
-        end
+      else if (hresp) begin
+        complain("ERROR response while no access is in its data phase");
       end
-      else if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      else if (!resetting && !hreadyout) begin
         complain("no zero-wait OKAY without a transfer in the data phase");
       end
     end
@@ -151,7 +162,6 @@ module gsf_ahb_monitor #(
       owned = address_phase;
       cut = 1'b0;
       wait_states = 0;
-      error_first = 1'b0;
       if (owned && (edges_since_fall == 1 || resetting)) begin
         cut = 1'b1;
         cut_reason = "an access handed to the slave in its reset";

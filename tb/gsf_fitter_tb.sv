@@ -1954,6 +1954,386 @@ module gsf_fitter_tb;
     check_plain_counters(n_records);
   endtask
 
+  // ---- fab_reset_error: register bus reset across ERROR responses -----------
+  localparam int KIND_UNMAPPED  = 0;
+  localparam int KIND_READ_ONLY = 1;
+  localparam int KIND_SIZE      = 2;
+  localparam int KIND_CORE_HELD = 3;
+  localparam int KIND_CORE_WAIT = 4;
+
+  localparam int OUTCOME_BEFORE  = 0;
+  localparam int OUTCOME_SECOND  = 1;
+  localparam int OUTCOME_CUT     = 2;
+  localparam int OUTCOME_AT_FALL = 3;
+  localparam int OUTCOME_WAITING = 4;
+  localparam int OUTCOMES        = 5;
+
+  localparam int VARIANTS   = 8;
+  localparam int FALL_STEPS = 8;
+  localparam int NO_FALL    = -100;
+
+  int          variant_kind [VARIANTS]  = '{KIND_UNMAPPED, KIND_UNMAPPED, KIND_READ_ONLY, KIND_SIZE,
+                                            KIND_SIZE, KIND_CORE_HELD, KIND_CORE_HELD, KIND_CORE_WAIT};
+  bit          variant_write [VARIANTS] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+  int          outcome_count [VARIANTS][OUTCOMES];
+  int          followers_at_second [VARIANTS];
+  int          reads_at_rise [VARIANTS];
+  int          falls = 0;
+  logic [31:0] known_cpp = '0;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_UNMAPPED:  return "unmapped address";
+      KIND_READ_ONLY: return "read-only register";
+      KIND_SIZE:      return "size other than a word";
+      KIND_CORE_HELD: return "core held in reset";
+      default:        return "read waiting as the core resets";
+    endcase
+  endfunction
+
+  function automatic string operation_name(input bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  function automatic string variant_name(input int variant);
+    return {kind_name(variant_kind[variant]), ", ", operation_name(variant_write[variant])};
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_BEFORE:  return "ended by edge 1";
+      OUTCOME_SECOND:  return "first cycle at edge 1, ended at edge 2";
+      OUTCOME_CUT:     return "cut in its data phase";
+      OUTCOME_AT_FALL: return "taken at edge 1";
+      default:         return "on the bus as hreadyout rose";
+    endcase
+  endfunction
+
+  function automatic access_t error_access(input int variant, input int index);
+    access_t chosen;
+    int kind;
+    kind = variant_kind[variant];
+    chosen.write = variant_write[variant];
+    chosen.size = 3'd2;
+    chosen.data = draw(fab_random) | 32'h1;
+    chosen.expected = ERROR;
+    case (kind)
+      KIND_UNMAPPED: begin
+        case (index % 4)
+          0:       chosen.address = 12'h028;
+          1:       chosen.address = 12'h0FC;
+          2:       chosen.address = 12'h240;
+          default: chosen.address = 12'h3FC;
+        endcase
+      end
+      KIND_READ_ONLY: begin
+        case (index % 4)
+          0:       chosen.address = STATUS;
+          1:       chosen.address = TILES;
+          2:       chosen.address = CNT_TRACKS;
+          default: chosen.address = CNT_REFUSED;
+        endcase
+      end
+      KIND_SIZE: begin
+        case (index % 4)
+          0:       begin chosen.address = LAYER_BASE + 12'h080; chosen.size = 3'd1; end
+          1:       begin chosen.address = INIT_CPP;             chosen.size = 3'd0; end
+          2:       begin chosen.address = LAYER_BASE + 12'h024; chosen.size = 3'd3; end
+          default: begin chosen.address = CTRL;                 chosen.size = 3'd1; end
+        endcase
+      end
+      KIND_CORE_HELD: begin
+        chosen.address = (index % 2 == 0) ? INIT_CPP : LAYER_BASE + 12'h080;
+      end
+      default: begin
+        chosen.address = INIT_CPP;
+      end
+    endcase
+    if (chosen.address == INIT_CPP) begin
+      chosen.data = known_cpp ^ ((chosen.data & 32'h3FFFF) | 32'h1);
+    end
+    return chosen;
+  endfunction
+
+  task automatic wait_fab_edge(input int number);
+    while (fab_edge < number) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+  endtask
+
+  // One ERROR access, optionally with an INIT_CPP read right behind it, and
+  // fab_rst_n falling fall_offset after master edge fall_cycle of its address
+  // phase. An INIT_CPP read follows in the first cycle after the reset ends.
+  // Without a fall it returns the edges from address phase to completion.
+  task automatic error_cut(input int variant, input int index, input bit followed, input int fall_cycle,
+                           input real fall_offset, output int duration);
+    access_t chosen;
+    int kind;
+    int first;
+    int ticket;
+    int count;
+    int start_edge;
+    int predicted;
+    int slot;
+    int kind_of_access;
+    int after;
+    int expected;
+    int outcome;
+    bit owed;
+    bit owed_seen;
+    string what;
+    string role;
+
+    kind = variant_kind[variant];
+    chosen = error_access(variant, index);
+    what = $sformatf("%s %s of %03h (size %0d)", kind_name(kind), operation_name(chosen.write),
+                     chosen.address, chosen.size);
+    if (fall_cycle != NO_FALL) begin
+      what = {what, $sformatf(", fall %.2f ns after edge %0d counted from the one that put it on the bus",
+                              fall_offset + 0.01, fall_cycle)};
+    end
+
+    // core reset ahead of the address phase
+    if (kind == KIND_CORE_HELD) begin
+      fab_mid_cycle();
+      core_rst_n = 1'b0;
+      run_clear_known = 1'b1;
+      run_clear_since = cycle;
+      known_cpp = '0;
+      fab_cycles(4);
+    end
+
+    @(posedge fab_clk);
+    #0.01;
+    start_edge = fab_edge + 2;
+    first = ahb_posted;
+    count = followed ? 2 : 1;
+    fork
+      begin
+        wait_fab_edge(start_edge - 1);
+        ahb_post(chosen.write, chosen.address, chosen.data, chosen.size, ticket);
+        if (followed) begin
+          ahb_post(1'b0, INIT_CPP, '0, 3'd2, ticket);
+        end
+
+        // The core reset reaches the core before the request does, so the
+        // read waits for an acknowledge that never comes.
+        if (kind == KIND_CORE_WAIT) begin
+          wait_fab_edge(start_edge + 1);
+          #0.9;
+          core_rst_n = 1'b0;
+          run_clear_known = 1'b1;
+          run_clear_since = cycle;
+          known_cpp = '0;
+          #4.0;
+          core_rst_n = 1'b1;
+        end
+      end
+      if (fall_cycle != NO_FALL) begin
+        fab_reset_at(start_edge + fall_cycle, fall_offset, 1 + draw_below(fab_random, 3), draw_offset());
+      end
+      // Release at the fall, so that the read after the reset finds the
+      // core ready. The slave cannot launch on the first edge after the fall.
+      if (kind == KIND_CORE_HELD) begin
+        if (fall_cycle != NO_FALL) begin
+          @(negedge fab_rst_n);
+        end
+        else begin
+          wait (ahb_completed >= first + count);
+        end
+        #0.3;
+        core_rst_n = 1'b1;
+      end
+    join
+
+    // The read after the reset is put on the bus at the edge where
+    // hreadyout rises: edge 6 after the release, or 7 if a cut access is
+    // still owed its ERROR.
+    if (fall_cycle != NO_FALL) begin
+      @(posedge fab_clk);
+      #0.01;
+      owed = data_busy;
+      predicted = release_edge + 4 + int'(owed);
+      wait_fab_edge(predicted - 1);
+    end
+    else begin
+      wait (ahb_completed >= first + count);
+      fab_cycles(6);
+    end
+    ahb_post(1'b0, INIT_CPP, '0, 3'd2, ticket);
+    count++;
+    wait (ahb_completed >= first + count);
+    while (fab_reset_open) begin
+      @(posedge fab_clk);
+    end
+    duration = queue_completed[first % AHB_QUEUE] - queue_presented[first % AHB_QUEUE];
+
+    // without a reset
+    if (fall_cycle == NO_FALL) begin
+      check_status(what, queue_status[first % AHB_QUEUE], ERROR);
+      slot = ticket % AHB_QUEUE;
+      check_status({what, ", read of INIT_CPP after it"}, queue_status[slot], OKAY);
+      if (queue_status[slot] == OKAY && queue_rdata[slot] !== known_cpp) begin
+        fail($sformatf("%s, INIT_CPP reads %08h, expected %08h", what, queue_rdata[slot], known_cpp));
+      end
+      return;
+    end
+
+    // every access against the reset
+    falls++;
+    owed_seen = 1'b0;
+    outcome = OUTCOME_BEFORE;
+    for (int i = 0; i < count; i++) begin
+      slot = (first + i) % AHB_QUEUE;
+      kind_of_access = access_class(slot);
+      expected = (i == 0) ? ERROR : OKAY;
+      role = ", read of INIT_CPP behind it";
+      if (i == 0) begin
+        role = "";
+      end
+      else if (i == count - 1) begin
+        role = ", first read of INIT_CPP after the reset";
+      end
+
+      case (kind_of_access)
+        CLASS_IN_PROGRESS, CLASS_AT_FALL, CLASS_IN_RESET, CLASS_RELEASED: begin
+          check_status({what, role, " ", class_name(kind_of_access)}, queue_status[slot], ERROR);
+          if (kind_of_access == CLASS_IN_PROGRESS && queue_completed[slot] == fall_edge + 1) begin
+            outcome = OUTCOME_SECOND;
+          end
+          else begin
+            owed_seen = 1'b1;
+            after = queue_completed[slot] - release_edge + 1;
+            if (after != 7) begin
+              fail($sformatf("%s%s %s ended at edge %0d after the release, not 7", what, role,
+                             class_name(kind_of_access), after));
+            end
+            outcome = (kind_of_access == CLASS_IN_PROGRESS) ? OUTCOME_CUT : OUTCOME_AT_FALL;
+            if (i > 0 && queue_handed[slot] == fall_edge + 1) begin
+              followers_at_second[variant]++;
+            end
+          end
+        end
+        CLASS_WAITING: begin
+          check_status({what, role, " ", class_name(kind_of_access)}, queue_status[slot], ERROR);
+          if (queue_handed[slot] != rise_edge + 1 || queue_completed[slot] != queue_handed[slot] + 2) begin
+            fail($sformatf("%s%s %s was taken %0d edges after the rise and ended %0d edges later",
+                           what, role, class_name(kind_of_access), queue_handed[slot] - rise_edge,
+                           queue_completed[slot] - queue_handed[slot]));
+          end
+          outcome = OUTCOME_WAITING;
+        end
+        default: begin
+          check_status({what, role, " ", class_name(kind_of_access)}, queue_status[slot], expected);
+          if (!queue_write[slot] && queue_status[slot] == OKAY && queue_rdata[slot] !== known_cpp) begin
+            fail($sformatf("%s%s gave %08h, expected %08h", what, role, queue_rdata[slot], known_cpp));
+          end
+          outcome = OUTCOME_BEFORE;
+        end
+      endcase
+
+      if (i == count - 1) begin
+        if (kind_of_access != CLASS_AFTER) begin
+          fail({what, role, " was ", class_name(kind_of_access)});
+        end
+        else if (queue_presented[slot] == rise_edge) begin
+          reads_at_rise[variant]++;
+        end
+      end
+      else if (i == 0) begin
+        outcome_count[variant][outcome]++;
+      end
+    end
+
+    after = rise_edge - release_edge + 2;
+    if (after != 6 + int'(owed_seen)) begin
+      fail($sformatf("%s: hreadyout first high at edge %0d after the release, not %0d", what, after,
+                     6 + int'(owed_seen)));
+    end
+    if (owed && !owed_seen) begin
+      fail({what, ": the ERROR owed at the release did not come at edges 6 and 7"});
+    end
+    if (!owed && owed_seen) begin
+      fail({what, ": an ERROR came at edges 6 and 7 with none owed at the release"});
+    end
+  endtask
+
+  task automatic test_fab_reset_error();
+    int duration;
+    int unused;
+    int index;
+
+    idle_select = SELECT_HELD;
+    ahb_gap_largest = 0;
+    configure(0);
+    known_cpp = configured_value(0, INIT_CPP);
+
+    // Each variant is swept twice, alone and with a read behind it. The fall
+    // moves in steps of 250 ps from the cycle before the access is put on the
+    // bus to the third cycle after its response ends without a reset.
+    index = 0;
+    for (int variant = 0; variant < VARIANTS; variant++) begin
+      error_cut(variant, index, 1'b0, NO_FALL, 0.0, duration);
+      $display("%s: %0d edges from address phase to response without a reset", variant_name(variant),
+               duration);
+      for (int followed = 0; followed < 2; followed++) begin
+        for (int fall_cycle = -1; fall_cycle <= duration + 2; fall_cycle++) begin
+          for (int step = 0; step < FALL_STEPS; step++) begin
+            index++;
+            error_cut(variant, index, followed == 1, fall_cycle, 0.13 + 0.25 * step, unused);
+          end
+        end
+      end
+
+      // refused writes changed nothing
+      if (variant_kind[variant] == KIND_SIZE && variant_write[variant]) begin
+        reg_expect(LAYER_BASE + 12'h080, configured_value(0, LAYER_BASE + 12'h080));
+        reg_expect(LAYER_BASE + 12'h024, configured_value(0, LAYER_BASE + 12'h024));
+        reg_expect(CTRL, 32'h0);
+      end
+    end
+
+    // every outcome met in every variant
+    $display("%0d fab resets across ERROR responses", falls);
+    for (int variant = 0; variant < VARIANTS; variant++) begin
+      $display("%s:", variant_name(variant));
+      for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+        $display("  %4d %s", outcome_count[variant][outcome], outcome_name(outcome));
+      end
+      $display("  %4d reads behind it taken at edge 2", followers_at_second[variant]);
+      $display("  %4d reads put on the bus at the edge where hreadyout rose", reads_at_rise[variant]);
+      for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+        if (outcome_count[variant][outcome] == 0) begin
+          fail($sformatf("%s: no access %s", variant_name(variant), outcome_name(outcome)));
+        end
+      end
+      if (followers_at_second[variant] == 0) begin
+        fail($sformatf("%s: no read behind it taken at edge 2", variant_name(variant)));
+      end
+      if (reads_at_rise[variant] == 0) begin
+        fail($sformatf("%s: no read put on the bus at the edge where hreadyout rose", variant_name(variant)));
+      end
+    end
+    $display("%0d cut accesses judged by the port monitor", monitor_cut_accesses);
+
+    // the core runs its tracks after the last core reset
+    configure(0);
+    reg_expect(INIT_CPP, configured_value(0, INIT_CPP));
+    ready_mode = READY_RANDOM;
+    ready_permille = 800;
+    reg_write(CTRL, 32'h1);
+    release_groups(n_groups - 1);
+    wait_results(n_groups, n_groups * 60 + 3 * TRACK_CYCLES);
+    settle(200);
+    check_plain_counters(n_records);
+  endtask
+
   // ---- config: refused writes, drain and rewrite, core reset after run ------
   task automatic test_config();
     logic [31:0] rdata;
@@ -2247,6 +2627,7 @@ module gsf_fitter_tb;
     else if (test == "backpressure") max_cycles = 14000;
     else if (test == "core_reset") max_cycles = 20000;
     else if (test == "fab_reset") max_cycles = 40000;
+    else if (test == "fab_reset_error") max_cycles = 200000;
     else if (test == "config") max_cycles = 14000;
     else if (test == "numeric") max_cycles = 20000;
     else if (test == "saturation") max_cycles = 20000;
@@ -2265,6 +2646,7 @@ module gsf_fitter_tb;
     else if (test == "backpressure") test_backpressure();
     else if (test == "core_reset") test_core_reset();
     else if (test == "fab_reset") test_fab_reset();
+    else if (test == "fab_reset_error") test_fab_reset_error();
     else if (test == "config") test_config();
     else if (test == "numeric" || test == "saturation") test_phases();
     else if (test == "arrival") test_arrival();
