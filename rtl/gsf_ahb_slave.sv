@@ -48,6 +48,7 @@ module gsf_ahb_slave (
   logic        ready_q;
   logic        hresp_q;
   logic        port_open;
+  logic        first_shown;
   logic        acknowledge_sync;
   logic        core_ready_sync;
   logic        transfer;
@@ -85,8 +86,14 @@ module gsf_ahb_slave (
   // open for the second cycle of an ERROR response (ready_q and hresp_q both
   // high only there) whose first cycle the bus sampled on that edge. Any
   // other response is withheld whole, first cycle included, and the data
-  // phase it belonged to ends with ERROR after the release.
-  assign port_open     = !fab_reset || (ready_q && hresp_q);
+  // phase it belonged to ends with ERROR after the release. The port's own
+  // record of that first cycle has no reset, so that a start from an
+  // arbitrary state cannot show a second cycle without a first.
+  always_ff @(posedge fab_clk) begin
+    first_shown <= ahb_hresp && !ahb_hreadyout;
+  end
+
+  assign port_open     = !fab_reset || (ready_q && hresp_q && first_shown);
   assign ahb_hreadyout = ready_q && port_open;
   assign ahb_hresp     = hresp_q && port_open;
 
