@@ -176,9 +176,10 @@ configuration must be written again. While it lasts the west ``tready`` and
 alone resets only the AHB slave; the core keeps running with its configuration,
 ``ahb_hreadyout`` stays low until the reset has ended, and an access that the
 reset cuts ends with ERROR. The interface document, section 5, gives the exact
-behaviour. An ``ahb_hready`` tied to ``ahb_hreadyout`` does not meet that
-section's condition for power-up, and the first response after power-up can
-then be a two-cycle ERROR response during an idle data phase.
+behaviour. An ``ahb_hready`` tied to ``ahb_hreadyout`` meets neither of that
+section's conditions on ``ahb_hready``, so after power-up, and after a fab reset
+that resets the master and cuts a data phase, the response can be a two-cycle
+ERROR response during an idle data phase.
 
 ``core_rst_n`` should also reset the seed and hit senders, so that their track
 tags restart together. The fitter does not depend on it, because it pairs seeds

@@ -305,8 +305,10 @@ the fall at edge 1.
 ==============  ==================================  ==============  ===============================================
 Pin             Ports                               Low from edge   After the release
 ==============  ==================================  ==============  ===============================================
-``fab_rst_n``   ``ahb_hreadyout``                   2               high from edge 6, or the ERROR response at
-                                                                    edges 6 and 7 for an access that the reset cut
+``fab_rst_n``   ``ahb_hreadyout``, ``ahb_hresp``    2, or 3 after   ``ahb_hreadyout`` high from edge 6, or the ERROR
+                                                    an ERROR        response at edges 6 and 7 for an access that the
+                                                    response that   reset cut
+                                                    ends at edge 2
 ``core_rst_n``  west ``tready``, ``m_res_tvalid``   2               gate cleared on edge 4. The ports stay low until
                                                                     ``run`` is set and a result is ready.
 ==============  ==================================  ==============  ===============================================
@@ -331,11 +333,21 @@ and a write taken at edge 1 or later is not. An access already on
 the bus at the ``fab_clk`` edge at which ``ahb_hreadyout`` rises ends with ERROR.
 One presented after that edge is carried out.
 
+An ERROR response is never cut between its two cycles. One whose first cycle is
+sampled at edge 1 is completed at edge 2, with ``ahb_hreadyout`` and ``ahb_hresp``
+high, and that access ends there. Where ``ahb_hready`` follows ``ahb_hreadyout``,
+the bus hands the fitter its next address phase at edge 2. A transfer addressed
+to the fitter in that address phase is one handed over during the reset, and ends
+with ERROR after the release. Every other response, an ERROR response that the
+slave enters on edge 1 included, is withheld during the reset, with both ports low
+from edge 2, and its access ends with ERROR after the release.
+
 The slave records whether a data phase addressed to it is in progress, from
 ``ahb_hready`` and its own address phase, and keeps that record through a fab
 reset. The record has no reset of its own, so ``ahb_hready`` must be high on some
 ``fab_clk`` edge with no transfer addressed to the fitter before ``fab_rst_n`` is
-first released, as an AHB-Lite interconnect gives after its own reset.
+first released, and during every fab reset in which the master is reset too, as
+an AHB-Lite interconnect gives after its own reset.
 
 6 Conflicts
 ===========
@@ -361,6 +373,10 @@ Access during a fab reset                  Not accepted from edge 2 after the fa
                                            ``ahb_hreadyout`` is low. One cut by the
                                            reset, taken at edge 1 or handed to the
                                            fitter during it ends with ERROR.
+ERROR response at a fab reset              Completed at edge 2 if its first cycle is
+                                           sampled at edge 1. Otherwise withheld, and
+                                           the access ends with ERROR after the
+                                           release.
 First access after a fab reset ends        ERROR if already on the bus at the edge at
                                            which ``ahb_hreadyout`` rises. Carried out
                                            if presented after that edge.

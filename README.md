@@ -92,7 +92,7 @@ The following items stay open. None fails a check of sign-off.
 | Derivative: own checks on N9 | flat setup -9.08 ps at SS on `scan_in[0]` into tile 0, and clock skew 168.7 ps over the limit of 120 ps (latest a layer register of the CSR at 511.2 ps); not traced | CN3, `runs/register_bus_reset.rst` section 6, `signoff/pending` |
 | Derivative: clocks on N9 | port skew 37.2 ps (limit 35.45 ps, 10 of 341 port registers over) and clock slew 98.1 ps (limit 60 ps, 95 pins) after routing, where the clock hook left far west-stream registers on clock gates in the spine; the top is not signed off on N9 | SN10, `runs/register_bus_reset.rst` section 5, `signoff/pending` |
 | Derivative: first global route | 30 tracks over on N9, 26 of them in a band across the spine's east half beside tile 9 (10 on N6, beside the spine's edges at tiles 3, 4 and 10's pins); trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) on N6 not kept | layouts N9 and N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
-| Register bus at power-up | the slave's data-phase record has no reset, so an `ahb_hready` tied to `ahb_hreadyout` can give an ERROR response during the idle data phase after power-up | `doc/design_review.rst` row I9, interface section 5 |
+| Register bus with `ahb_hready` tied to `ahb_hreadyout` | the slave's data-phase record has no reset, so such a bus does not meet the conditions on `ahb_hready` that interface section 5 gives | interface section 5, `doc/design_review.rst` row I9 |
 | Derivative: CI time | 58.3 minutes for both designs in four lanes beside a whole sign-off, against the aim of 30; the derivative's flow lane sets it | CI2 |
 | Derivative: DRC coverage | 288 of the top's 1,440 windows; 264,208 markers in the rule classes that stock blocks break are not judged | SN8 |
 
