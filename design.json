@@ -82,7 +82,6 @@
    "+test=backpressure",
    "+test=core_reset",
    "+test=fab_reset",
-   "+test=fab_reset_error",
    "+test=config",
    "+test=numeric",
    "+test=saturation",

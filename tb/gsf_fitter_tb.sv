@@ -1954,7 +1954,7 @@ module gsf_fitter_tb;
     check_plain_counters(n_records);
   endtask
 
-  // ---- fab_reset_error: register bus reset across ERROR responses -----------
+  // ---- fab_reset, first phase: register bus reset across ERROR responses ---
   localparam int KIND_UNMAPPED  = 0;
   localparam int KIND_READ_ONLY = 1;
   localparam int KIND_SIZE      = 2;
@@ -2264,7 +2264,7 @@ module gsf_fitter_tb;
     end
   endtask
 
-  task automatic test_fab_reset_error();
+  task automatic error_reset_sweep();
     int duration;
     int unused;
     int index;
@@ -2321,17 +2321,17 @@ module gsf_fitter_tb;
       end
     end
     $display("%0d cut accesses judged by the port monitor", monitor_cut_accesses);
+  endtask
 
-    // the core runs its tracks after the last core reset
-    configure(0);
-    reg_expect(INIT_CPP, configured_value(0, INIT_CPP));
-    ready_mode = READY_RANDOM;
-    ready_permille = 800;
-    reg_write(CTRL, 32'h1);
-    release_groups(n_groups - 1);
-    wait_results(n_groups, n_groups * 60 + 3 * TRACK_CYCLES);
-    settle(200);
-    check_plain_counters(n_records);
+  // The run sweeps fab resets across ERROR responses first. A core reset
+  // then returns every register to its reset value, and the run goes on with
+  // the fab resets across OKAY accesses and its tracks.
+  task automatic test_fab_reset_runs();
+    error_reset_sweep();
+    assert_core_reset();
+    release_core_reset(120);
+    check_reset_values();
+    test_fab_reset();
   endtask
 
   // ---- config: refused writes, drain and rewrite, core reset after run ------
@@ -2626,8 +2626,7 @@ module gsf_fitter_tb;
     else if (test == "stalls") max_cycles = 60000;
     else if (test == "backpressure") max_cycles = 14000;
     else if (test == "core_reset") max_cycles = 20000;
-    else if (test == "fab_reset") max_cycles = 40000;
-    else if (test == "fab_reset_error") max_cycles = 200000;
+    else if (test == "fab_reset") max_cycles = 240000;
     else if (test == "config") max_cycles = 14000;
     else if (test == "numeric") max_cycles = 20000;
     else if (test == "saturation") max_cycles = 20000;
@@ -2645,8 +2644,7 @@ module gsf_fitter_tb;
     else if (test == "stalls") test_stalls();
     else if (test == "backpressure") test_backpressure();
     else if (test == "core_reset") test_core_reset();
-    else if (test == "fab_reset") test_fab_reset();
-    else if (test == "fab_reset_error") test_fab_reset_error();
+    else if (test == "fab_reset") test_fab_reset_runs();
     else if (test == "config") test_config();
     else if (test == "numeric" || test == "saturation") test_phases();
     else if (test == "arrival") test_arrival();

@@ -288,10 +288,6 @@ def fab_reset():
     return plain_run("fab_reset", 20, 30, 106)
 
 
-def fab_reset_error():
-    return plain_run("fab_reset_error", 8, 60, 111)
-
-
 def core_reset():
     # Configuration set 0 is written at power-up and again after each reset.
     config, tracks = physics.generate(36, 107)
@@ -584,7 +580,6 @@ RUNS = {
     "backpressure": backpressure,
     "core_reset": core_reset,
     "fab_reset": fab_reset,
-    "fab_reset_error": fab_reset_error,
     "config": config_run,
     "numeric": numeric,
     "saturation": saturation,
