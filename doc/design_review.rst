@@ -182,13 +182,13 @@ I9    The slave's record of a data phase in       Low       None in the design, 
       ``ahb_hreadyout`` the record is unknown at            ``ahb_hready``, and the integration notes
       power-up, and the first response can be an            the outcome of a tie.
       ERROR response during an idle data phase.
-I10   A fab reset broke an ERROR response         High      The port gate holds both response outputs   ``test=fab_reset_error`` (1,616 resets
-      between its two cycles: the port gate held            and lets out only the second cycle of an    over ERROR accesses of every kind,
-      only ahb_hreadyout low, while ahb_hresp, a            ERROR response whose first cycle the bus    master running), seen to fail on the
-      register, was cleared one edge later. A               sampled at edge 1, recorded by a register   RTL of commit df387a8; random-start
-      response entered on edge 1 showed its                 of the port (interface section 5). Every    smoke runs: 4 of 64 failed on the
-      first cycle at edge 2 and no second; one              other response is withheld and its access   repair of commit 5d7f6ab, none on
-      whose first cycle was sampled at edge 1               ends with ERROR after the release.          commit a0db2b9.
+I10   A fab reset broke an ERROR response         High      The port gate holds both response outputs   The first phase of ``test=fab_reset``
+      between its two cycles: the port gate held            and lets out only the second cycle of an    (1,616 resets over ERROR accesses of
+      only ahb_hreadyout low, while ahb_hresp, a            ERROR response whose first cycle the bus    every kind, master running), seen to
+      register, was cleared one edge later. A               sampled at edge 1, recorded by a register   fail on the RTL of commit df387a8;
+      response entered on edge 1 showed its                 of the port (interface section 5). Every    random-start smoke runs: 4 of 64 failed
+      first cycle at edge 2 and no second; one              other response is withheld and its access   on the repair of commit 5d7f6ab, none
+      whose first cycle was sampled at edge 1               ends with ERROR after the release.          on commit a0db2b9.
       showed it twice and no second.
 ====  ==========================================  ========  ==========================================  =======================================
 
