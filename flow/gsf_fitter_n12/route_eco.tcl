@@ -114,10 +114,12 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -verbose 0
 
+# The router's last violations are mended first, since extraction refuses a
+# layout with shorts (run N15).
+source [file join [file dirname [info script]] .. common route_eco.tcl]
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "route_eco: [llength $trimmed] padding buffers removed"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-source [file join [file dirname [info script]] .. common route_eco.tcl]
