@@ -63,35 +63,6 @@ if {[llength $trimmed] > 0} {
   remove_buffers {*}$trimmed
 }
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-
-# ----------------------------------------------------------------------------
-# Weak buffers on failing paths
-# ----------------------------------------------------------------------------
-# The broadcast paths to the far tiles run through chains of 2x and 4x
-# buffers with 60 to 80 ps edges, which the repair above left in place once
-# its gain per area fell (layout N14: -43.9 ps). Every small buffer or
-# inverter on a failing path of the extracted design takes the 6x or 3x
-# cell of its threshold voltage, and the repair then runs once more.
-set sized 0
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -sort_by_slack] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL"} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x(1|2|3|4|4f)(_ASAP7_75t_[A-Z]+)$} $master -> kind size corner]} continue
-    set stronger [[ord::get_db] findMaster "${kind}x[expr {$kind eq {BUF} ? {6f} : {3}}]$corner"]
-    if {$stronger eq "NULL" || [$stronger getName] eq $master} continue
-    $inst swapMaster $stronger
-    incr sized
-  }
-}
-puts "route_eco: $sized weak buffers and inverters on failing paths sized up"
-if {$sized > 0} {
-  detailed_placement
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -114,12 +85,10 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 detailed_route -verbose 0
 
-# The router's last violations are mended first, since extraction refuses a
-# layout with shorts (run N15).
-source [file join [file dirname [info script]] .. common route_eco.tcl]
-
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "route_eco: [llength $trimmed] padding buffers removed"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+source [file join [file dirname [info script]] .. common route_eco.tcl]
