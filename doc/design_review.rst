@@ -206,21 +206,21 @@ CN1 and CN2 its own checks (run log, section 1).
 ID    Failing case                                Severity  Fix                                         Cover
 ====  ==========================================  ========  ==========================================  =======================================
 D1    The west streams cross a 118 um tile        High      The first registers of the west streams,    Port timing of every stream port at the
-      column instead of 77 um; the released                 and the east stream's ready and output      first placement and global route of N1
-      worst path (s_hit_tdata[61], +28.9 ps)                registers, stand at the outer end of the    to N5 (n12_top_first_layout.rst section
-      would lose about 87 ps, and m_res_tready              channel each crosses, with the cells        3); sign-off SN4: setup and hold of
-      and s_seed_tready the same way.                       between them and the port. The one port     every port pass at SS and FF, but the
-                                                            reset register that gated both stream ends  channel-end registers were clocked up
-                                                            600 um apart (N1, -78.9 ps) became two,     to 70.9 ps after the port registers'
-                                                            the egress's own selected by                mean at SS (limit 35.45 ps). Layout N6
-                                                            GSF_EGRESS_RESET_COPY. No register slice    gives them a clock branch of their own;
-                                                            was needed, so the ports keep the           sign-off's clocks check passes every
-                                                            release's latency. From layout N6 the far   port skew item on N6 (SN6, SN8). On N9,
-                                                            port registers hang on copies of their      laid out again for the register bus
-                                                            clock gates, on a clock branch balanced to  repair, it fails: 10 registers beyond
-                                                            the port registers by arrival (the level's  the limit (37.2 ps) and clock slew up
-                                                            cts_post.tcl).                              to 98.1 ps on far registers left on
-                                                                                                        their gates (SN10, open).
+      column instead of 77 um; the released                 and the east stream's ready and output      edge passes at SS and FF, but the
+      worst path (s_hit_tdata[61], +28.9 ps)                registers, stand at the outer end of the    channel-end registers were clocked up
+      would lose about 87 ps, and m_res_tready              channel each crosses, with the cells        to 70.9 ps after the port registers'
+      and s_seed_tready the same way.                       between them and the port, and are held     mean at SS (limit 35.45 ps). Layout N6
+                                                            there through the clock tree stage. The     gives them a clock branch of their own;
+                                                            one port reset register that gated both     sign-off's clocks check passes every
+                                                            stream ends 600 um apart (N1, -78.9 ps)     port skew item on N6 (SN6, SN8). On N9
+                                                            became two, the egress's own selected by    a legalization had pushed them into the
+                                                            GSF_EGRESS_RESET_COPY. No register slice    spine and the check failed (37.2 ps,
+                                                            was needed, so the ports keep the           clock slew 98.1 ps, SN10); with the
+                                                            release's latency. From layout N6 the far   cells held in place it passes every
+                                                            port registers hang on copies of their      port skew and clock slew item on N11
+                                                            clock gates, on a clock branch balanced to  (run record error_response_reset.rst,
+                                                            the port registers by arrival (the level's  section 3).
+                                                            cts_post.tcl).
 D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
       um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
       would let a tile hold one cycle late and              same result-unit registers, placed among    model); assertion stall_copy_agree in
