@@ -14,12 +14,12 @@ SRAM macros inside. The chip carries four fitters, one per sector quadrant. Each
 fitter takes seeds and hit packets from the west, sends results to the east, and is
 configured over an AHB-Lite slave at its south edge. The ports, registers and
 packet formats are given in the interface document, and the function in the
-specification. Figures below name the run that gave them. Runs S30 (tile) and
-S31 (top) are the sign-off runs of one ``make signoff`` from a clean
-checkout on layouts T7 and P27, and C10 its own checks (run record
-``register_bus_reset.rst``). Runs S23, S24, C8 and A2 judged layout P26, the
-top before the register bus repair, which differs from P27 in the AHB slave
-and the reset synchronizers alone.
+specification. Figures below name the run that gave them. Runs S33 (tile) and
+S34 (top) are the sign-off runs of one ``make signoff`` from a clean
+checkout on layouts T7 and P29, and C11 its own checks (run record
+``error_response_reset.rst``). Runs S23, S24, C8 and A2 judged layout P26, the
+top before the reset repairs, which differs from P29 in the AHB slave and the
+reset synchronizers alone.
 
 2 Outline and pins
 ==================
@@ -88,17 +88,17 @@ because their views are typical-only and hold no power, so the top's power and
 drop are estimates in that part.
 
 ===============================  =============  ===========  ===========
-Figure                           Tile (S30)     Top (S31)    Limit
+Figure                           Tile (S33)     Top (S34)    Limit
 ===============================  =============  ===========  ===========
-Power in the workload, TT        11.58 mW       155.1 mW     \-
-Static drop, VDD                 0.199%         1.191%       0.5%, 2.5%
-Static drop, VSS                 0.221%         1.168%       0.5%, 2.5%
+Power in the workload, TT        11.58 mW       155.2 mW     \-
+Static drop, VDD                 0.199%         1.102%       0.5%, 2.5%
+Static drop, VSS                 0.221%         1.103%       0.5%, 2.5%
 ===============================  =============  ===========  ===========
 
-The top's drop in sign-off (S31) is fed over the whole M9 straps. Fed at the
+The top's drop in sign-off (S34) is fed over the whole M9 straps. Fed at the
 bumps above, layout P26 dropped 1.315% on VDD and 1.280% on VSS (run A2, not
-repeated on P27), which the chip's own drop must be added to. The top's
-155.1 mW hold the six
+repeated since), which the chip's own drop must be added to. The top's
+155.2 mW hold the six
 tiles at 11.58 mW each and the SRAMs at 21.5 mW. The chip must supply about 0.22 A at 0.7 V in the workload at TT, and
 keep its own drop to the bumps within the 3% per rail left after the fitter's
 3%. Leakage at SS is several times that at TT and is not included.
@@ -121,10 +121,10 @@ that of the own clock check over every register and SRAM, tiles included.
 ============  ======  =========  ========================  ===========  ==========
 Clock         Corner  Mean       Farthest port register    Skew         Source
 ============  ======  =========  ========================  ===========  ==========
-``core_clk``  SS      313.1 ps   340.4 ps                  45.9 ps      S31, C10
-``core_clk``  FF      186.5 ps   201.7 ps                  28.0 ps      S31, C10
-``fab_clk``   SS      145.9 ps   148.7 ps                  \-           S31
-``fab_clk``   FF      90.9 ps    92.3 ps                   \-           S31
+``core_clk``  SS      320.9 ps   337.4 ps                  44.8 ps      S34, C11
+``core_clk``  FF      192.0 ps   201.4 ps                  31.1 ps      S34, C11
+``fab_clk``   SS      145.5 ps   149.4 ps                  \-           S34
+``fab_clk``   FF      89.3 ps    92.4 ps                   \-           S34
 ============  ======  =========  ========================  ===========  ==========
 
 The insertion of ``core_clk`` to any register or SRAM is at most 650 ps at the
@@ -366,7 +366,7 @@ whole.
 
 The comparison was made once on the layout named above, with a wrapper
 netlist and constraints written for it, and is not repeated by any make
-target. It was not repeated on P27.
+target. It was not repeated on P27 or P29.
 
 9 Known limits
 ==============

@@ -13,8 +13,8 @@ Each run that decided something is listed below, with its record. Timing is at
 the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
-stage did not report the figure. The pictures layout_top.png (run P27),
-layout_tile.png (run T7) and layout_top_n12.png (run N9) are written by
+stage did not report the figure. The pictures layout_top.png (run P29),
+layout_tile.png (run T7) and layout_top_n12.png (run N14) are written by
 scripts/layout_picture.tcl from the final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -151,13 +151,31 @@ N7     N6, tile pin bands of 31 um  grt        -46.0   -1,593   +2.1   7        
        (not kept)
 N8     N6, keep-outs along the      final      -11.6   -313.4   +1.0   3         0     \-       n12_overflow_trials.rst
        column edges (not kept)
-P27    P26 with the register bus   final      +20.5   0        +7.2   1         0     8,511    register_bus_reset.rst
+P27    P26 with the register bus    final      +20.5   0        +7.2   1         0     8,511    register_bus_reset.rst
        repair (commit 0d1760e)
-N9     N6 with the register bus    final      +20.9   0        +5.1   30        0     13,666   register_bus_reset.rst
+N9     N6 with the register bus     final      +20.9   0        +5.1   30        0     13,666   register_bus_reset.rst
        repair (commit 0d1760e)
-N10    N9, port registers 40 um    cts        \-      \-       \-     \-        \-    \-       register_bus_reset.rst
+N10    N9, port registers 40 um     cts        \-      \-       \-     \-        \-    \-       register_bus_reset.rst
        from their gate on the port
-       branches (stopped, not kept)
+       branches (stopped, not
+       kept)
+P28    P27 with the ERROR response  final      +23.6   0        +7.0   0         0     8,786    error_response_reset.rst
+       repair (commit 5d7f6ab)
+P29    P28 with the repair of       final      +20.9   0        +7.2   0         0     8,498    error_response_reset.rst
+       commit a0db2b9
+N11    N9 with 5d7f6ab, port cells  final      +22.3   0        +5.1   8         0     13,181   error_response_reset.rst
+       held through the tree
+N12    N11, SRAM clock buffers      final      +12.7   0        +5.9   13        0     \-       error_response_reset.rst
+       beside their pins
+N13    N12, SRAM buffer feeds by    final      +23.0   0        +5.1   9         0     \-       error_response_reset.rst
+       arrival
+N14    N13 with the repair of       final      -43.9   -3,869   +4.1   3         0     \-       error_response_reset.rst
+       commit a0db2b9
+N15    N14, routed ECO sizes weak   route      \-      \-       \-     3         1     \-       error_response_reset.rst
+       buffers (stopped, not kept)
+N16    N15, router ECO before       route      \-      \-       \-     3         1     \-       error_response_reset.rst
+       extraction (stopped, not
+       kept)
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -190,7 +208,7 @@ S8     top       14d44ba   28 passed; failed clocks (layout P15)           signo
 S9     top       7bc466f   SIGNOFF PASS, 29 passed (layout P16)            signoff_top.rst
 S10    tile      33afe0d   25 passed; failed ir, 0.60% (layout T5)         signoff_tile.rst
 S11    tile      619db63   SIGNOFF PASS, 26 passed (layout T6)             signoff_tile.rst
-S12    top       8a3226c   failed gatesim (checks armed too early); the     signoff_top.rst
+S12    top       8a3226c   failed gatesim (checks armed too early); the    signoff_top.rst
                            run was stopped (layout P20)
 S13    tile      fc74abf   SIGNOFF PASS, 26 passed (layout T6)             signoff_tile.rst
 S14    top       fc74abf   SIGNOFF PASS, 29 passed (layout P21)            signoff_top.rst
@@ -232,21 +250,29 @@ SN8    top12     3267e6a   SIGNOFF PASS, 29 passed (layout N6, the same    n12_s
 S29    tile      63b7d20   26 passed; failed gatesim (the AHB monitor      register_bus_reset.rst
                            read hresp before the power-up reset had
                            cleared it); the top's run was stopped
-S30    tile      5f301cc   SIGNOFF PASS, 27 passed (layout T7 rebuilt,    register_bus_reset.rst
+S30    tile      5f301cc   SIGNOFF PASS, 27 passed (layout T7 rebuilt,     register_bus_reset.rst
                            make signoff in a clean clone)
 S31    top       5f301cc   SIGNOFF PASS, 29 passed (layout P27, the same   register_bus_reset.rst
                            make signoff)
-SN9    tile12    5f301cc   SIGNOFF PASS, 26 passed (layout TN1 rebuilt,   register_bus_reset.rst
+SN9    tile12    5f301cc   SIGNOFF PASS, 26 passed (layout TN1 rebuilt,    register_bus_reset.rst
                            the same clone)
 SN10   top12     5f301cc   28 passed; failed clocks: port skew 37.2 ps,    register_bus_reset.rst
                            clock slew 98.1 ps (layout N9); own checks
                            CN3 failed flat setup and clock skew
+S32    top       76abbf5   28 passed; failed levels: the tile's run S30    error_response_reset.rst
+                           predates the AHB slave repairs (layout P29)
+S33    tile      76abbf5   SIGNOFF PASS, 27 passed (layout T7, make        error_response_reset.rst
+                           signoff in a clean clone)
+S34    top       76abbf5   SIGNOFF PASS, 29 passed (layout P29, the same   error_response_reset.rst
+                           make signoff); own checks C11 passed
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
 signoff_closure.rst (run C8, the own checks of the same make signoff) and
 release_1_0.rst (run C9, those of the release run) and
-register_bus_reset.rst (run C10, those of runs S30 and S31), the
+register_bus_reset.rst (run C10, those of runs S30 and S31) and
+error_response_reset.rst (runs C11, those of runs S33 and S34, and CN4, on
+layout N14), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
 sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed

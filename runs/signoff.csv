@@ -4,19 +4,19 @@ gsf_fitter,bench_cycles,4898
 gsf_fitter,bench_mtracks_per_s,23.5073
 gsf_fitter,bench_offered_mtracks_per_s,21.3703
 gsf_fitter,bench_stall_share,0.5327
-gsf_fitter,cell_area_um2,8344.35
+gsf_fitter,cell_area_um2,8332.19
 gsf_fitter,core_area_um2,73668.1
 gsf_fitter,die_area_um2,74878.4
 gsf_fitter,excepted_endpoints,292
 gsf_fitter,exceptions,12
-gsf_fitter,hold_slack_ns,0.006995
+gsf_fitter,hold_slack_ns,0.006428
 gsf_fitter,max_delays_ns,2.709
 gsf_fitter,period_ns,0.709
-gsf_fitter,power_mw,155.084
-gsf_fitter,setup_slack_ns,0.02952
-gsf_fitter,synth_cells,39029
-gsf_fitter,timed_endpoints,44902
-gsf_fitter,wire_length_um,595310
+gsf_fitter,power_mw,155.157
+gsf_fitter,setup_slack_ns,0.029117
+gsf_fitter,synth_cells,39344
+gsf_fitter,timed_endpoints,44906
+gsf_fitter,wire_length_um,615957
 gsf_fitter_n12,bench_arrival_mtracks_per_s,21.5369
 gsf_fitter_n12,bench_cycles,4906
 gsf_fitter_n12,bench_mtracks_per_s,23.5073
