@@ -99,8 +99,8 @@ S5    The top's drop analysis has no load for     Medium    Sign-off loads each 
                                                             configuration keeps that default.           run's power (11.6 mW from S21 in S22,
                                                                                                         drop 1.15%).
 S6    The register port can accept and lose a     Medium    The port gate is set on the first edge      ``test=fab_reset`` (accesses cut at
-      write during a fab reset.                             after the fall, so ``ahb_hreadyout`` is     each edge after the fall, and accesses
-                                                            low from the second. The slave keeps its    handed over during the reset by a
+      write during a fab reset.                             after the fall, so no transfer is accepted  each edge after the fall, and accesses
+                                                            from the second. The slave keeps its        handed over during the reset by a
                                                             record of a data phase through the reset,   second slave). The AHB monitor checks
                                                             and an access that the reset cuts, or that  ``ahb_hreadyout`` from the second edge.
                                                             the bus hands it during the reset, ends

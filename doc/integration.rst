@@ -174,8 +174,8 @@ result buffer and every register, including ``run`` and the layer tables, so the
 configuration must be written again. While it lasts the west ``tready`` and
 ``m_res_tvalid`` are low and every register access ends with ERROR. A fab reset
 alone resets only the AHB slave; the core keeps running with its configuration,
-``ahb_hreadyout`` stays low until the reset has ended, and an access that the
-reset cuts ends with ERROR. The interface document, section 5, gives the exact
+no transfer is accepted until the reset has ended, and an access that the reset
+cuts ends with ERROR. The interface document, section 5, gives the exact
 behaviour. An ``ahb_hready`` tied to ``ahb_hreadyout`` meets neither of that
 section's conditions on ``ahb_hready``, so after power-up, and after a fab reset
 that resets the master and cuts a data phase, the response can be a two-cycle
@@ -197,7 +197,9 @@ Full scan uses muxed scan flops, with separate chains for each clock. The top
 has nine chains, listed in the following table. Chains 0 to 7 run on
 ``core_clk`` through one of the four scan chains of each tile in one column
 (three tiles) and then through the top's own registers, and chain 8 holds the
-``fab_clk`` registers. No chain ends on a synchronizer's first stage.
+``fab_clk`` registers. No chain ends on a synchronizer's first stage. The
+lengths are those that the own scan check traced through the signed-off
+netlist of layout P29 in run C11.
 
 =========  ==========  ===========================  ===========  =============
 Chain      Clock       Through                      Top flops    Total length
@@ -206,13 +208,13 @@ Chain      Clock       Through                      Top flops    Total length
 1, 3       core_clk    tiles 0, 1 and 2             1,143        5,895
 4, 6       core_clk    tiles 3, 4 and 5             1,142        5,891
 5, 7       core_clk    tiles 3, 4 and 5             1,143        5,895
-8          fab_clk     register bus                 90           90
+8          fab_clk     register bus                 92           92
 =========  ==========  ===========================  ===========  =============
 
 Shift runs at 100 MHz on both clocks. The tester must hold ``scan_en`` and
 ``test_mode`` at 1 for the whole shift, and both resets released (high). With
 ``test_mode`` at 1 every clock gate is open. The own scan check shifts a
-pattern through every chain of the routed netlists (run C8). Capture at speed
+pattern through every chain of the routed netlists (run C11). Capture at speed
 and pattern generation are not part of this release.
 
 8 Physical views

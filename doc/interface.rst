@@ -369,10 +369,10 @@ Register access during a core reset        ERROR after up to eight ``fab_clk`` c
                                            One that begins in the last cycles of the
                                            reset can be carried out after it.
 First access after a core reset ends       Carried out normally.
-Access during a fab reset                  Not accepted from edge 2 after the fall:
-                                           ``ahb_hreadyout`` is low. One cut by the
-                                           reset, taken at edge 1 or handed to the
-                                           fitter during it ends with ERROR.
+Access during a fab reset                  Not accepted from edge 2 after the fall.
+                                           One cut by the reset, taken at edge 1 or
+                                           handed to the fitter during it ends with
+                                           ERROR.
 ERROR response at a fab reset              Completed at edge 2 if its first cycle is
                                            sampled at edge 1. Otherwise withheld, and
                                            the access ends with ERROR after the
