@@ -56,6 +56,7 @@ top12_block   := tile12
 top12_tiles   := 12
 top12_shape   := $(ROOT)/flow/gsf_fitter_n12/floorplan.py
 top12_scripts := $(ROOT)/flow/gsf_fitter
+top12_hooks   := $(TOOLS)/estimate_rules.tcl
 
 STAGES := synth floorplan place cts grt route final views
 
@@ -70,7 +71,8 @@ rtl_list = $(or $(RTL_FILE_LIST_$(1)),$(ROOT)/rtl/$($(1)_module).f)
 # Stage inputs
 # ----------------------------------------------------------------------------
 # Each stage reads its own section of the level's config.mk; the design
-# section counts for synthesis and so for everything after it.
+# section counts for synthesis and so for everything after it. The tool
+# hooks that a level's config.mk names (LEVEL_hooks) count from its floorplan.
 common_tcl = $(ROOT)/flow/common
 
 inputs_synth = --section $(call config,$(1)):Design --section $(call config,$(1)):Synthesis \
@@ -83,7 +85,8 @@ inputs_synth = --section $(call config,$(1)):Design --section $(call config,$(1)
 inputs_floorplan = --section $(call config,$(1)):Floorplan \
   $(common_tcl)/floorplan_post.tcl $(common_tcl)/scan_swap.tcl \
   $(if $(call block,$(1)),$($(call block,$(1))_outline)) $($(1)_shape) \
-  $(wildcard $(foreach folder,$(ROOT)/flow/$(call design,$(1)) $($(1)_scripts),$(folder)/*.tcl $(folder)/*.py))
+  $(wildcard $(foreach folder,$(ROOT)/flow/$(call design,$(1)) $($(1)_scripts),$(folder)/*.tcl $(folder)/*.py)) \
+  $($(1)_hooks)
 
 inputs_place = --section $(call config,$(1)):Placement \
   $(common_tcl)/scan_stitch.tcl $(common_tcl)/place_repair.tcl $(common_tcl)/place_post.tcl

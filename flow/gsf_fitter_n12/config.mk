@@ -40,7 +40,13 @@ export SYNTH_BLACKBOXES = gsf_tile
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
+# Wire estimates before extraction. The platform's single figure for signal
+# wires priced the broadcast buses to the far tiles about 70 ps faster than
+# extraction did, so the repairs before routing left them on chains of 2x
+# buffers; the level's file therefore has the estimates foretell extraction
+# from the extraction rules, through a tool hook.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
+export ESTIMATE_RULES_TCL    = $(PROJECT_ROOT)/tools/estimate_rules.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,6 +120,10 @@ export SETUP_SLACK_MARGIN = 20
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The first global route's rip-up rounds were still taking overflow down at
+# the flow's default of 30, so they may run to 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(RELEASED_DIR)/grt_post.tcl
 
