@@ -14,12 +14,36 @@ if {![namespace exists ::floorplan]} {
 }
 source [file join [file dirname [info script]] port_cells.tcl]
 
+# A gate with a register more than 40 um away is left free: the released
+# hook moves such a gate to the middle of its registers, and a held one
+# stopped the stage (run N18).
+proc gate_reaches {gate reach} {
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set held_ports {}
+set free_gates {}
 set found [stream_cells]
 foreach side {west east} {
   set registers [dict keys [dict get $found $side registers]]
-  foreach name [concat $registers [dict keys [dict get $found $side logic]] [gates_of $block $registers]] {
+  set gates {}
+  foreach name [gates_of $block $registers] {
+    if {[gate_reaches [$block findInst $name] [ord::microns_to_dbu 40]]} {
+      lappend gates $name
+    } else {
+      lappend free_gates $name
+    }
+  }
+  foreach name [concat $registers [dict keys [dict get $found $side logic]] $gates] {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
@@ -27,7 +51,7 @@ foreach side {west east} {
     }
   }
 }
-puts "Stream port cells held in place: [llength $held_ports]"
+puts "Stream port cells held in place: [llength $held_ports]; gates left to the released hook: [llength $free_gates]"
 
 source [file join [file dirname [info script]] .. gsf_fitter cts_post.tcl]
 

@@ -88,6 +88,34 @@ foreach side {west east} {
 }
 
 # ----------------------------------------------------------------------------
+# Stream channels without their keep-outs
+# ----------------------------------------------------------------------------
+# The released floorplan puts a soft keep-out over every gap between tiles,
+# and the legalizer moves a cell that must move to the nearest site outside
+# any soft keep-out. Once the placement's repair had sized up port cells in
+# the packed rows, 482 of them went up to 105 um east into the spine
+# (run N18). The global placement is done, so the keep-outs over the two
+# gaps that the streams cross are taken away; the other gaps keep theirs.
+lassign $::floorplan::spine spine_west spine_east
+set removed 0
+foreach {side west east} [list west $core_west $spine_west east $spine_east $core_east] {
+  lassign [set ::floorplan::${side}_channel] low high
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {abs([$box yMin] - round($low * $dbu)) <= 1 && abs([$box yMax] - round($high * $dbu)) <= 1
+        && abs([$box xMin] - round($west * $dbu)) <= 1 && abs([$box xMax] - round($east * $dbu)) <= 1} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+}
+if {$removed != 2} {
+  error "place_ports.tcl: found $removed keep-outs over the stream channels, the floorplan has 2"
+}
+puts "Stream channels: keep-outs over the west and east channels taken away"
+
+# ----------------------------------------------------------------------------
 # Stall copies among their tiles
 # ----------------------------------------------------------------------------
 # Each stall copy drives the stall pins of one group of tiles. The copy is
