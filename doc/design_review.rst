@@ -190,6 +190,15 @@ I10   A fab reset broke an ERROR response         High      The port gate holds 
       first cycle at edge 2 and no second; one              other response is withheld and its access   on the repair of commit 5d7f6ab, none
       whose first cycle was sampled at edge 1               ends with ERROR after the release.          on commit a0db2b9.
       showed it twice and no second.
+I11   The derivative top's flow priced every      High      The level's estimates foretell extraction   Layout N19 and the whole sign-off of
+      signal wire before extraction by the                  from the platform's extraction rules,       both derivative levels at one commit
+      platform's one figure per micron, 0.173 fF            through a tool hook, from placement on;     (runs SN13 and SN14), own checks CN6
+      against the 0.207 fF that extraction gave.            the first global route may take 100 rip-up  (record n12_wire_estimates.rst).
+      The repairs before routing saw slack on               rounds. The layouts that this gave showed
+      the broadcast paths to the far tiles and              the legalizer pushing port cells out of
+      kept them on chains of 2x buffers, and                the stream channels, whose keep-outs are
+      layout N14 missed setup by 47.2 ps in                 now taken away once the port cells stand
+      sign-off's slack check.                               there.
 ====  ==========================================  ========  ==========================================  =======================================
 
 5 Twelve-component derivative
@@ -209,17 +218,19 @@ D1    The west streams cross a 118 um tile        High      The first registers 
       column instead of 77 um; the released                 and the east stream's ready and output      edge passes at SS and FF, but the
       worst path (s_hit_tdata[61], +28.9 ps)                registers, stand at the outer end of the    channel-end registers were clocked up
       would lose about 87 ps, and m_res_tready              channel each crosses, with the cells        to 70.9 ps after the port registers'
-      and s_seed_tready the same way.                       between them and the port, and are held     mean at SS (limit 35.45 ps). Layout N6
-                                                            there through the clock tree stage. The     gives them a clock branch of their own;
-                                                            one port reset register that gated both     sign-off's clocks check passes every
-                                                            stream ends 600 um apart (N1, -78.9 ps)     port skew item on N6 (SN6, SN8). On N9
-                                                            became two, the egress's own selected by    a legalization had pushed them into the
-                                                            GSF_EGRESS_RESET_COPY. No register slice    spine and the check failed (37.2 ps,
-                                                            was needed, so the ports keep the           clock slew 98.1 ps, SN10); with the
-                                                            release's latency. From layout N6 the far   cells held in place it passes every
-                                                            port registers hang on copies of their      port skew and clock slew item on N11
-                                                            clock gates, on a clock branch balanced to  (run record error_response_reset.rst,
-                                                            the port registers by arrival (the level's  section 3).
+      and s_seed_tready the same way.                       between them and the port. The keep-outs    mean at SS (limit 35.45 ps). Layout N6
+                                                            over those two channels are taken away      gives them a clock branch of their own.
+                                                            once they stand there, and they are held    On N9 a legalization had pushed them
+                                                            through the clock tree stage. The one port  into the spine (37.2 ps, clock slew
+                                                            reset register that gated both stream ends  98.1 ps, SN10); with the cells held
+                                                            600 um apart (N1, -78.9 ps) became two,     through the tree stage and the stream
+                                                            the egress's own selected by                channels without keep-outs, sign-off's
+                                                            GSF_EGRESS_RESET_COPY. No register slice    clocks check passes every port skew and
+                                                            was needed, so the ports keep the           clock slew item on N19 (13.6 ps, clock
+                                                            release's latency. From layout N6 the far   slew 52.0 ps, SN14).
+                                                            port registers hang on copies of their
+                                                            clock gates, on a clock branch balanced to
+                                                            the port registers by arrival (the level's
                                                             cts_post.tcl).
 D2    One stall_q cannot reach twelve tiles 240   High      The decision is registered four times       test=stalls at N = 12 (stalls on 53% of
       um away in one cycle, and a hop register              (stall_copy_q[0] to [3]), each from the     cycles, results bit-identical to the
@@ -232,12 +243,10 @@ D3    The 161 um input SRAM block faces two tile  Medium    The strips are sized
       rows at N = 12, and its 9 um strips must              carry, the nets of the tiles beside the     (N5: 792 nets for 1,042 tracks at the
       carry tile 1's and tile 0's nets.                     block cross it on M5 to M7, soft keep-outs  worst cut), seen to fail on the same
                                                             hold the strips and the middle channel for  placement with the SRAMs moved 7 um
-                                                            wires and buffers, and the crossing gap     west. The first global route has no
-                                                            under the north row reaches down past the   overflow at the block; 10 tracks over
-                                                            west channel.                               remain beside the spine's edges at
-                                                                                                        other tiles' pins on N6
-                                                                                                        (signoff/pending,
-                                                                                                        n12_overflow_trials.rst).
+                                                            wires and buffers, and the crossing gap     west. The first global route of N19 has
+                                                            under the north row reaches down past the   no overflow (N14 had 3 tracks over, N6
+                                                            west channel.                               10, beside the spine's edges at other
+                                                                                                        tiles' pins).
 D4    A cell ceiling of 137,000 would exceed      Medium    cells stays 60,000; the size check admits   Sign-off size of the derivative top
       what sign-off fits in one level and raise             90,000 synthesized cells.                   passes (SN4).
       the release's 60,000.

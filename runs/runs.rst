@@ -14,7 +14,7 @@ the slow corner with 5% derates, in ps; hold at the fast corner. Overflow is the
 global router's total, and DRC the detailed router's violation count. Area is
 the standard-cell area in um2 from the stage's own report. A dash means that the
 stage did not report the figure. The pictures layout_top.png (run P29),
-layout_tile.png (run T7) and layout_top_n12.png (run N14) are written by
+layout_tile.png (run T7) and layout_top_n12.png (run N19) are written by
 scripts/layout_picture.tcl from the final DEF of each level.
 
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
@@ -176,6 +176,13 @@ N15    N14, routed ECO sizes weak   route      \-      \-       \-     3        
 N16    N15, router ECO before       route      \-      \-       \-     3         1     \-       error_response_reset.rst
        extraction (stopped, not
        kept)
+N17    N14's floorplan, estimates   final      +20.3   0        +5.1   5         0     13,480   n12_wire_estimates.rst
+       from extraction rules
+       (trial, not kept)
+N18    estimates from the rules,    cts        \-      \-       \-     \-        \-    \-       n12_wire_estimates.rst
+       100 rip-up rounds (stopped)
+N19    N18, stream channels         final      +20.7   0        +6.0   0         0     13,467   n12_wire_estimates.rst
+       without keep-outs
 =====  ===========================  =========  ======  =======  =====  ========  ====  =======  ==========================
 
 The function runs of sign-off are listed in the following table.
@@ -265,6 +272,14 @@ S33    tile      76abbf5   SIGNOFF PASS, 27 passed (layout T7, make        error
                            signoff in a clean clone)
 S34    top       76abbf5   SIGNOFF PASS, 29 passed (layout P29, the same   error_response_reset.rst
                            make signoff); own checks C11 passed
+SN11   tile12    77cd9bf   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_wire_estimates.rst
+                           clone)
+SN12   tile12    c6f9068   SIGNOFF PASS, 26 passed (layout TN1, clean      n12_wire_estimates.rst
+                           clone of layout N19)
+SN13   tile12    47b390f   SIGNOFF PASS, 26 passed (layout TN1, make       n12_wire_estimates.rst
+                           signoff12 in that clone)
+SN14   top12     47b390f   SIGNOFF PASS, 29 passed (layout N19, the same   n12_wire_estimates.rst
+                           make signoff12); own checks CN6 passed
 =====  ========  ========  ==============================================  ===================
 
 The project's own checks are recorded in own_checks.rst (runs C1 to C7) and
@@ -272,7 +287,7 @@ signoff_closure.rst (run C8, the own checks of the same make signoff) and
 release_1_0.rst (run C9, those of the release run) and
 register_bus_reset.rst (run C10, those of runs S30 and S31) and
 error_response_reset.rst (runs C11, those of runs S33 and S34, and CN4, on
-layout N14), the
+layout N14) and n12_wire_estimates.rst (runs CN5 and CN6, on layout N19), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
 sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed

@@ -22,19 +22,19 @@ gsf_fitter_n12,bench_cycles,4906
 gsf_fitter_n12,bench_mtracks_per_s,23.5073
 gsf_fitter_n12,bench_offered_mtracks_per_s,21.3703
 gsf_fitter_n12,bench_stall_share,0.5327
-gsf_fitter_n12,cell_area_um2,13449.8
+gsf_fitter_n12,cell_area_um2,13251.1
 gsf_fitter_n12,core_area_um2,137603
 gsf_fitter_n12,die_area_um2,139255
 gsf_fitter_n12,excepted_endpoints,292
 gsf_fitter_n12,exceptions,12
-gsf_fitter_n12,hold_slack_ns,0.005034
+gsf_fitter_n12,hold_slack_ns,0.003052
 gsf_fitter_n12,max_delays_ns,2.709
 gsf_fitter_n12,period_ns,0.709
-gsf_fitter_n12,power_mw,230.072
-gsf_fitter_n12,setup_slack_ns,0.014959
-gsf_fitter_n12,synth_cells,57917
-gsf_fitter_n12,timed_endpoints,67664
-gsf_fitter_n12,wire_length_um,1.13313e+06
+gsf_fitter_n12,power_mw,230.234
+gsf_fitter_n12,setup_slack_ns,0.02458
+gsf_fitter_n12,synth_cells,58396
+gsf_fitter_n12,timed_endpoints,67630
+gsf_fitter_n12,wire_length_um,1.13893e+06
 gsf_tile,bench_arrival_mtracks_per_s,21.5369
 gsf_tile,bench_cycles,4898
 gsf_tile,bench_mtracks_per_s,23.5073

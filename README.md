@@ -18,7 +18,9 @@ floorplan and flow; the tile is unchanged (layout T7). `make signoff` in a
 clean clone of commit 76abbf5 gave SIGNOFF PASS at the tile (run S33, 27 passed) and
 at the top (run S34, 29 passed), and passed every own check and the
 floorplan check (run C11; record `runs/error_response_reset.rst`). The
-release bars (`make release`) were last run at commit d14f8e7 (runs S27 and
+derivative's later flow changes leave every input of release 1.0's layout
+stages unchanged: the stage stamps of both release levels hold at commit
+47b390f. The release bars (`make release`) were last run at commit d14f8e7 (runs S27 and
 S28, `runs/release_1_0.rst`), before both reset repairs, and were not run
 again. The die-area goals of the specification pass at both levels (tile
 8,315.5 um2 of at most 8,320, top 74,878 um2 of at most 74,900). No check of
@@ -75,12 +77,12 @@ three change the top of release 1.0 and of the derivative, not the tile.
 
 ## Open items and estimates
 
-The following items stay open. None fails a check of release 1.0's sign-off.
+The following items stay open. None fails a check of either design's sign-off.
 
 | Item | Figure | Source |
 |---|---|---|
 | Gather weight underflow (weakness W1) | 5 of 3,000 model tracks miss the double-precision tolerance by 38 to 228 LSB after every child underflowed; the track is kept and flagged | model test, `doc/design_review.rst` row W1 |
-| Surviving mutants | top: mutant 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: 1, 20, 25, 29 and 97, drawn anew at this commit. Mutants 1 and 20 (rounding guards) and 29 and 97 (stalled loads) are of the kinds that `tests/mutant_survivors.py` shows to change no output under their earlier numbers; mutant 25 (bit 6 of `chi_scaled_q` stuck at 1) is a new survivor, neither covered by a better test nor shown to change no output: open | sign-off runs S33 and S34, `runs/bench_mutants.rst` |
+| Surviving mutants | top: mutant 92 (`slot_q` loaded in held cycles, unseen at N = 6); tile: 1, 20, 25, 29 and 97, drawn anew at this commit. Mutants 1 and 20 (rounding guards) and 29 and 97 (stalled loads) are of the kinds that `tests/mutant_survivors.py` shows to change no output under their earlier numbers, and so is mutant 25 (bit 6 of `chi_scaled_q` stuck at 1), the product bit that the script checks as mutant 26: it changes the rounded product for one value of `chi` and the indexes taken from it for none. Derivative: tile 1, 21, 26, 30, 90 and 98, the six changes that the script's `--tiles 12` run checks (7 passed); top 6, 29, 96, 97 and 99, the survivors of SN8, whose cover `runs/n12_signoff_n6.rst` gives | sign-off runs S33, S34, SN13 and SN14, `runs/bench_mutants.rst` |
 | Scope of the top's equivalence proof | values read past an array's last entry are don't-care in the proof; bench assertions show the indexes in range whenever a value is stored, in the bench's twelve tests only | `runs/equivalence_top.rst`, sections 3 and 4 |
 | First global route against the placer seed | 0 tracks over at the flow's seed; 0, 0, 2, 0 and 0 over seeds 1 to 5 (2 at the west pin edge for seed 3) | layout P26, `runs/top_m7_straps.rst` |
 | Size at N = 6 | 266,329 placed cells against the plan's "about 320,000" | layouts T7 and P26 |
@@ -89,12 +91,9 @@ The following items stay open. None fails a check of release 1.0's sign-off.
 | Top's Liberty model at the inputs | 11.5 to 59.1 ps less pessimistic than sign-off at the worst input of each interface, mostly the 5% derate that the model leaves out; the chip must keep a fixed margin on the input checks (up to 55 ps setup and 65 ps hold on `core_clk` at SS) | `doc/integration.rst`, section 8.2 |
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 127,644) are not judged | S33 and S34 |
-| Derivative: setup on N14 | flow -43.9 ps, sign-off's slack check -47.2 ps (165 endpoints), own flat timing -59.4 ps, all on the broadcast paths to tiles 0 and 6; N13, before the slave's last register, met setup (+23.0 ps) | N14, CN4, `runs/error_response_reset.rst` sections 3 and 5, `signoff/pending` |
-| Derivative: sign-off | no whole run at the current commit; the tile's run SN9 predates the slave repairs | `signoff/pending` |
-| Derivative: first global route | 3 tracks over on N14 (10 on N6); trials N7 (7 over, setup -46.0 ps) and N8 (3 over, routed setup -11.6 ps) on N6 not kept | layouts N14 and N6, `runs/n12_overflow_trials.rst`, `signoff/pending` |
 | Register bus with `ahb_hready` tied to `ahb_hreadyout` | the slave's data-phase record has no reset, so such a bus does not meet the conditions on `ahb_hready` that interface section 5 gives | interface section 5, `doc/design_review.rst` row I9 |
 | Derivative: CI time | 58.3 minutes for both designs in four lanes beside a whole sign-off, against the aim of 30; the derivative's flow lane sets it | CI2 |
-| Derivative: DRC coverage | 288 of the top's 1,440 windows; 264,208 markers in the rule classes that stock blocks break are not judged | SN8 |
+| Derivative: DRC coverage | 288 of the top's 1,440 windows; 272,549 markers in the rule classes that stock blocks break are not judged | SN14 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
 them is an estimate: the timing of SRAM paths at SS and FF, the top's power
@@ -118,53 +117,45 @@ bench gained tests for the derivative, with its recorded figures unchanged.
 `make views12` builds the derivative and `make signoff12` runs its whole
 sign-off, tile first, then its own and floorplan checks.
 
-**Derivative state: not signed off at the current commit.** The AHB slave
-repairs change the derivative's top too, which was laid out again as N14
-(tile TN1 unchanged). N14 misses setup: the flow's final report gives
--43.9 ps on the broadcast paths to tiles 0 and 6, and own flat timing
--59.4 ps (run CN4), and sign-off's slack check alone -47.2 ps on 165
-endpoints, so no whole sign-off was run on it; its clocks check passes (port
-skew 32.5 ps, clock slew 50.1 ps). The flow changes
-made for the derivative in the same work hold: the stream port cells stay at
-the channels' outer ends through the clock tree stage, and the input SRAM
-block's clock buffers stand beside their pins. On N11, with the first slave
-repair, sign-off's clocks check passed the port skew and clock slew that N9
-had missed; on N13 the flow met setup (+23.0 ps), own flat timing and the
-own clock check passed (skew 64.5 ps), and so did sign-off's slack and
-electrical checks alone. N14 differs from N13 by the slave's one new register,
-which moved placement; its global route repair was taken back and the
-routed repair did not recover the broadcast paths, and a routed ECO that
-sized their weak buffers left a short (runs N15, N16, not kept;
-`runs/error_response_reset.rst` section 3). The derivative tile's last run,
-SN9 at commit 5f301cc, was made before the slave repairs, whose RTL its
-bench reads, so the top's levels check would not accept it now. Before the
-register bus repairs, layouts TN1 and N6 had SIGNOFF PASS at both levels
-(SN7, SN8 at commit 3267e6a, `runs/n12_signoff_n6.rst`). The table below
-gives the targets against the derivative's figures and the run of each;
-rows that name SN7, SN8 or N6 are of the design before the repairs.
+**Derivative state: signed off at commit 47b390f.** Layout N19 of the
+derivative top, with the derivative tile TN1, is the current layout.
+`make signoff12` in a clean clone of commit 47b390f gave SIGNOFF PASS at the
+tile (run SN13) and at the top (run SN14), and passed the own checks (CN6)
+and the floorplan check. The derivative top's flow has its wire estimates
+foretell extraction from the platform's extraction rules, through a tool
+hook (`tools/README.rst`), lets its first global route take up to 100 rip-up
+rounds, and takes the keep-outs off the two stream channels once the port
+cells stand there; the run record `runs/n12_wire_estimates.rst` gives the
+miss of layout N14 that this mends and the runs before and after it. The
+routed ECO of runs N15 and N16 (commit 745fca9), which N19 does not need, is
+kept in `eco/n14_weak_buffer_sizing.patch`, outside the flow and CI. The
+table below gives the targets against the derivative's figures and the run
+of each.
+
+![Derivative top layout, run N19](runs/layout_top_n12.png)
 
 | Target | Specification | Measured (derivative) | Source |
 |---|---|---|---|
-| Clock | 709 ps at SS | tile setup +22.1 ps; top -47.2 ps on N14 in sign-off's slack check, missed (+16.2 ps on N6) | SN9; slack check on N14; SN8 |
-| Hold | met at SS and FF, all modes | tile +10.3 ps; top +3.7 ps on N14 (+3.6 ps on N6) | SN9; slack check on N14; SN8 |
+| Clock | 709 ps at SS | tile setup +22.1 ps; top setup +24.6 ps (tiles by their views) | SN13; SN14 |
+| Hold | met at SS and FF, all modes | tile +10.3 ps; top +3.1 ps at FF | SN13; SN14 |
 | Throughput | 23.5 M tracks/s | 23.507 M tracks/s | bench `test=workload` at N = 12, SN3 and SN4 |
 | Random stalls | at least 25% of cycles, bit-identical | 53% of cycles, every result bit-exact | bench `test=stalls` at N = 12, SN4 |
 | Global stall | every tile register 2 cycles after the decision | four registered copies, each tile 2 cycles after its copy; assertion `stall_copy_agree` in every bench run | top bench at N = 12 |
 | Collapse loop | at most 72 cycles | 54 cycles; assertions `loop_bound` and `loop_deadline` in every tile | bench at N = 12 |
-| Insertion delay | at most 650 ps | 444.9 ps at SS, 267.2 ps at FF on N14 (447.4 and 268.7 ps on N6) | own clock checks CN4; CN2 |
-| Skew | at most 120 ps | 77.5 ps at SS, 41.4 ps at FF on N14 (88.3 ps at SS on N6) | own clock checks CN4; CN2 |
-| Port registers at the mean | within 35.45 ps (sign-off) | 32.5 ps on N14, none of 341 over (37.2 ps on N9; 28.6 ps on N6) | clocks check on N14; SN10; SN8 |
-| Clock slew | at most 60 ps (sign-off) | 50.1 ps on N14 (98.1 ps on N9) | clocks check on N14; SN10 |
-| SLVT share | at most 35% of cells | tile 24.3%, top 24.4% | floorplan check on TN1 and N5e |
-| Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.0% at the floorplan, 65.3% placed on N14 | floorplan script and check (CN4) |
-| Global route | no overflow at the top | 3 tracks over at the first global route on N14 (10 on N6): open | flow logs of N14 and N6; trials N7, N8 |
-| Channels between tiles | at most 12 um | 11.82 um | floorplan check on N5e |
+| Insertion delay | at most 650 ps | 437.4 ps at SS, 271.2 ps at FF | own clock check CN6 |
+| Skew | at most 120 ps | 75.5 ps at SS, 47.1 ps at FF | own clock check CN6 |
+| Port registers at the mean | within 35.45 ps (sign-off) | 13.6 ps at SS, none of 341 over | SN14 |
+| Clock slew | at most 60 ps (sign-off) | 52.0 ps at TT | SN14 |
+| SLVT share | at most 35% of cells | tile 24.3%, top 29.3% | floorplan check on TN1 and N19 |
+| Utilization | tiles 68%, top region 62% | tile 68.0%; top region 62.2% placed | floorplan check on TN1 and N19 |
+| Global route | no overflow at the top | 0 at the first global route | flow log of N19 |
+| Channels between tiles | at most 12 um | 11.82 um | floorplan check on N19 |
 | Outline | rectangular, 1.6:1 | tile 117.828 x 70.740 um (8,335.2 um2); top 295.056 x 471.960 um (139,255 um2), 1.600 | floorplan check; `doc/floorplan.rst` section 10 |
 | Layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as targeted | floorplan check |
-| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% fed at the bumps, 230.7 mW in the workload at TT (estimate in the SRAMs' part) | SN7; SN8 |
-| Cells | about 320,000 placed (12 tiles) | about 500,000 placed (12 x 34,921 + 80,776) | placement of TN1 and N5e |
-| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup -59.4 ps at SS in mode func on N14, from `u_collapse.bcast_child[263]` to tile 6: missed; gather +37.9 ps, stall copies +12.0 to +182.2 ps; other modes and corners pass | own flat timing CN4 |
-| Sign-off | SIGNOFF PASS at both levels | not run whole at the current commit: N14 misses setup (flow -43.9 ps). Before the register bus repairs both levels passed on N6 | CN4, flow report of N14; SN7 and SN8 (commit 3267e6a) |
+| Static drop | 0.5% tile, 2.5% top | tile 0.259%; top 1.31% fed at the bumps, 230.2 mW in the workload at TT (estimate in the SRAMs' part) | SN13; SN14 |
+| Cells | about 320,000 placed (12 tiles) | 498,227 placed (12 x 34,921 + 79,175) | floorplan check on TN1 and N19 |
+| Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.2 ps, gather +47.9 ps, stall copies +78.0 to +218.8 ps at SS; all modes and corners pass | own flat timing CN6 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | SN13 and SN14 (`make signoff12`, commit 47b390f) |
 | CI | about 30 minutes | 58.3 minutes for both designs in four lanes beside a whole sign-off; 23 of 23 steps passed: aim missed | CI2 (commit 3267e6a) |
 
 ## Hand-off views
