@@ -151,9 +151,9 @@ C11    both   own checks passed: flat setup +7.3 ps overall and +8.4 ps
 The sign-off's mutant draw changed with the RTL. The top's only survivor is
 mutant 92 again. The tile's survivors are 1, 20, 25, 29 and 97: 1 and 20 are
 rounding guards and 29 and 97 stalled loads, the kinds that
-``tests/mutant_survivors.py`` covers under their earlier numbers, and 25
-(bit 6 of ``chi_scaled_q`` stuck at 1) is a new survivor that no test or
-proof covers yet.
+``tests/mutant_survivors.py`` covers under their earlier numbers, and so is
+25 (bit 6 of ``chi_scaled_q`` stuck at 1), which the script checks as mutant
+26 (the exponent product's bit 6); this record first called it new.
 
 5 Derivative
 ============
