@@ -623,8 +623,11 @@ floorplan script, ``flow/gsf_fitter_n12/floorplan.py``, derives every position
 from the derivative tile's outline, N = 12 and the top region's cell area as
 placed in run N1 (11,738 um2), with the release's methods of sections 2 to 7.
 The released hooks draw the pins, macros and grid. The level's own hooks add
-the port cells at the channels' outer ends, the stall copies among their
-tiles, and keep-outs over the strips and the SRAM block's middle channel.
+the port cells at the channels' outer ends, take the gap keep-outs off the
+two stream channels once those cells stand there (the legalizer moved cells
+that had to move out of a soft keep-out into the spine), place the stall
+copies among their tiles, and add keep-outs over the strips and the SRAM
+block's middle channel.
 
 10.1 Outline
 ------------
