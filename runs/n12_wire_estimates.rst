@@ -2,9 +2,9 @@
 .. n12_wire_estimates.rst : derivative top, wire estimates and sign-off
 .. ===========================================================================
 
-=====================================================================
-Runs N17 to N19, SN11 to SN14, CN5 and CN6: Derivative Wire Estimates
-=====================================================================
+==========================================================================
+Runs N17 to N19, SN11 to SN14, CN5, CN6 and CI3: Derivative Wire Estimates
+==========================================================================
 
 1 The miss on layout N14
 ========================
@@ -184,10 +184,19 @@ The own checks of the same ``make signoff12`` (CN6) passed with the figures
 of CN5 in section 4, and its floorplan checks passed at both levels; the run
 ended with ``make signoff12 passed``.
 
-6 Not run
+6 CI
+====
+
+CI (``.ci/run``, run CI3) ran in a fresh clone of commit 3e8ddc3 with an
+empty build folder and an empty HOME, alone on the machine: 23 of 23 steps
+passed in its four lanes in 2,507 s (41.8 minutes). Its derivative flow lane
+laid the top out again from synthesis in 1,767 s; the final DEF equals that
+of N19 byte for byte, and the flow gate gave the same seven figures.
+
+7 Not run
 =========
 
-CI (``.ci/run``) was not run before landing. The release levels were not laid out or signed off again: every input of
+The release levels were not laid out or signed off again: every input of
 their layout stages is unchanged at commit 47b390f, as their stage stamps
 show, so layouts T7 and P29 and runs S33 and S34 stand. N17's trial of 100
 rip-up rounds was a global route alone, on its tree database, and was not

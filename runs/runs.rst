@@ -287,7 +287,8 @@ signoff_closure.rst (run C8, the own checks of the same make signoff) and
 release_1_0.rst (run C9, those of the release run) and
 register_bus_reset.rst (run C10, those of runs S30 and S31) and
 error_response_reset.rst (runs C11, those of runs S33 and S34, and CN4, on
-layout N14) and n12_wire_estimates.rst (runs CN5 and CN6, on layout N19), the
+layout N14) and n12_wire_estimates.rst (runs CN5 and CN6, on layout N19, and the CI
+run CI3), the
 runs that made the top's own equivalence proof pass in equivalence_top.rst
 (runs E1 to E7), and the timing of one tile path in flat and single-level
 sessions in flat_timing_tile_path.rst (run A1). The release top's drop fed

@@ -92,7 +92,7 @@ The following items stay open. None fails a check of either design's sign-off.
 | SRAM layouts | the kit has no layout of the SRAM macros, so the top's GDS holds them as empty cells; the chip must merge the SRAMs' own layouts | `doc/integration.rst`, section 8.1 |
 | DRC coverage | the deck runs on a sample of windows (36 of 88 at the tile, 154 of 770 at the top), the SRAMs are black boxes there, and markers of rules that stock ASAP7 blocks break too (22,683 and 127,644) are not judged | S33 and S34 |
 | Register bus with `ahb_hready` tied to `ahb_hreadyout` | the slave's data-phase record has no reset, so such a bus does not meet the conditions on `ahb_hready` that interface section 5 gives | interface section 5, `doc/design_review.rst` row I9 |
-| Derivative: CI time | 58.3 minutes for both designs in four lanes beside a whole sign-off, against the aim of 30; the derivative's flow lane sets it | CI2 |
+| Derivative: CI time | 41.8 minutes for both designs in four lanes, against the aim of 30; the derivative's flow lane sets it (29.5 minutes for its layout alone) | CI3 |
 | Derivative: DRC coverage | 288 of the top's 1,440 windows; 272,549 markers in the rule classes that stock blocks break are not judged | SN14 |
 
 The SRAMs have typical-only Liberty views, so every figure that depends on
@@ -156,7 +156,7 @@ of each.
 | Cells | about 320,000 placed (12 tiles) | 498,227 placed (12 x 34,921 + 79,175) | floorplan check on TN1 and N19 |
 | Flat timing on broadcast, gather and stall paths | no negative slack in any mode | broadcast setup +5.2 ps, gather +47.9 ps, stall copies +78.0 to +218.8 ps at SS; all modes and corners pass | own flat timing CN6 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: tile 26 passed, top 29 passed | SN13 and SN14 (`make signoff12`, commit 47b390f) |
-| CI | about 30 minutes | 58.3 minutes for both designs in four lanes beside a whole sign-off; 23 of 23 steps passed: aim missed | CI2 (commit 3267e6a) |
+| CI | about 30 minutes | 41.8 minutes for both designs in four lanes, alone on the machine; 23 of 23 steps passed: aim missed | CI3 (commit 3e8ddc3) |
 
 ## Hand-off views
 
